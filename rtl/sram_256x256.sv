@@ -1,0 +1,40 @@
+// 256 x 256 table wrapper
+
+module sram_256x256 (
+  input  logic         clk,
+  input  logic         srst,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic [255:0] wdata_q;
+
+  // register the macro inputs
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      we_q <= 1'b0;
+      addr_q <= '0;
+    end else begin
+      we_q <= we;
+      addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wdata_q <= wdata;
+  end
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (1'b1),
+    .we_in   (we_q),
+    .addr_in (addr_q),
+    .wd_in   (wdata_q),
+    .rd_out  (rdata)
+  );
+
+endmodule
