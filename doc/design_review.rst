@@ -1,0 +1,217 @@
+=======================
+Borax-TSE design review
+=======================
+
+The plan of Borax-TSE was reviewed before design work by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+the boundary and the corners, the clock and power plans, and the design's own
+hazards. The fixes below are part of the specification. The delays and track
+counts in the cases are estimates from the plan's figures. A test is a
+testbench run selected with ``+test=NAME``, and a run is a flow run recorded
+under ``runs/``.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A score is shown with ``score_ready`` high. The egress sees the
+       transfer one edge late and shows the same score again, while dropping
+       ``score_valid`` after one cycle would break the handshake when
+       ``score_ready`` is low.
+     - serious
+     - ``score_ready`` drives the output register's load enable and the queue
+       pop through one gate, with about 370 ps left after its 450 ps budget.
+     - ``ready``
+   * - R2
+     - After reset all units are gated, and the 2,720 load beats of a model
+       go to stopped macros. A unit that opens its gate only once it holds work
+       misses its first read, and a row held through an idle period gives a
+       document after a load the old contents.
+     - serious
+     - Each gate opens one edge ahead of its unit's work and for table writes
+       to its unit. No row is held through an idle period.
+     - ``loads``, ``idle_gaps``
+   * - R3
+     - Beat 0 on edge 0, beat 1 on edge 2 and the next document on edges 16
+       and 17. Lane 0 writes the next document's code 0 over the first
+       document's before its last code arrives.
+     - serious
+     - Beat 0 waits in the document buffer, and both lanes start on the edge
+       that accepts beat 1.
+     - ``idle_gaps``
+   * - R4
+     - A one-beat document before a load never makes its last read, and the
+       load waits forever. A three-beat document pairs all later beats
+       wrongly. A load to row 72 of a 64-row table writes row 8.
+     - serious
+     - Documents are framed by ``s_axis_tlast`` and ``s_axis_tdest``.
+       Malformed documents and out-of-range loads are dropped and counted.
+     - ``malformed``
+   * - R5
+     - A ring write from 0x0F to 0x10 crosses bit by bit, and one document sees
+       0x1F. After a core reset the synchronizers read 0 for two edges while a
+       document can start.
+     - serious
+     - A qualified crossing. The core applies a shadow copy between documents
+       and, after a core reset, holds ``s_axis_tready`` low until a fresh copy
+       arrives.
+     - ``ring``, ``core_reset``, ``ring_reset``
+   * - R6
+     - At six engines 22 leaves of 32767 wrap a 20-bit accumulator, 352
+       subtree rows do not fit an 8-bit row field, and at ten engines two
+       unloaded slots add unknown leaves.
+     - serious
+     - ACC_W = 16 + clog2(TPE), a 9-bit row field in ``s_axis_tuser[8:0]``,
+       and zero for slots of tree 128 and above.
+     - ``leaf_extremes``, ``tests/run_engines.sh``
+   * - R7
+     - In RVT at SS the select path takes about 878 ps against 840 ps, and
+       SLVT cannot repair it because the select points are about 40% of the
+       cells.
+     - serious
+     - LVT is the primary flavour (about 700 ps). The fallback is a copy of the
+       code slots in each engine column (latency 52).
+     - placed timing run
+   * - R8
+     - The coarse row, 15 compares, a 15-input count and the fine address pins
+       80 um away add up to about 920 ps in RVT.
+     - serious
+     - The coarse index is registered, and the fine table samples one edge
+       later.
+     - placed timing run
+   * - R9
+     - The 4,276 macro inputs need 50 ps of hold, and a fast-corner
+       clock-to-output of 38 ps leaves up to 20 ps short with ideal clocks.
+     - serious
+     - Each macro is clocked ahead of the registers at its pin edge, and hold
+       and repair buffers are budgeted (4,000 to 8,000 cells).
+     - post-tree hold run
+   * - R10
+     - Channels of 8.5 um give 546 vertical tracks for 660 nets at the top
+       table's edge. A north row of macros needs 312.1 um of a 313.7 um
+       outline.
+     - serious
+     - Macros stand in north-south columns with 20 to 25 um channels at every
+       pin edge. The outline is the larger of the area and the columns.
+     - global route of the trial floorplan, utilization report
+   * - R11
+     - Unused walk slots at counts other than eight add leaves that no load
+       writes.
+     - minor
+     - Zero for slots of tree 128 and above, as in R6.
+     - ``tests/run_engines.sh``
+   * - R12
+     - A load beat between documents costs a drain of the pipeline.
+     - minor
+     - The interface document states the cost, and the ``workload`` run
+       contains no loads. S2 corrects the drain.
+     - ``workload``, ``load_order``
+   * - R13
+     - A Gray-coded status counter tears when a core reset clears it
+       asynchronously to ``ring_clk``.
+     - minor
+     - Status crosses as snapshots through the handshake of R5.
+     - ``core_reset``, ``ring``
+   * - R14
+     - A ring node leaving reset takes a frame from its middle.
+     - minor
+     - A frame is taken only after ``ring_in_frame`` has been seen low.
+     - ``ring_reset``
+   * - R15
+     - An asynchronous reset moves ``we_in`` or an address inside the macro's
+       50 ps setup window and corrupts a write.
+     - minor
+     - The macro input registers have no asynchronous reset, and the write
+       enable is cleared by the synchronous reset copy.
+     - ``core_reset``
+   * - R16
+     - The drop budget counted only the macros' power.
+     - minor
+     - The grid is sized for at least 65 mW.
+     - global route of the trial floorplan, with its grid and static drop
+   * - R17
+     - The code buffer's cell count left out the bus repeaters.
+     - minor
+     - Added to the size table.
+     - utilization report, cell count
+   * - R18
+     - Utilization was counted over the core less the keep-out, unlike
+       sign-off's figure.
+     - minor
+     - Counted as sign-off counts it.
+     - utilization report
+
+Micro-architecture review
+=========================
+
+The micro-architecture that the RTL follows was reviewed in the same way
+before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - ``rst_n`` falls close to a clock edge and clears a gate-enable or macro
+       input register asynchronously. The gated clock can give a runt pulse,
+       or a macro input moves inside its setup window.
+     - serious
+     - Fixed. Every register that feeds a clock-gate enable or a macro input
+       register is cleared only by the synchronous reset copy. Only
+       ``s_axis_tready``, ``score_valid`` and ``ring_out_frame`` keep an
+       asynchronous clear.
+     - ``core_reset``, ``ring_reset``
+   * - S2
+     - The load hold of 27 cycles is short. With documents back to back and a
+       load after the last, its engine write lands near edge 30 while that
+       document's subtree reads run to edge 42. The document is scored with a
+       mix of old and new rows.
+     - serious
+     - Fixed. A load reaches the load bus only on an edge
+       A >= S_last + TPE + 23, edge 40 when the last document's beat 0 was on
+       edge 0 at eight engines. Its first engine write is on edge 43.
+     - ``load_order``
+   * - S3
+     - A load to a coarse table writes the macro on edge A + 2. A document
+       whose lanes start on edge A + 1 or A + 2 reads row 0 on or before the
+       write edge and gets the old row or none.
+     - serious
+     - Fixed. The next lane start waits until edge A + 3.
+     - ``loads``
+   * - S4
+     - A core reset arrives while a unit is idle and its gate is closed. The
+       synchronous reset never clocks the unit's macro input registers, and a
+       write enable left high writes again when the gate next opens.
+     - serious
+     - Fixed. The gates are forced open while the synchronous reset copy is
+       asserted, which clears the write enables and addresses.
+     - ``core_reset``
+   * - S5
+     - With a single toggle, whether a ring reset is seen by the core depends
+       on the toggle's earlier value. ENABLE written 0 before the reset can
+       stay 0 in the core, and the block stops.
+     - serious
+     - Fixed. The configuration crosses in a repeating four-phase handshake,
+       so the defaults arrive within one round whatever came before.
+     - ``ring_reset``
+   * - S6
+     - A second beat without ``s_axis_tlast`` drops the document, but the plan
+       left open where framing resumes.
+     - minor
+     - Settled. Beats are discarded through the next ``s_axis_tlast`` and
+       counted once. A load beat or a core reset also ends the discard.
+     - ``malformed``

@@ -1,0 +1,919 @@
+=======================
+Borax-TSE specification
+=======================
+
+Borax-TSE scores documents against a forest of 128 gradient-boosted trees of
+depth six. It is one of the 32 tiles of a ranking inference chip, is built in
+the ASAP7 PDK with the metal stack cut at M7, and runs at 1.1 GHz. A document
+arrives as two 256-bit AXI4-Stream beats that carry 32 unsigned 16-bit features
+and a 32-bit tag. Two binner lanes turn the features into 32 codes of 8 bits,
+eight tree engines walk the forest against those codes, and a balanced adder
+tree sums the leaves that the walks select. The 32-bit score leaves with its
+tag on a 64-bit valid/ready port. The block takes one document every 16 cycles
+of ``clk`` and presents its score 51 cycles after the document's first beat.
+
+The model tables are written through the same stream between documents. A
+byte-wide register ring on its own clock (``ring_clk``) enables the block and
+reads its drop counters. The bit-level behaviour at the ports is defined in the
+Borax-TSE interface document, and this document refers to it where a rule is
+given there.
+
+Units
+=====
+
+The design is one flat level, ``borax_tse``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - Unit
+     - Module
+     - Instances
+     - Contents
+   * - Ingress
+     - ``ingress``
+     - ``u_ingress``
+     - stream slave, framing, document buffer, tag hand-off, load register,
+       drop counters, configuration copy
+   * - Binner lane
+     - ``bin_lane``
+     - ``u_lane0``, ``u_lane1``
+     - coarse and fine lookups, one feature a cycle
+   * - Code buffer
+     - ``code_buffer``
+     - ``u_code_buffer``
+     - assembly register and two document slots
+   * - Load stage
+     - ``load_stage``
+     - ``gen_column[c].u_load_stage``
+     - one register of the load bus for engines 2c and 2c+1
+   * - Tree engine
+     - ``tree_engine``
+     - ``gen_engine[e].u_engine``
+     - walks TPE trees a document, one a cycle, and accumulates the leaves
+   * - Adder tree
+     - ``score_sum``
+     - ``u_score_sum``
+     - balanced, registered sum of the engine totals
+   * - Egress
+     - ``egress``
+     - ``u_egress``
+     - tag and score queues, output register, credits
+   * - Configuration ring
+     - ``config_ring``
+     - ``u_config_ring``
+     - ring node, registers and both crossings
+   * - Resets
+     - ``reset_sync``, ``sync_2ff``
+     - ``u_core_reset``, ``u_ring_reset``, ``u_core_srst``, ``u_ring_srst``
+     - reset synchronizers and synchronous reset copies
+
+Each SRAM, clock gate and synchronizer stands behind a wrapper
+(``sram_64x256``, ``sram_256x128``, ``sram_256x256``, ``clock_gate``,
+``sync_2ff``, ``reset_sync``). The parameters are in the package ``borax_pkg``.
+
+Function
+========
+
+The score of a document is the sum of one leaf from each of the 128 trees. The
+leaves are pre-scaled in training and the hardware only adds them, in a
+balanced adder tree with a register at each level. Both follow
+"Nanosecond hardware regression trees in FPGA at the LHC" (section 2, Method,
+for the pre-divided tree scores, and appendix A, Adder details, for the
+pipelined adder tree). The reference model uses the same integer arithmetic,
+and the testbench checks each score for exact equality.
+
+Binning
+-------
+
+Feature k (k = 0 to 31) is binned by lane k div 16 as lane feature
+f = k mod 16. For a feature of value x:
+
+1. Coarse row f of the lane's coarse table is read. The coarse index c is the
+   number of boundaries j = 1 to 15 of that row with boundary j <= x.
+2. Row 16f + c of the lane's fine table is read, and the fine index d is found
+   from it by the same rule.
+3. The code of feature k is 16c + d (c in bits 7:4, d in bits 3:0).
+
+The comparisons are unsigned. Boundary 0 of a row is not compared, which keeps
+c and d in 0 to 15 whatever the tables hold, sorted or not.
+
+Tree walk
+---------
+
+Engine e holds trees n = e x TPE + t in its walk slots t = 0 to TPE - 1, where
+TPE = ceil(128 / ENGINES) (16 at eight engines). A node compares the code of
+its feature with its threshold, and the walk goes left when the code is less
+than or equal to the threshold. A decision is 1 for right.
+
+1. Levels 0 to 3 use row t of the engine's top table. The walk starts at node 0
+   and goes from node i to node 2i + 1 (left) or 2i + 2 (right).
+2. After four decisions, the path p (4 bits, level-0 decision in bit 3)
+   selects row 16t + p of the engine's subtree table.
+3. Level 4 uses that row's level-4 node and gives decision d4. Level 5 uses the
+   left or the right level-5 node, as d4 says, and gives decision d5.
+4. The tree's leaf is leaf {d4, d5} of the row (leaf 0 after left, left and
+   leaf 3 after right, right).
+
+A slot whose tree number n is 128 or more adds zero, whatever the tables hold.
+
+Score
+-----
+
+The score is the two's-complement sum of the 128 leaves. It fits in 23 bits
+(128 x 32767 = 4,194,176 and 128 x -32768 = -4,194,304) and cannot overflow.
+It is sign-extended to 32 bits at the port. An engine accumulator has
+ACC_W = 16 + clog2(TPE) bits (20 at eight engines, where 16 x 32767 = 524,272
+is below 2^19).
+
+Table formats
+-------------
+
+Reserved bits are ignored when read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Row
+     - Bits
+     - Contents
+   * - Coarse or fine row, 256 bits
+     - [16j+15:16j]
+     - boundary j, j = 0 to 15, unsigned
+   * - Top row, 256 bits
+     - [16i+15:16i]
+     - node i, i = 0 to 14, breadth first
+   * -
+     - [255:240]
+     - reserved
+   * - Subtree row, 128 bits
+     - [15:0]
+     - level-4 node
+   * -
+     - [31:16]
+     - left level-5 node
+   * -
+     - [47:32]
+     - right level-5 node
+   * -
+     - [16m+63:16m+48]
+     - leaf m, m = 0 to 3, two's complement
+   * -
+     - [127:112]
+     - reserved
+   * - Node, 16 bits
+     - [4:0]
+     - feature number k
+   * -
+     - [12:5]
+     - threshold, compared with the 8-bit code
+   * -
+     - [15:13]
+     - reserved
+
+Framing and loads
+-----------------
+
+Documents and table loads share the input stream, and ``s_axis_tdest`` tells
+them apart. A document is exactly two beats, with ``s_axis_tlast`` on the
+second, and its tag is taken from the first. A load beat writes one row of one
+table. Malformed documents and loads to a table or row that does not exist are
+dropped and counted. The ingress orders loads against documents, and a
+document is scored with the tables as they stood when it was admitted. The beat
+formats, the table map, the framing state machine and the ordering rules are
+given in the Borax-TSE interface document.
+
+Pipeline and latency
+====================
+
+Edges are rising edges of ``clk``. S is the edge that accepts a document's
+second beat, which admits the document and starts both lanes. When beat 0 is
+accepted on edge 0 and beat 1 follows directly, S = 1. The table gives the
+pipeline at eight engines (TPE = 16, L = 3 adder levels) for lane feature f and
+walk slot t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Event
+   * - S + f
+     - coarse macro samples row f
+   * - S + 1 + f
+     - coarse row registered
+   * - S + 2 + f
+     - fine wrapper's input register takes {f, c}. It serves as the coarse
+       index register
+   * - S + 3 + f
+     - fine macro samples
+   * - S + 4 + f
+     - fine row registered
+   * - S + 5 + f
+     - code written into the assembly register (f < 15)
+   * - S + 20
+     - codes 15 and 31 bypass the assembly register, and the document enters
+       the free slot
+   * - S + 20 + t
+     - top macro samples row t
+   * - S + 21 + t
+     - top row registered
+   * - S + 22 + t to S + 25 + t
+     - levels 0 to 3, one registered decision a cycle. Level 3 writes the
+       subtree wrapper's address register {t, p}
+   * - S + 26 + t
+     - subtree macro samples
+   * - S + 27 + t
+     - subtree row registered
+   * - S + 28 + t, S + 29 + t
+     - levels 4 and 5
+   * - S + 30 + t
+     - leaf registered (0 when n >= 128)
+   * - S + 31 + t
+     - leaf added. For t = TPE - 1 the sum register takes the total and the
+       accumulator restarts
+   * - S + 47 to S + 49
+     - adder levels, 8 to 4 to 2 to 1
+   * - S + 50
+     - score and tag in the egress output register, ``score_valid`` high
+
+In general the score reaches the output register on edge S + 31 + TPE + L,
+where L = clog2(ENGINES). The ingress takes beat 0 only when its beat 1 could
+start the lanes on the next edge. A held beat 0 therefore waits for nothing
+but its beat 1. The latency from the edge that accepts beat 0 to the first edge
+with ``score_valid`` high is 51 cycles at eight engines when the
+beats come back to back and ``score_ready`` is high. The specification's bound
+is 56. The 5 cycles left cover the one cycle that a copy of the code slots in
+each engine column would add (latency 52), should placed timing show that the
+code bus must be pipelined.
+
+Throughput
+==========
+
+Two lane starts are at least DOC_INTERVAL = max(16, TPE) edges apart. At eight
+engines the lanes, the code buffer and the engines all spend 16 cycles on a
+document. Back-to-back documents pass without a bubble, one in 16 cycles
+(68.75 million documents a second at 1.1 GHz). An engine hands its total to the
+sum register on the edge that adds its last tree and starts the next document
+on the next edge. The rate falls only for gaps in the input stream, for
+``score_ready`` held low once the egress credits run out, and for table loads,
+each of which drains the pipeline first. The drain is given with the ordering
+rules in the Borax-TSE interface document.
+
+Code buffer and code bus
+------------------------
+
+The code buffer holds an assembly register and two slots of 32 codes. Codes 0
+to 14 of each lane enter the assembly register as they arrive. On edge S + 20
+codes 15 and 31 bypass it, and the whole document enters the free slot. The
+next document's first codes can then enter the assembly register on the same
+edge. A document parity bit travels with each tree and selects the slot at each
+select point. The code bus is therefore 512 wires (slot p, code k at bits
+256p + 8k + 7 to 256p + 8k) from the slots to the 48 select points, six in each
+engine, one a level. It is not pipelined. A slot is read from edge S + 22
+(level 0 of tree 0) to edge S + 28 + TPE (level 5 of the last tree) and is
+reloaded on edge S + 20 + 2 x DOC_INTERVAL, 8 cycles after its last read at
+eight engines.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 8 16 42
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Wrapper
+     - Contents
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 10
+     - ``sram_64x256``
+     - coarse rows of each lane (``u_laneN.u_coarse``, rows 0 to 15 used) and
+       top rows of each engine (``u_engine.u_top``, rows 0 to TPE - 1 used)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - ``sram_256x128``
+     - subtree rows of each engine (``u_engine.u_subtree``), 16 a tree
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 2
+     - ``sram_256x256``
+     - fine rows of each lane (``u_laneN.u_fine``), 16 for each lane feature
+
+The macro inside a wrapper is ``u_macro``. Below eight engines a subtree
+table needs 512 rows, and its wrapper holds two macros (``u_macro_0``,
+``u_macro_1``) and a registered bank select.
+
+A wrapper holds the macro's input registers (address, write enable and write
+data) and ties ``ce_in`` high. The macro reads on each edge on which it does
+not write. The input registers have no asynchronous reset. The synchronous
+reset copy clears the write enable and address registers, which
+makes a write happen whole or not at all. Read data leave the wrapper
+unregistered and are registered by the unit beside the macro's pins.
+
+The kit ships typical-only Liberty for these macros (218 ps clock to output and
+50 ps setup and hold on each input), and sign-off applies a 10% derate to it.
+All SRAM timing figures in this document are therefore estimates. The kit has
+no behavioural model for ``fakeram7_64x256``, and its other models OR a write
+into the old word. The project therefore models all three macros itself, with
+the kit's module and pin names. In these models a write (``ce_in`` and
+``we_in`` high at a rising edge) replaces the word and leaves ``rd_out``
+unchanged, a read (``ce_in`` high, ``we_in`` low) gives the addressed word on
+``rd_out`` after the edge, and the contents start unknown.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 0.909 ns, setup uncertainty 27 ps, hold 8 ps
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+In ``func`` the input ``scan_en`` is 0, and in ``shift`` it is 1 and both
+clocks run at 100 MHz. No port is on a divided or generated clock.
+
+``rst_n`` resets the core (the ``clk`` domain) and ``ring_rst_n`` the ring node
+(the ``ring_clk`` domain). Each passes a reset synchronizer that asserts at
+once and releases on the second edge of its clock, followed by a two-flop
+synchronizer that makes the synchronous reset copy (``srst``, ``ring_srst``).
+Counting edges of the domain's own clock, the copy clears the logic on the
+third edge after the reset input falls, and the logic runs again from the fifth
+edge, where edge 1 is the first edge that samples the reset input high.
+
+The synchronous copy clears the logic. Synchronizer stages and the macros'
+write-data registers have no reset. Three port registers are also cleared
+asynchronously, because no port may offer or accept a transfer while the logic
+behind it is in reset: ``s_axis_tready`` and ``score_valid`` in the core and
+``ring_out_frame`` in the ring node. No other register has an asynchronous
+clear. In particular the registers that feed a clock-gate enable or a macro
+input must not have one, because an asynchronous edge close to the clock can
+cut a gated clock pulse short or move a macro input inside its setup window.
+
+A core reset alone drops the documents and scores in flight, keeps the tables
+and the ring registers, and clears the drop counters. A ring reset alone
+returns the ring registers to their defaults while the core goes on scoring.
+The outcome of each, and the first access after each, are given in the
+Borax-TSE interface document.
+
+Clock gating
+------------
+
+Each lane and each engine has its own gate (``u_clock_gate``), the kit's
+``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with its test enable
+on ``scan_en``. The unit's macros and their input registers run on the gated
+clock. The enables come from registers on the free clock and open a gate one
+edge ahead of its unit's work. The ingress, the code buffer, the load stages,
+the adder tree, the egress and the ring run on free clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Gate
+     - Open while any of these holds
+   * - Lane
+     - ``srst``, beat 0 held (``lane_wake``), lane busy from S to its last fine
+       read, the load bus addressing one of the lane's tables, a write pending
+       in the lane's wrapper registers
+   * - Engine
+     - ``srst``, slot load on the next edge (``doc_start``), walk in progress,
+       the column's load bus addressing one of the engine's tables, a write
+       pending in the engine's wrapper registers
+
+The gates are forced open while ``srst`` is asserted, to let the synchronous
+reset clear the write enables and addresses behind them. No table row is held
+through an idle period and reused. A document after a load or a long gap reads
+the macros afresh.
+
+Configuration ring
+------------------
+
+The ring node forwards ``ring_in`` to ``ring_out`` with one ``ring_clk`` of
+latency and serves frames of three bytes (hop count, write bit and address,
+data) addressed to it. It holds three registers, ``CONTROL`` (bit 0 ENABLE,
+default 1), ``DOC_DROPS`` and ``LOAD_DROPS``. ``CONTROL`` crosses to the core
+in a repeating four-phase handshake, and the core applies its copy only at a
+document boundary. The drop counters come back the same way as snapshots.
+Because the transfers repeat, a ring reset's defaults reach the core within one
+round whatever came before. The frame format, the register map and the timing
+of the crossing are given in the Borax-TSE interface document.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is counted as sign-off counts it, as synthesized standard cells,
+taps and macros over the whole core, keep-out included. It starts at 50%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - Standard cells
+     - 9,000
+     - estimate, 52,000 cells of the size table at about 0.17 um2
+   * - Taps and end caps
+     - 400
+     - estimate, about 14 cells of 0.029 um2 in each of 977 rows
+   * - Ten ``fakeram7_64x256``
+     - 15,561
+     - the kit's LEF
+   * - Eight ``fakeram_256x128``
+     - 11,236
+     - the kit's LEF
+   * - Two ``fakeram7_256x256``
+     - 5,586
+     - the kit's LEF
+   * - Total
+     - 41,783
+     -
+
+At 50% the core needs 83,566 um2, which is 316.7 x 263.9 um at 1.2:1 with the
+long side east-west. The macros stand in north-south columns, because their
+pins lie on one vertical edge and a row along the north or south edge leaves no
+room for the 20 to 25 um channels that the pins need. A column holds four
+macros, 261.6 um tall (46.8 + 84.0 + 84.0 + 46.8), and the columns alone ask
+for a core at least 264 um tall, with 1.2 um above and below them. Both
+bounds give the same outline, 316.8 x 264.0 um, at a utilization of 49.96%
+(estimate). The floorplan script takes the larger of the two
+bounds, places the macros by query from the data flow and reports the
+utilization.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Region
+     - x (um)
+     - Contents
+   * - Front end
+     - 0 to 25
+     - ingress and both lanes' logic, ingress pins on the west edge
+   * - Binner column
+     - 25 to 58.25
+     - tables of both lanes, pins west
+   * - Engine pair 1
+     - 62 to 153.5
+     - column of engines 0 (north) and 2 (south), pins east, from 62 to 95.25.
+       Channel from 95.25 to 120.25 with the logic of engines 0 to 3 and load
+       stages 0 and 1. Column of engines 1 and 3, pins west, from 120.25 to
+       153.5
+   * - Centre
+     - 153.5 to 190
+     - code buffer, adder tree, egress, ring node, resets. Egress pins on the
+       south edge, clock, reset, ring and scan pins on the north edge
+   * - Engine pair 2
+     - 190 to 281.5
+     - engines 4 to 7 and load stages 2 and 3, arranged as pair 1
+   * - East strip
+     - 281.5 to 316.8
+     - no macros. The keep-out lies at its north end
+
+Each engine's logic lies in the channel beside its two tables, about 60 um of
+bus from the code slots. The lane logic lies in the front end beside the
+binner column's pins.
+
+Macro placement and orientation
+-------------------------------
+
+In the kit's LEF each macro has its pins on the west edge in R0, with the read
+data at the south end and the address, write enable and clock at the north end.
+Each macro is oriented with its read-data pins toward the middle of its lane or
+engine, where the unit's two tables meet. A column with its pins east uses MY
+and R180 in place of R0 and MX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Macro, north to south
+     - y (um)
+     - Pins west
+     - Pins east
+   * - Lane 0 fine
+     - 178.8 to 262.8
+     - R0
+     -
+   * - Lane 0 coarse
+     - 132.0 to 178.8
+     - MX
+     -
+   * - Lane 1 coarse
+     - 85.2 to 132.0
+     - R0
+     -
+   * - Lane 1 fine
+     - 1.2 to 85.2
+     - MX
+     -
+   * - North engine top
+     - 216.0 to 262.8
+     - R0
+     - MY
+   * - North engine subtree
+     - 132.0 to 216.0
+     - MX
+     - R180
+   * - South engine subtree
+     - 48.0 to 132.0
+     - R0
+     - MY
+   * - South engine top
+     - 1.2 to 48.0
+     - MX
+     - R180
+
+The macros block M1 to M4 only. The code path from the lanes, the code bus,
+the load bus and the port wires cross them on M5 to M7. The registers that
+drive a macro's inputs and take its read data are placed at its pin edge.
+
+Keep-out
+--------
+
+The tile's process and thermal monitor takes a 35 x 35 um square in the
+northeast corner of the core (x 281.8 to 316.8, y 229.0 to 264.0). It is a
+placement blockage and a routing blockage on M1 to M5. The grid straps on M6
+and M7 may cross it. Because the east strip holds no macros, the keep-out does
+not push any macro inward.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Interface
+     - Edge
+     - Span
+   * - Ingress
+     - west
+     - y 40 to 224
+   * - Egress
+     - south
+     - the centre region, x 153.5 to 190
+   * - Clock, resets, ring, scan
+     - north
+     - the centre region, west of the keep-out
+
+The east edge has no pins. No pin or shape lies above M7.
+
+Power grid
+==========
+
+The grid is sized for at least 65 mW. The macros take 39 mW at the
+specification's estimates (2 x 4 mW + 8 x 2 mW + 10 x 1.5 mW), and 26 mW is
+allowed for the logic and the clock tree (estimate, about 0.46 uW a cell for
+56,000 cells at 1.1 GHz, until the workload run gives the activity). At the
+SS supply of 0.63 V this is 103 mA a rail, or 1.23 uA/um2 on average over the
+core. The static drop limit is 3% of 0.63 V, 18.9 mV a rail, measured from the
+M7 feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 20 20 20
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch for each net (um)
+     - Share of tracks
+     - Drop (mV, estimate)
+   * - M1, M2
+     - rows
+     - 0.018
+     - 0.54, cell rails
+     -
+     - 0.1
+   * - M5
+     - vertical
+     - 0.216
+     - 5.04
+     - 11%
+     - 0.3
+   * - M6
+     - horizontal
+     - 0.544
+     - 10.24
+     - 12.5%
+     - 1.8
+   * - M7
+     - vertical
+     - 0.544
+     - 40
+     - 3%
+     - 7.3
+   * - Vias V2 to V6
+     -
+     -
+     -
+     -
+     - 0.7
+   * - Total
+     -
+     -
+     -
+     -
+     - 10.2
+
+VDD and VSS straps alternate, and each net has a strap at the given pitch. The
+M5 straps run over the logic and over the macros, whose supply pins are M4
+stripes. The M7 straps carry the chip's feed points, one each 40 um along a
+strap, and each net is fed on a 40 x 40 um grid. The kit has no bump cell for
+ASAP7, and the feed points are given to sign-off as ``power.sources`` on the M7
+straps.
+
+The drops are estimated with a uniform current density and the kit's layer
+resistances (0.40 ohm/sq on M7). The M7 figure takes each 40 um strap segment
+as fed at both ends and loaded evenly by a 40 um band. That segment carries
+1.97 mA over 29.4 ohm and drops 1.97 mA x 29.4 ohm / 8 = 7.3 mV. The kit's
+width table limits an M7 strap to 0.544 um, and this single strap per net sets
+the M7 share at about 7 mV. The M6 figure takes each strap as carrying a
+10.24 um band for up to 20 um to the nearest M7 strap. The total of about
+10 mV leaves about 9 mV for local peaks (the 256x256 macros draw about twice
+the average density) and for a workload above the 65 mW budget. The grid takes
+under a quarter of the M6 and M7 tracks, and the long signal routes keep the
+rest.
+
+Timing budget
+=============
+
+At SS, 0.63 V and 100 C the period is 909 ps. Less 27 ps of setup uncertainty
+it is 882 ps, and with data paths derated late by 5% a path may take
+882 / 1.05 = 840 ps at its nominal delay. LVT is the primary flavour (flops,
+clock tree and logic). RVT serves paths with slack, and SLVT serves repair
+only, at most 25% of the cells. All delays below are estimates for LVT at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Select (ps)
+     - Coarse index (ps)
+     - Code (ps)
+   * - Register clock to output
+     - 90
+     - 90
+     - 90
+   * - Code bus wire and repeaters, about 60 um
+     - 150
+     -
+     -
+   * - 64-to-1 byte select
+     - 210
+     -
+     -
+   * - 8-bit compare, then child choice
+     - 190
+     -
+     -
+   * - 15 compares of 16 bits
+     -
+     - 170
+     - 170
+   * - 15-input count
+     -
+     - 200
+     - 200
+   * - Wire to the next register (about 150 um for the code)
+     -
+     - 60
+     - 150
+   * - Scan mux and setup
+     - 60
+     - 60
+     - 60
+   * - Total, against 840
+     - 700
+     - 580
+     - 670
+
+The select path runs from a code slot to a level register of an engine, the
+coarse index path from the coarse row register to the fine wrapper's input
+register, and the code path from the fine row register to the code buffer's
+assembly register. The select path keeps 140 ps of margin for the clock skew
+after the tree. In RVT the same path would take about 878 ps (estimate), and
+SLVT cannot repair it because the select points are about 40% of the cells
+(8 x 2,600 of 52,000). If placed timing shows the path short of time, the code
+slots are copied into each engine column for one more cycle of latency.
+
+An SRAM read takes 240 ps with the derate and goes straight into a register
+beside the pins (about 310 ps with wire and setup). Each macro is clocked ahead
+of the registers that drive its inputs. The lead must be at least 25 ps, which
+is the 50 ps input hold with its 10% derate, plus 8 ps of hold uncertainty, less
+the fastest clock-to-output of those registers at the fast corner (about 38 ps
+with the load of a macro pin, estimate). The paths into the macro have several
+hundred picoseconds of setup slack and can give up the lead. It saves hold
+buffers on 4,276 macro inputs, and the flow checks the macros' clock arrival
+after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Port group
+     - Outside
+     - Left inside (nominal)
+   * - ``s_axis_*`` in and out
+     - 400 ps
+     - 459 ps
+   * - ``score_*`` in and out
+     - 450 ps
+     - 411 ps
+   * - ``ring_*``
+     - 4.0 ns
+     - 5.7 ns
+   * - ``scan_*`` (``shift``)
+     - 4.0 ns
+     - 5.7 ns
+
+The inside share is the period less the outside budget and the setup
+uncertainty, divided by 1.05 for OCV. An input path loses a further 40 ps of
+setup from it. ``score_ready`` is left about 370 ps to drive one gate and the
+load enables of the output register and the queue pop.
+
+Size
+====
+
+The cell counts are estimates from the widths of the registers and from the
+select points (about 2,600 cells each engine). The first synthesis fills in
+its column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Cells (estimate)
+     - First synthesis
+   * - Ingress and load bus
+     - 5,000
+     -
+   * - Binner, two lanes
+     - 5,000
+     -
+   * - Code buffer and bus repeaters
+     - 3,500
+     -
+   * - Tree engines, eight
+     - 36,000
+     -
+   * - Adder tree, egress, ring
+     - 2,500
+     -
+   * - Synthesized total
+     - 52,000
+     -
+   * - Clock tree, hold and repair buffers after placement
+     - 4,000 to 8,000
+     -
+
+Engine count
+============
+
+``ENGINES`` is the top parameter, 6 to 10, planned at 8 and set from the cell
+count of the first synthesis. The forest always has 128 trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 10 10 12 18 10 10
+
+   * - ENGINES
+     - TPE
+     - Interval
+     - ACC_W
+     - L
+     - Latency
+     - Subtree rows (macros)
+     - Empty slots
+     - SRAMs
+   * - 6
+     - 22
+     - 22
+     - 21
+     - 3
+     - 57
+     - 512 (2)
+     - 4
+     - 22
+   * - 7
+     - 19
+     - 19
+     - 21
+     - 3
+     - 54
+     - 512 (2)
+     - 5
+     - 25
+   * - 8
+     - 16
+     - 16
+     - 20
+     - 3
+     - 51
+     - 256 (1)
+     - 0
+     - 20
+   * - 9
+     - 15
+     - 16
+     - 20
+     - 4
+     - 51
+     - 256 (1)
+     - 7
+     - 22
+   * - 10
+     - 13
+     - 16
+     - 20
+     - 4
+     - 49
+     - 256 (1)
+     - 2
+     - 24
+
+The interval is max(16, TPE), the latency 32 + TPE + L for back-to-back beats,
+and the empty slots ENGINES x TPE - 128. The subtree table has 256 rows when
+TPE x 16 <= 256 and 512 rows otherwise. The latency bound of 56 applies at
+eight engines. The floorplan above is drawn for eight. At other counts the
+floorplan script derives the outline from the columns it places, and below
+eight a column holds one engine (46.8 + 84.0 + 84.0 um of macros), since each
+subtree table is two macros.
+
+Verification
+============
+
+The reference model and the self-checking testbench are written from this
+document and the Borax-TSE interface document. The bench compares each score
+and each ring read with the model. Its runs are selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - loads a model, then sends back-to-back documents with no loads and
+       ``score_ready`` high. It measures the rate and latency and gives the
+       activity for power
+   * - ``ready``
+     - ``score_ready`` always high, toggling every cycle, random, and held low
+       for 100 cycles. Each score is taken exactly once and in order
+   * - ``loads``
+     - loads the whole model while idle, and scores a document right after a
+       load to each of the 20 tables
+   * - ``malformed``
+     - one-beat, three-beat and interrupted documents, a missing ``tlast``, and
+       loads to missing tables and rows. Every good document around them is
+       scored and the drop counters match
+   * - ``idle_gaps``
+     - random idle cycles between beats and between documents, and long idle
+       gaps with all gates closed
+   * - ``ring``
+     - reads and writes of each register, other nodes' frames and short
+       frames, and ENABLE written 0 and 1 during traffic
+   * - ``core_reset``
+     - a core reset alone in mid-traffic and during loads, and a beat offered
+       in the first cycle after it
+   * - ``ring_reset``
+     - a ring reset alone in mid-traffic and in mid-frame, after ENABLE was
+       written 0, and a frame on the first edge after it
+   * - ``leaf_extremes``
+     - all leaves 32767 (score 4,194,176) and all -32768 (score -4,194,304),
+       extreme boundaries and thresholds
+   * - ``load_order``
+     - loads right after documents and documents right after loads, and two
+       loads to the same row
+
+The ``workload`` run prints ``FIGURE doc_interval_cycles`` (mean cycles between
+accepted documents) and ``FIGURE latency_cycles`` (the largest latency from
+beat 0 to the first edge with ``score_valid`` high). The specification bounds
+them at 16 and 56. ``tests/run_engines.sh`` elaborates the design and runs a
+short simulation at 6 and 10 engines.
