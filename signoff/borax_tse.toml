@@ -2,6 +2,10 @@ include = "signoff/borax_tse.limits.toml"
 design = "design.json"
 patience = 4
 
+# the M1 to M7 stack, derived from the kit by flow/platform/make_platform.py
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_m7.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
 [files]
 synth = "build/flow/results/asap7/borax_tse/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/borax_tse/base/6_final.odb"
@@ -38,3 +42,6 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [power]
 mode = "func"
 workload = "test=workload"
+# leave the model load out of the activity
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,72 @@
+# Borax-TSE flow settings
+
+BORAX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BORAX_BUILD := $(BORAX_ROOT)/build
+
+# Design
+export DESIGN_NAME = borax_tse
+export DESIGN_NICKNAME = borax_tse
+export PLATFORM = asap7
+export PLATFORM_DIR = $(BORAX_BUILD)/platform/asap7_m7
+export NUM_CORES ?= 8
+
+# RTL, listed once in the design description
+BORAX_RTL_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BORAX_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(BORAX_ROOT)/,$(BORAX_RTL_FILES))
+export SDC_FILE = $(BORAX_ROOT)/flow/constraints/func.sdc
+export BORAX_SDC = $(SDC_FILE)
+
+# Macros
+BORAX_MACROS = fakeram7_64x256 fakeram7_256x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(BORAX_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BORAX_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners
+# The first flavour gives the flops and the clock tree.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Keep DFFHQx4 out so that every flop maps to DFFHQN, which has a scan twin.
+# The platform assigns this list after the design settings, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis
+# Adders and logic are mapped by the ABC pass alone, without the stock adder map, for speed at this clock.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan, written by flow/floorplan.py
+BORAX_FLOORPLAN = $(BORAX_BUILD)/flow/floorplan
+-include $(BORAX_FLOORPLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(BORAX_FLOORPLAN)/macros.tcl
+export PRE_TAPCELL_TCL = $(BORAX_FLOORPLAN)/keepout.tcl
+# Swap flops for their scan twins before placement sizes them
+export POST_FLOORPLAN_TCL = $(BORAX_ROOT)/flow/scan/scan_swap.tcl
+export PDN_TCL = $(BORAX_ROOT)/flow/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(BORAX_FLOORPLAN)/pins.tcl
+# Stitch the chains by location once the cells are placed
+export POST_GLOBAL_PLACE_TCL = $(BORAX_ROOT)/flow/scan/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# The routability mode stalled near a congestion of 1.4 and the placement then diverged after the
+# second timing-driven pass, so the placer runs without it.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BORAX_ROOT)/flow/hooks/report_place.tcl
+
+# Clock tree
+# Port budgets count from the built tree, so timing repair runs in the hook after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BORAX_ROOT)/flow/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

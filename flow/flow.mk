@@ -1,0 +1,98 @@
+# Borax-TSE physical design targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_THREADS ?= 8
+FLOW_BUILD = $(FLOW_ROOT)/build/flow
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_PLATFORM = $(FLOW_ROOT)/build/platform/asap7_m7
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/borax_tse/base
+FLOW_KIT = $(FLOW_HOME)/platforms/asap7
+
+# The ORFS steps of a stage must run in order, so the flow's make runs serially.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS)
+
+# Stage inputs, relative to the checkout so that every checkout hashes alike
+FLOW_RTL := $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json)
+FLOW_PLATFORM_INPUTS = flow/platform/make_platform.py flow/platform/check_platform.py \
+	$(FLOW_KIT)/config.mk $(FLOW_KIT)/setRC.tcl $(FLOW_KIT)/fastroute.tcl $(FLOW_KIT)/openRoad/make_tracks.tcl \
+	$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_KIT)/KLayout/asap7.lyt $(FLOW_KIT)/KLayout/asap7.lyp
+FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) flow/config.mk flow/constraints/func.sdc
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.py flow/pdn.tcl flow/config.mk flow/constraints/func.sdc \
+	flow/scan/scan_swap.tcl flow/scan/scan_common.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/scan/scan_stitch.tcl flow/scan/scan_common.tcl
+FLOW_PLACE_TIMING_INPUTS = flow/config.mk flow/hooks/report_place.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/hooks/post_cts.tcl
+FLOW_ROUTE_INPUTS = flow/config.mk
+FLOW_FINAL_INPUTS = flow/config.mk
+
+# Stage commands
+FLOW_PLATFORM_COMMAND = $(FLOW_PYTHON) flow/platform/make_platform.py --source $(FLOW_KIT) --output $(FLOW_PLATFORM) \
+	&& $(FLOW_PYTHON) flow/platform/check_platform.py $(FLOW_PLATFORM)
+FLOW_SYNTH_COMMAND = $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+FLOW_FLOORPLAN_COMMAND = openroad -python -no_init -exit flow/floorplan.py --odb $(FLOW_RESULTS)/1_synth.odb --output $(FLOW_BUILD)/floorplan \
+	&& $(FLOW_ORFS) do-floorplan
+FLOW_PLACE_COMMAND = $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+FLOW_PLACE_TIMING_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+FLOW_CTS_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+FLOW_ROUTE_COMMAND = $(FLOW_ORFS) do-route
+FLOW_FINAL_COMMAND = $(FLOW_ORFS) do-finish do-gds
+
+# Run a stage when the content of its inputs or of the stage before it has changed
+# $(1) stage, $(2) stage before it or nothing, $(3) inputs, $(4) command
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@cd $(FLOW_ROOT) && list=$$(sha256sum $(3)) || { echo "flow: $(1) inputs missing"; exit 1; }; \
+	before=$$(cat $(if $(2),$(FLOW_STAMPS)/$(2).sha256,/dev/null)) || exit 1; \
+	digest=$$(printf '%s\n%s\n' "$$list" "$$before" | sha256sum | cut -c1-64); \
+	if [ -f $(FLOW_STAMPS)/$(1).sha256 ] && [ "$$(cat $(FLOW_STAMPS)/$(1).sha256)" = "$$digest" ]; then \
+	    echo "flow: $(1) is up to date"; \
+	else \
+	    echo "flow: running $(1)"; \
+	    rm -f $(FLOW_STAMPS)/$(1).sha256; \
+	    $(4) && echo "$$digest" > $(FLOW_STAMPS)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: platform synth floorplan place place-timing cts route final platform-refuses-stock check-floorplan
+
+platform:
+	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_PLATFORM_COMMAND))
+
+synth: platform
+	$(call flow_stage,synth,platform,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_COMMAND))
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_FLOORPLAN_COMMAND))
+
+place: floorplan
+	$(call flow_stage,place,floorplan,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_COMMAND))
+
+# Placed timing after repair, reported by flow/hooks/report_place.tcl
+place-timing: place
+	$(call flow_stage,place-timing,place,$(FLOW_PLACE_TIMING_INPUTS),$(FLOW_PLACE_TIMING_COMMAND))
+
+cts: place
+	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_CTS_COMMAND))
+
+route: cts
+	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_COMMAND))
+
+final: route
+	$(call flow_stage,final,route,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_COMMAND))
+
+# The platform check must refuse the installed kit, which still has M8 and M9
+platform-refuses-stock:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(FLOW_PYTHON) $(FLOW_ROOT)/flow/platform/check_platform.py $(FLOW_KIT) > $(FLOW_BUILD)/platform_refuses_stock.log; then \
+	    echo "platform-refuses-stock: FAIL, the check passed the stock platform"; exit 1; \
+	else \
+	    tail -1 $(FLOW_BUILD)/platform_refuses_stock.log; \
+	    echo "platform-refuses-stock: PASS, the check refused the stock platform"; \
+	fi
+
+# Floorplan targets on the placed design
+check-floorplan: place
+	openroad -python -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(FLOW_ROOT)/flow/config.mk

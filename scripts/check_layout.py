@@ -1,0 +1,744 @@
+# Borax-TSE layout checks
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+
+KEEPOUT_UM = 35.0
+SLVT_LIMIT_PCT = 25.0
+FEED_PITCH_UM = 40.0
+GRID_SHARE_LIMIT_PCT = 25.0
+CORE_CHAINS = 7
+PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)")
+BUFFER_CELLS = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
+INVERTER_CELLS = re.compile(r"^(INV|CKINV)")
+
+
+class Miss(Exception):
+    pass
+
+
+def table(header, rows):
+    widths = [len(str(h)) for h in header]
+    for row in rows:
+        widths = [max(w, len(str(c))) for w, c in zip(widths, row)]
+    line = "  ".join(str(h).ljust(w) for h, w in zip(header, widths))
+    print(line)
+    print("  ".join("-" * w for w in widths))
+    for row in rows:
+        print("  ".join(str(c).ljust(w) for c, w in zip(row, widths)))
+
+
+def load_block(path):
+    import odb
+
+    if not os.path.isfile(path):
+        raise Miss(f"database {path} not found")
+    db = odb.dbDatabase.create()
+    if path.endswith(".def"):
+        raise Miss("give the .odb, which holds the technology and masters")
+    odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise Miss(f"{path} holds no block")
+    return db, db.getChip().getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def platform_file(*parts):
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise Miss("FLOW_HOME is not set, so the platform files cannot be found")
+    path = os.path.join(home, "platforms", "asap7", *parts)
+    if not os.path.isfile(path):
+        raise Miss(f"{path} not found")
+    return path
+
+
+def gds_layer_numbers(names):
+    # Read the stream layer of each name from the kit's KLayout technology.
+    text = open(platform_file("KLayout", "asap7.lyt")).read()
+    numbers = {}
+    for name, layer in re.findall(r"'([A-Za-z0-9]+) : (\d+)/\d+'", text):
+        numbers.setdefault(name, int(layer))
+    missing = [n for n in names if n not in numbers]
+    if missing:
+        raise Miss(f"layer map has no entry for {', '.join(missing)}")
+    return {n: numbers[n] for n in names}
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def is_standard_cell(master):
+    return master.getType() == "CORE" and not PHYSICAL_CELLS.match(master.getName())
+
+
+# SLVT share
+
+def check_slvt(args):
+    _, block = load_block(args.odb)
+    counts = {"L": 0, "R": 0, "SL": 0}
+    other = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not is_standard_cell(master) or not inst.isPlaced():
+            continue
+        match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+        if match:
+            counts[match.group(1)] += 1
+        else:
+            other += 1
+    total = sum(counts.values()) + other
+    if total == 0:
+        raise Miss("no placed standard cells")
+    rows = [(flavour, counts[key], f"{100.0 * counts[key] / total:.1f}")
+            for flavour, key in (("LVT", "L"), ("RVT", "R"), ("SLVT", "SL"))]
+    rows.append(("other", other, f"{100.0 * other / total:.1f}"))
+    table(["flavour", "cells", "share %"], rows)
+    share = 100.0 * counts["SL"] / total
+    print(f"SLVT share {share:.1f}% of {total} placed standard cells, limit {args.limit:.0f}%")
+    if share > args.limit:
+        raise Miss(f"SLVT share {share:.1f}% is over {args.limit:.0f}%")
+
+
+# Keep-out
+
+def keepout_box(block, size):
+    die = block.getDieArea()
+    edge = int(round(size * block.getDbUnitsPerMicron()))
+    return (die.xMax() - edge, die.yMax() - edge, die.xMax(), die.yMax())
+
+
+def wire_segments(net):
+    """Yield (layer name, x0, y0, x1, y1) for each routed segment and via of a net."""
+    import odb
+
+    wire = net.getWire()
+    if wire is None:
+        return
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    width = 0
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            last = None
+            if opcode == odb.dbWireDecoder.JUNCTION:
+                last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            x, y = point[0], point[1]
+            if last is not None and layer is not None:
+                half = width // 2
+                yield (layer.getName(), min(last[0], x) - half, min(last[1], y) - half,
+                       max(last[0], x) + half, max(last[1], y) + half)
+            last = (x, y)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            bottom_name = via.getBottomLayer().getName()
+            layer = via.getTopLayer() if layer is not None and layer.getName() == bottom_name \
+                else via.getBottomLayer()
+            width = layer.getWidth()
+            if last is not None:
+                box = via.getBBox()
+                bottom = via.getBottomLayer().getName()
+                top = via.getTopLayer().getName()
+                for name in (bottom, top):
+                    yield (name, last[0] + box.xMin(), last[1] + box.yMin(),
+                           last[0] + box.xMax(), last[1] + box.yMax())
+        elif opcode == odb.dbWireDecoder.RECT:
+            # The Python binding cannot return a patch's offsets, so a patch counts as
+            # a point shape where it sits.
+            if last is not None and layer is not None:
+                yield (layer.getName(), last[0], last[1], last[0], last[1])
+
+
+def special_segments(net):
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getBlockVia()
+                if via is None:
+                    continue
+                for name in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
+                    yield (name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            else:
+                yield (shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                       shape.xMax(), shape.yMax())
+
+
+def check_keepout(args):
+    low_metals = ["M1", "M2", "M3", "M4", "M5"]
+    hits = []
+    if args.odb:
+        _, block = load_block(args.odb)
+        box = keepout_box(block, args.size)
+        print(f"Keep-out {args.size:.0f} x {args.size:.0f} um at the die's north-east corner: "
+              f"x {um(block, box[0]):.3f} to {um(block, box[2]):.3f}, "
+              f"y {um(block, box[1]):.3f} to {um(block, box[3]):.3f}")
+        for inst in block.getInsts():
+            if not inst.isPlaced():
+                continue
+            bbox = inst.getBBox()
+            if overlaps(box, (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())):
+                hits.append(("cell", inst.getName(), inst.getMaster().getName()))
+        for net in block.getNets():
+            shapes = special_segments(net) if net.getSigType() in ("POWER", "GROUND") \
+                else wire_segments(net)
+            layers = set()
+            for layer, x0, y0, x1, y1 in shapes:
+                if layer in low_metals and overlaps(box, (x0, y0, x1, y1)):
+                    layers.add(layer)
+            for layer in sorted(layers):
+                hits.append(("wire", net.getName(), layer))
+        for bterm in block.getBTerms():
+            for pin in bterm.getBPins():
+                for shape in pin.getBoxes():
+                    layer = shape.getTechLayer().getName()
+                    if layer in low_metals and overlaps(
+                            box, (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())):
+                        hits.append(("pin", bterm.getName(), layer))
+    if args.gds:
+        import klayout.db as kdb
+
+        layout = kdb.Layout()
+        layout.read(args.gds)
+        top = layout.top_cell()
+        if top is None:
+            raise Miss(f"{args.gds} has no single top cell")
+        if args.odb:
+            scale = block.getDbUnitsPerMicron()
+            micron = [v / scale for v in box]
+        else:
+            raise Miss("the GDS keep-out check needs --odb for the die outline")
+        region = kdb.DBox(*micron).to_itype(layout.dbu)
+        numbers = gds_layer_numbers(low_metals)
+        for info_index in layout.layer_indexes():
+            info = layout.get_info(info_index)
+            names = [n for n, number in numbers.items() if number == info.layer]
+            if not names:
+                continue
+            count = 0
+            shapes = top.begin_shapes_rec_overlapping(info_index, region)
+            while not shapes.at_end():
+                count += 1
+                shapes.next()
+            if count:
+                hits.append(("gds", f"{info.layer}/{info.datatype}", f"{names[0]}, {count} shapes"))
+        for inst in top.each_overlapping_inst(region):
+            hits.append(("gds cell", inst.cell.name, ""))
+    if not args.odb and not args.gds:
+        raise Miss("give --odb, --gds or both")
+    if hits:
+        kinds = {}
+        for kind, name, detail in hits:
+            kinds.setdefault(kind, []).append(f"{name} {detail}".strip())
+        table(["kind", "count", "first"], [(kind, len(names), names[0]) for kind, names in kinds.items()])
+        raise Miss(f"{len(hits)} objects inside the keep-out")
+    print("Keep-out is empty of cells, pins and M1 to M5 shapes")
+
+
+# Feed points
+
+def strap_positions(block, net, layer_name):
+    straps = []
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if shape.isVia() or shape.getTechLayer().getName() != layer_name:
+                continue
+            width = shape.xMax() - shape.xMin()
+            height = shape.yMax() - shape.yMin()
+            if height >= width:
+                straps.append(("vertical", (shape.xMin() + shape.xMax()) // 2,
+                               shape.yMin(), shape.yMax()))
+            else:
+                straps.append(("horizontal", (shape.yMin() + shape.yMax()) // 2,
+                               shape.xMin(), shape.xMax()))
+    return straps
+
+
+def check_feedpoints(args):
+    _, block = load_block(args.odb)
+    core = block.getCoreArea()
+    pitch = int(round(args.pitch * block.getDbUnitsPerMicron()))
+    rows = []
+    misses = []
+    sources = {}
+    for net_name in args.nets:
+        net = block.findNet(net_name)
+        if net is None:
+            raise Miss(f"supply net {net_name} not found")
+        straps = strap_positions(block, net, args.layer)
+        if not straps:
+            misses.append(f"{net_name} has no {args.layer} straps")
+            rows.append((net_name, 0, "-", "-", "-", 0))
+            continue
+        directions = {s[0] for s in straps}
+        if len(directions) != 1:
+            misses.append(f"{net_name} has {args.layer} straps in both directions")
+        direction = straps[0][0]
+        # Merge pieces of one strap that a via or cut split.
+        merged = {}
+        for _, position, low, high in straps:
+            span = merged.setdefault(position, [low, high])
+            span[0] = min(span[0], low)
+            span[1] = max(span[1], high)
+        positions = sorted(merged)
+        across = (core.xMin(), core.xMax()) if direction == "vertical" else (core.yMin(), core.yMax())
+        along = (core.yMin(), core.yMax()) if direction == "vertical" else (core.xMin(), core.xMax())
+        gaps = [b - a for a, b in zip(positions, positions[1:])]
+        edge_gaps = [positions[0] - across[0], across[1] - positions[-1]]
+        worst = max(gaps + [0])
+        if worst > pitch:
+            misses.append(f"{net_name} straps are {um(block, worst):.2f} um apart")
+        if max(edge_gaps) > pitch:
+            misses.append(f"{net_name} leaves {um(block, max(edge_gaps)):.2f} um to the core edge")
+        short = [p for p in positions if merged[p][0] - along[0] > pitch or along[1] - merged[p][1] > pitch]
+        if short:
+            misses.append(f"{net_name} has {len(short)} straps that stop short of the core edge")
+        points = []
+        for position in positions:
+            low, high = merged[position]
+            count = int((high - low) // pitch) + 1
+            start = low + ((high - low) - (count - 1) * pitch) // 2
+            for k in range(count):
+                point = start + k * pitch
+                xy = (position, point) if direction == "vertical" else (point, position)
+                points.append((args.layer, round(um(block, xy[0]), 3), round(um(block, xy[1]), 3)))
+        sources[net_name] = points
+        rows.append((net_name, len(positions), direction,
+                     f"{um(block, min(gaps)):.2f}" if gaps else "-",
+                     f"{um(block, worst):.2f}", len(points)))
+    table(["net", "straps", "direction", "least pitch um", "most pitch um", "feed points"], rows)
+    print()
+    print("# feed points for [power] in the sign-off configuration")
+    for net_name, points in sources.items():
+        entries = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
+        print(f"sources.{net_name} = [{entries}]")
+    if args.toml:
+        with open(args.toml, "w") as out:
+            out.write("# Written by scripts/check_layout.py feedpoints from the routed database\n")
+            for net_name, points in sources.items():
+                entries = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
+                out.write(f"sources.{net_name} = [{entries}]\n")
+    if misses:
+        raise Miss("; ".join(misses))
+
+
+# Stack
+
+def check_stack(args):
+    import klayout.db as kdb
+
+    if not os.path.isfile(args.gds):
+        raise Miss(f"{args.gds} not found")
+    forbidden = ["M8", "M9", "V7", "V8", "V9"]
+    numbers = gds_layer_numbers(forbidden)
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    if layout.cells() == 0:
+        raise Miss(f"{args.gds} holds no cells")
+    rows = []
+    found = 0
+    for name in forbidden:
+        count = 0
+        for info_index in layout.layer_indexes():
+            info = layout.get_info(info_index)
+            if info.layer != numbers[name]:
+                continue
+            for cell in layout.each_cell():
+                count += cell.shapes(info_index).size()
+        found += count
+        rows.append((name, numbers[name], count))
+    table(["layer", "GDS layer", "shapes"], rows)
+    if found:
+        raise Miss(f"{found} shapes on layers above M7")
+    print(f"No shapes on {', '.join(forbidden)} in {layout.cells()} cells")
+
+
+# Track use
+
+def check_tracks(args):
+    _, block = load_block(args.odb)
+    tech = block.getDataBase().getTech()
+    core = block.getCoreArea()
+    core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
+    layers = ["M5", "M6", "M7"]
+    grids = {grid.getTechLayer().getName(): grid for grid in block.getTrackGrids()}
+    signal_length = {name: 0 for name in layers}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for layer, x0, y0, x1, y1 in wire_segments(net):
+            if layer in signal_length:
+                width = tech.findLayer(layer).getWidth()
+                signal_length[layer] += max(x1 - x0, y1 - y0) - width
+    if sum(signal_length.values()) == 0:
+        raise Miss("no signal wires on M5 to M7; give the routed database")
+    rows = []
+    misses = []
+    for name in layers:
+        layer = tech.findLayer(name)
+        grid = grids.get(name)
+        if grid is None:
+            raise Miss(f"no track grid on {name}")
+        vertical = layer.getDirection() == "VERTICAL"
+        tracks = grid.getGridX() if vertical else grid.getGridY()
+        low, high = (core_box[0], core_box[2]) if vertical else (core_box[1], core_box[3])
+        span = (core_box[3] - core_box[1]) if vertical else (core_box[2] - core_box[0])
+        tracks = [t for t in tracks if low <= t <= high]
+        if not tracks:
+            raise Miss(f"no {name} tracks inside the core")
+        # A track counts as taken where a wire on it would break spacing to a strap.
+        clearance = layer.getSpacing() + layer.getWidth() // 2
+        covered = {t: 0 for t in tracks}
+        for net in block.getNets():
+            if net.getSigType() not in ("POWER", "GROUND"):
+                continue
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    if shape.isVia() or shape.getTechLayer().getName() != name:
+                        continue
+                    if vertical:
+                        lo, hi = shape.xMin() - clearance, shape.xMax() + clearance
+                        length = min(shape.yMax(), core_box[3]) - max(shape.yMin(), core_box[1])
+                    else:
+                        lo, hi = shape.yMin() - clearance, shape.yMax() + clearance
+                        length = min(shape.xMax(), core_box[2]) - max(shape.xMin(), core_box[0])
+                    if length <= 0:
+                        continue
+                    for t in tracks:
+                        if lo < t < hi:
+                            covered[t] = min(span, covered[t] + length)
+        grid_tracks = sum(covered.values()) / span
+        grid_share = 100.0 * grid_tracks / len(tracks)
+        free_length = len(tracks) * span - sum(covered.values())
+        signal_share = 100.0 * signal_length[name] / free_length if free_length > 0 else 100.0
+        rows.append((name, "V" if vertical else "H", f"{um(block, layer.getPitch()):.3f}",
+                     len(tracks), f"{grid_tracks:.0f}", f"{grid_share:.1f}",
+                     f"{um(block, signal_length[name]):.0f}", f"{signal_share:.1f}"))
+        if name in ("M6", "M7") and grid_share >= args.limit:
+            misses.append(f"grid share of {name} tracks is {grid_share:.1f}%")
+    table(["layer", "dir", "pitch um", "tracks", "grid tracks", "grid %",
+           "signal wire um", "signal % of free"], rows)
+    if misses:
+        raise Miss("; ".join(misses) + f", limit {args.limit:.0f}%")
+
+
+# Scan chains
+
+def read_chains(path):
+    if not os.path.isfile(path):
+        raise Miss(f"chain report {path} not found")
+    chains = {}
+    current = None
+    for number, line in enumerate(open(path), 1):
+        text = line.rstrip("\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        match = re.match(r"^chain (\d+) clock (\S+) length (\d+) parity ([01])$", text)
+        if match:
+            current = int(match.group(1))
+            if current in chains:
+                raise Miss(f"{path}:{number}: chain {current} given twice")
+            chains[current] = {"clock": match.group(2), "length": int(match.group(3)),
+                               "parity": int(match.group(4)), "flops": []}
+        elif text.startswith("  ") and current is not None and text.strip():
+            chains[current]["flops"].append(text.strip())
+        else:
+            raise Miss(f"{path}:{number}: cannot read '{text}'")
+    return chains
+
+
+class Netlist:
+    def __init__(self, block):
+        self.block = block
+        self.roots = {}
+
+    def driver(self, net):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm)
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return ("pin", iterm)
+        return ("none", None)
+
+    def source(self, net):
+        """Follow buffers and inverters back; return the driver and the inversion count."""
+        inversions = 0
+        for _ in range(64):
+            if net is None:
+                return ("none", None, inversions)
+            kind, obj = self.driver(net)
+            if kind != "pin":
+                return (kind, obj, inversions)
+            inst = obj.getInst()
+            name = inst.getMaster().getName()
+            if not BUFFER_CELLS.match(name):
+                return (kind, obj, inversions)
+            if INVERTER_CELLS.match(name):
+                inversions += 1
+            net = inst.getFirstInput().getNet()
+        return ("none", None, inversions)
+
+    def clock_root(self, iterm):
+        net = iterm.getNet()
+        if net is None:
+            return ""
+        start = net.getName()
+        if start in self.roots:
+            return self.roots[start]
+        root = ""
+        for _ in range(64):
+            if net is None:
+                break
+            kind, obj = self.driver(net)
+            if kind == "port":
+                root = obj.getName()
+                break
+            if kind != "pin":
+                break
+            inst = obj.getInst()
+            name = inst.getMaster().getName()
+            if name.startswith("ICG"):
+                net = inst.findITerm("CLK").getNet()
+            elif BUFFER_CELLS.match(name):
+                net = inst.getFirstInput().getNet()
+            else:
+                break
+        self.roots[start] = root
+        return root
+
+    def first_stage(self, inst):
+        """A flop fed through buffers by a flop of another clock, by a flop with an
+        asynchronous reset or by a reset port is a synchronizer's first stage."""
+        kind, obj, _ = self.source(inst.findITerm("D").getNet())
+        if kind == "port":
+            return obj.getName() in ("rst_n", "ring_rst_n")
+        if kind != "pin":
+            return False
+        source = obj.getInst()
+        name = source.getMaster().getName()
+        if not re.match(r"^(DFF|SDF)", name):
+            return False
+        if name.startswith("DFFASR"):
+            return True
+        return self.clock_root(source.findITerm("CLK")) != self.clock_root(inst.findITerm("CLK"))
+
+
+def check_chains(args):
+    _, block = load_block(args.odb)
+    chains = read_chains(args.chains)
+    netlist = Netlist(block)
+    misses = []
+    if sorted(chains) != list(range(CORE_CHAINS + 1)):
+        misses.append(f"chains {sorted(chains)} given, 0 to {CORE_CHAINS} expected")
+    scan_en = block.findBTerm("scan_en")
+    if scan_en is None:
+        raise Miss("port scan_en not found")
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDFH")}
+    seen = set()
+    rows = []
+    for index in sorted(chains):
+        chain = chains[index]
+        flops = chain["flops"]
+        clock = "clk" if index < CORE_CHAINS else "ring_clk"
+        problems = []
+        if chain["clock"] != clock:
+            problems.append(f"clock {chain['clock']}")
+        if len(flops) != chain["length"]:
+            problems.append(f"{len(flops)} flops listed, length {chain['length']}")
+        inversions = 0
+        in_port = block.findBTerm(f"scan_in[{index}]")
+        if in_port is None:
+            problems.append("no scan_in port")
+        previous = None
+        for position, name in enumerate(flops):
+            inst = block.findInst(name)
+            if inst is None:
+                problems.append(f"{name} not found")
+                previous = None
+                continue
+            if name in seen:
+                problems.append(f"{name} in two chains")
+            seen.add(name)
+            if not inst.getMaster().getName().startswith("SDFH"):
+                problems.append(f"{name} is {inst.getMaster().getName()}")
+                previous = None
+                continue
+            root = netlist.clock_root(inst.findITerm("CLK"))
+            if root != clock:
+                problems.append(f"{name} clocked from '{root}'")
+            if netlist.first_stage(inst):
+                problems.append(f"{name} is a synchronizer first stage")
+            kind, obj, count = netlist.source(inst.findITerm("SE").getNet())
+            if kind != "port" or obj.getName() != "scan_en" or count % 2:
+                problems.append(f"{name} SE is not on scan_en")
+            kind, obj, count = netlist.source(inst.findITerm("SI").getNet())
+            inversions += count
+            if position == 0:
+                linked = kind == "port" and in_port is not None and obj.getName() == in_port.getName()
+            else:
+                linked = previous is not None and kind == "pin" \
+                    and obj.getInst().getName() == previous.getName() \
+                    and obj.getMTerm().getName() == "QN"
+            if not linked:
+                problems.append(f"{name} SI is not driven by the previous stage")
+            inversions += 1
+            previous = inst
+        out_port = block.findBTerm(f"scan_out[{index}]")
+        if out_port is None or out_port.getNet() is None:
+            problems.append("scan_out port missing or unconnected")
+        elif block.findNet(out_port.getName()) is not None \
+                and block.findNet(out_port.getName()).getId() != out_port.getNet().getId():
+            problems.append("another net carries the scan_out port's name")
+        else:
+            kind, obj, count = netlist.source(out_port.getNet())
+            inversions += count
+            if previous is None or not (kind == "pin" and obj.getInst().getName() == previous.getName()):
+                problems.append("scan_out is not driven by the last stage")
+        parity = inversions % 2
+        if parity != chain["parity"]:
+            problems.append(f"parity {parity}, report says {chain['parity']}")
+        rows.append((index, clock, len(flops), parity, "ok" if not problems else problems[0]))
+        misses.extend(f"chain {index}: {p}" for p in problems)
+    core_lengths = [len(chains[i]["flops"]) for i in chains if i < CORE_CHAINS]
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        misses.append(f"clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
+    left_out = scan_flops - seen
+    if left_out:
+        misses.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[0]}")
+    table(["chain", "clock", "length", "parity", "status"], rows)
+    print(f"{len(seen)} flops in chains, {len(scan_flops)} scan flops in the database")
+    if misses:
+        for miss in misses[:20]:
+            print(f"  {miss}")
+        raise Miss(f"{len(misses)} chain problems")
+
+
+# Bad inputs
+
+def selftest(args):
+    here = os.path.dirname(os.path.abspath(__file__))
+    root = os.path.dirname(here)
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    cases = os.path.join(root, "tests", "cases", "layout")
+    for case in ("good", "slvt_bad", "keepout_bad", "feed_bad", "tracks_bad", "chain_broken"):
+        print(f"Building case {case} in {work}")
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit",
+                                 os.path.join(cases, "make_cases.tcl")],
+                                cwd=work, env=dict(os.environ, CASES_DIR=cases, CASE=case),
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0 or not os.path.isfile(os.path.join(work, f"{case}.odb")):
+            print(result.stdout[-3000:])
+            raise Miss(f"could not build case {case}")
+
+    # Draw one M7 box, and one more on M8 for the bad stack
+    import klayout.db as kdb
+
+    numbers = gds_layer_numbers(["M7", "M8"])
+    for name, layers in (("stack_good", ["M7"]), ("stack_bad", ["M7", "M8"])):
+        layout = kdb.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("stack_case")
+        for layer in layers:
+            top.shapes(layout.layer(numbers[layer], 0)).insert(kdb.Box(0, 0, 5000, 5000))
+        layout.write(os.path.join(work, f"{name}.gds"))
+    runs = [
+        (["slvt", "--odb", "good.odb"], None),
+        (["slvt", "--odb", "slvt_bad.odb"], "SLVT share"),
+        (["keepout", "--odb", "good.odb"], None),
+        (["keepout", "--odb", "keepout_bad.odb"], "inside the keep-out"),
+        (["feedpoints", "--odb", "good.odb"], None),
+        (["feedpoints", "--odb", "feed_bad.odb"], "apart"),
+        (["tracks", "--odb", "good.odb"], None),
+        (["tracks", "--odb", "tracks_bad.odb"], "grid share of M6"),
+        (["stack", "--gds", "stack_good.gds"], None),
+        (["stack", "--gds", "stack_bad.gds"], "above M7"),
+        (["stack", "--gds", platform_file("gds", "asap7sc7p5t_28_L_220121a.gds")], None),
+        (["chains", "--odb", "good.odb", "--chains", os.path.join(cases, "chains_good.txt")], None),
+        (["chains", "--odb", "good.odb", "--chains", os.path.join(cases, "chains_bad_length.txt")],
+         "flops listed"),
+        (["chains", "--odb", "chain_broken.odb", "--chains", os.path.join(cases, "chains_good.txt")],
+         "not driven by the previous stage"),
+    ]
+    failures = 0
+    for command, expected in runs:
+        result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", __file__] + command,
+                                cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        output = result.stdout
+        if expected is None:
+            good = result.returncode == 0
+            verdict = "passed as expected" if good else "FAILED, expected a pass"
+        else:
+            good = result.returncode == 1 and expected in output
+            verdict = "failed as expected" if good else "DID NOT FAIL as expected"
+        print(f"{' '.join(os.path.basename(part) for part in command):55s} {verdict}")
+        if not good:
+            failures += 1
+            print(output[-2000:])
+    if failures:
+        raise Miss(f"{failures} self-test runs went wrong")
+    print("Every layout check passed its good case and failed its bad case")
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_layout.py")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("slvt")
+    command.add_argument("--odb", required=True)
+    command.add_argument("--limit", type=float, default=SLVT_LIMIT_PCT)
+    command = commands.add_parser("keepout")
+    command.add_argument("--odb")
+    command.add_argument("--gds")
+    command.add_argument("--size", type=float, default=KEEPOUT_UM)
+    command = commands.add_parser("feedpoints")
+    command.add_argument("--odb", required=True)
+    command.add_argument("--layer", default="M7")
+    command.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    command.add_argument("--pitch", type=float, default=FEED_PITCH_UM)
+    command.add_argument("--toml")
+    command = commands.add_parser("stack")
+    command.add_argument("--gds", required=True)
+    command = commands.add_parser("tracks")
+    command.add_argument("--odb", required=True)
+    command.add_argument("--limit", type=float, default=GRID_SHARE_LIMIT_PCT)
+    command = commands.add_parser("chains")
+    command.add_argument("--odb", required=True)
+    command.add_argument("--chains", required=True)
+    command = commands.add_parser("selftest")
+    command.add_argument("--work", default="build/check_layout")
+    args = parser.parse_args()
+    checks = {"slvt": check_slvt, "keepout": check_keepout, "feedpoints": check_feedpoints,
+              "stack": check_stack, "tracks": check_tracks, "chains": check_chains,
+              "selftest": selftest}
+    print(f"check_layout {args.command}")
+    try:
+        checks[args.command](args)
+    except Miss as miss:
+        print(f"FAIL {args.command}: {miss}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"FAIL {args.command}: could not run ({type(error).__name__}: {error})")
+        sys.exit(2)
+    print(f"PASS {args.command}")
+
+
+main()
