@@ -9,6 +9,7 @@ module bin_lane
   input  logic         srst,
   input  logic         scan_en,
   input  logic         lane_start,
+  input  logic         lane_arm,
   input  logic [255:0] features,
   input  logic         lane_wake,
   input  logic         load_valid,
@@ -169,7 +170,7 @@ module bin_lane
   // take the features and shift one out each cycle
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (lane_start) begin
+      if (lane_arm) begin
         feature_queue[i] <= features[16*i +: 16];
       end else if (i < 15) begin
         feature_queue[i] <= feature_queue[i + 1];

@@ -46,6 +46,7 @@ module borax_tse
 
   // ingress outputs
   logic lane_start;
+  logic lane_arm;
   logic [2*DATA_WIDTH-1:0] lane_features;
   logic lane_wake;
   logic load_valid;
@@ -135,6 +136,7 @@ module borax_tse
     .cfg_valid     (cfg_valid),
     .credit_free   (credit_free),
     .lane_start    (lane_start),
+    .lane_arm      (lane_arm),
     .lane_features (lane_features),
     .lane_wake     (lane_wake),
     .load_valid    (load_valid),
@@ -155,6 +157,7 @@ module borax_tse
     .srst       (srst),
     .scan_en    (scan_en),
     .lane_start (lane_start),
+    .lane_arm   (lane_arm),
     .features   (lane_features[DATA_WIDTH-1:0]),
     .lane_wake  (lane_wake),
     .load_valid (load_valid),
@@ -173,6 +176,7 @@ module borax_tse
     .srst       (srst),
     .scan_en    (scan_en),
     .lane_start (lane_start),
+    .lane_arm   (lane_arm),
     .features   (lane_features[2*DATA_WIDTH-1:DATA_WIDTH]),
     .lane_wake  (lane_wake),
     .load_valid (load_valid),

@@ -21,6 +21,7 @@ module ingress
   input  logic                        credit_free,
 
   output logic                        lane_start,
+  output logic                        lane_arm,
   output logic [2*DATA_WIDTH-1:0]     lane_features,
   output logic                        lane_wake,
 
@@ -81,6 +82,9 @@ module ingress
   logic [DATA_WIDTH-1:0] beat0_data;
   logic [TAG_WIDTH-1:0] beat0_tag;
 
+  logic doc_drop_event;
+  logic load_drop_event;
+
   // classify the beat
   assign beat_taken = s_axis_tvalid & s_axis_tready;
   assign load_beat = beat_taken & s_axis_tdest;
@@ -131,9 +135,13 @@ module ingress
 
   assign lane_wake = state[0];
 
-  // hold beat 0 and its tag
+  // The lanes load their features whenever beat 1 may arrive, so that the
+  // wide load enables come from flops and not from s_axis_tvalid.
+  assign lane_arm = state[0] & s_axis_tready;
+
+  // hold beat 0 and its tag, sampled while beat 0 may arrive
   always_ff @(posedge clk) begin
-    if (beat0_taken) begin
+    if (state == EXPECT_BEAT0 && s_axis_tready) begin
       beat0_data <= s_axis_tdata;
       beat0_tag <= s_axis_tuser;
     end
@@ -166,8 +174,10 @@ module ingress
   assign load_go = load_waiting & (drain_count == '0);
   assign load_pending_next = load_waiting & ~load_go;
 
+  // Sample every beat that may be taken. A waiting load holds s_axis_tready
+  // low, so nothing overwrites it.
   always_ff @(posedge clk) begin
-    if (load_beat) begin
+    if (s_axis_tready) begin
       load_table <= beat_table;
       load_row <= beat_row;
       load_data <= s_axis_tdata;
@@ -228,16 +238,20 @@ module ingress
     end
   end
 
-  // count drops
+  // count drops one edge after the beat, off the input path
   always_ff @(posedge clk) begin
     if (srst) begin
+      doc_drop_event <= 1'b0;
+      load_drop_event <= 1'b0;
       doc_drops <= '0;
       load_drops <= '0;
     end else begin
-      if (doc_dropped) begin
+      doc_drop_event <= doc_dropped;
+      load_drop_event <= load_beat & ~load_in_range;
+      if (doc_drop_event) begin
         doc_drops <= doc_drops + 1'b1;
       end
-      if (load_beat && !load_in_range) begin
+      if (load_drop_event) begin
         load_drops <= load_drops + 1'b1;
       end
     end
