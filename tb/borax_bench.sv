@@ -28,17 +28,19 @@ module borax_bench #(
   localparam int TREES_PER_ENGINE = (TREES + ENGINES - 1) / ENGINES;
   localparam int DOC_INTERVAL = TREES_PER_ENGINE > 16 ? TREES_PER_ENGINE : 16;
   localparam int MODEL_ROWS = 2720;
-  localparam int STREAM_LINES = 1024;
+  localparam int STREAM_LINES = 2048;
   localparam int HEADER_LINES = 2;
 
   // Stream line control bits, as written by the case generator
-  localparam logic [7:0] TDEST = 8'h01;
-  localparam logic [7:0] TLAST = 8'h02;
-  localparam logic [7:0] SCORED = 8'h04;
-  localparam logic [7:0] CHECK = 8'h08;
-  localparam logic [7:0] REPEAT = 8'h10;
-  localparam logic [7:0] CORE_RESET = 8'h20;
-  localparam logic [7:0] END = 8'h80;
+  localparam logic [15:0] TDEST = 16'h0001;
+  localparam logic [15:0] TLAST = 16'h0002;
+  localparam logic [15:0] SCORED = 16'h0004;
+  localparam logic [15:0] CHECK = 16'h0008;
+  localparam logic [15:0] REPEAT = 16'h0010;
+  localparam logic [15:0] CORE_RESET = 16'h0020;
+  localparam logic [15:0] EITHER = 16'h0040;
+  localparam logic [15:0] END = 16'h0080;
+  localparam logic [15:0] LATE_RESET = 16'h0100;
 
   // Ring registers
   localparam logic [6:0] CONTROL = 7'h00;
@@ -68,11 +70,22 @@ module borax_bench #(
   real last_rise_ns = 0.0;
 
   logic [271:0] model_lines [0:4095];
-  logic [375:0] stream_lines [0:STREAM_LINES-1];
+  logic [415:0] stream_lines [0:STREAM_LINES-1];
 
   logic [63:0] expected_q [$];
   longint expected_edge_q [$];
   int expected_line_q [$];
+  bit expected_either_q [$];
+  logic [31:0] expected_other_q [$];
+  int expected_group_q [$];
+
+  // A load cut short by a core reset may be written or not, and every document after that reset must
+  // agree. Each such reset starts a group, and the first document that tells the two apart fixes it.
+  int reset_group = 0;
+  int settled_group = -1;
+  bit settled_written = 0;
+  int cut_written = 0;
+  int cut_unwritten = 0;
   string expected_stream = "";
 
   logic [31:0] gap_state = 32'h6d2b_79f5;
@@ -161,6 +174,57 @@ module borax_bench #(
 
   // Score monitor
 
+  task automatic drop_expected();
+    void'(expected_q.pop_front());
+    void'(expected_edge_q.pop_front());
+    void'(expected_line_q.pop_front());
+    void'(expected_either_q.pop_front());
+    void'(expected_other_q.pop_front());
+    void'(expected_group_q.pop_front());
+  endtask
+
+  task automatic clear_expected();
+    expected_q.delete();
+    expected_edge_q.delete();
+    expected_line_q.delete();
+    expected_either_q.delete();
+    expected_other_q.delete();
+    expected_group_q.delete();
+  endtask
+
+  task automatic push_expected(input logic [63:0] expected, input logic [31:0] other, input bit either,
+                               input longint beat0_edge, input int line, input string name);
+    expected_q.push_back(expected);
+    expected_other_q.push_back(other);
+    expected_either_q.push_back(either);
+    expected_edge_q.push_back(beat0_edge);
+    expected_line_q.push_back(line);
+    expected_group_q.push_back(reset_group);
+    expected_stream = name;
+  endtask
+
+  // Accept the score with the load written or not, as the first document of the group decided.
+  task automatic check_either();
+    bit written;
+    if (score_data[63:32] != expected_q[0][63:32] ||
+        (score_data[31:0] != expected_q[0][31:0] && score_data[31:0] != expected_other_q[0]))
+      fail($sformatf("%s line %0d: expected tag %h score %h (load written) or %h (not written), seen tag %h score %h",
+                     expected_stream, expected_line_q[0], expected_q[0][63:32], expected_q[0][31:0],
+                     expected_other_q[0], score_data[63:32], score_data[31:0]));
+    written = score_data[31:0] == expected_q[0][31:0];
+    if (settled_group != expected_group_q[0]) begin
+      settled_group = expected_group_q[0];
+      settled_written = written;
+      if (written) cut_written++;
+      else cut_unwritten++;
+    end else if (written != settled_written) begin
+      if (written) fail($sformatf("%s line %0d: scored with the load written, after an earlier document without it",
+                                  expected_stream, expected_line_q[0]));
+      else fail($sformatf("%s line %0d: scored without the load, after an earlier document with it written",
+                          expected_stream, expected_line_q[0]));
+    end
+  endtask
+
   // Outputs are sampled at the falling edge, where they hold what the next rising edge will see.
   always @(negedge clk) begin
     if (core_monitor_on) begin
@@ -177,7 +241,8 @@ module borax_bench #(
         if (score_valid) begin
           if (expected_q.size() == 0)
             fail($sformatf("unexpected score: tag %h score %h", score_data[63:32], score_data[31:0]));
-          if (score_data != expected_q[0])
+          if (expected_either_q[0]) check_either();
+          else if (score_data != expected_q[0])
             fail($sformatf("%s line %0d: expected tag %h score %h, seen tag %h score %h",
                            expected_stream, expected_line_q[0], expected_q[0][63:32], expected_q[0][31:0],
                            score_data[63:32], score_data[31:0]));
@@ -186,9 +251,7 @@ module borax_bench #(
             if (cycle - expected_edge_q[0] > latency_max) latency_max = cycle - expected_edge_q[0];
           end
           if (score_ready) begin
-            void'(expected_q.pop_front());
-            void'(expected_edge_q.pop_front());
-            void'(expected_line_q.pop_front());
+            drop_expected();
             scores_taken++;
             score_shown = 0;
             score_stalled = 0;
@@ -274,9 +337,7 @@ module borax_bench #(
     rst_n = 0;
     dropped = expected_q.size();
     if (in_flight && dropped == 0) fail("core reset: no score was in flight, so none is seen dropped");
-    expected_q.delete();
-    expected_edge_q.delete();
-    expected_line_q.delete();
+    clear_expected();
     #0.01;
     if (s_axis_tready) fail("s_axis_tready did not fall at once with rst_n");
     if (score_valid) fail("score_valid did not fall at once with rst_n");
@@ -470,7 +531,7 @@ module borax_bench #(
     for (int index = 0; index < STREAM_LINES; index++) stream_lines[index] = '0;
     $readmemh(path, stream_lines);
     lines = 0;
-    while (lines < STREAM_LINES && (stream_lines[lines][359:352] & END) == 0) lines++;
+    while (lines < STREAM_LINES && (stream_lines[lines][399:384] & END) == 0) lines++;
     if (lines == STREAM_LINES) fail($sformatf("%s has no end line", path));
   endtask
 
@@ -499,9 +560,10 @@ module borax_bench #(
   // Play one stream. Tags are flipped by tag_flip, so that a stream can be replayed with fresh tags.
   // With stoppable set, the stream ends at the next document once traffic_stop is raised.
   task automatic play(input string name, input logic [31:0] tag_flip, input bit stoppable);
-    logic [375:0] line;
+    logic [415:0] line;
     logic [15:0] gap;
-    logic [7:0] control;
+    logic [15:0] control;
+    logic [31:0] other;
     logic [63:0] expected;
     logic [31:0] user;
     logic [255:0] data;
@@ -509,16 +571,19 @@ module borax_bench #(
     longint accepted_at;
     longint beat0_edge;
     longint scores_before;
+    int cuts_before;
     int lines;
     int count;
     read_stream(name, lines);
+    cuts_before = cut_written + cut_unwritten;
     $display("bench: stream %s, %0d lines", name, lines);
     beat0_edge = 0;
     scores_before = scores_taken;
     for (int index = 0; index < lines; index++) begin
       line = stream_lines[index];
-      gap = line[375:360];
-      control = line[359:352];
+      gap = line[415:400];
+      control = line[399:384];
+      other = line[383:352];
       expected = line[351:288];
       user = line[287:256];
       data = line[255:0];
@@ -555,11 +620,17 @@ module borax_bench #(
         document_open = (control & (TDEST | TLAST)) == 0;
       end
 
+      // Reset the core a set number of cycles after the load beat was taken
+      if ((control & LATE_RESET) != 0) begin
+        drive_idle();
+        for (int step = 0; step < int'(expected[15:8]); step++) next_cycle();
+        reset_group++;
+        core_reset(int'(expected[7:0]), 0);
+      end
+
       if ((control & SCORED) != 0) begin
-        expected_q.push_back({expected[63:32] ^ tag_flip, expected[31:0]});
-        expected_edge_q.push_back(beat0_edge);
-        expected_line_q.push_back(index + HEADER_LINES + 1);
-        expected_stream = name;
+        push_expected({expected[63:32] ^ tag_flip, expected[31:0]}, other, (control & EITHER) != 0, beat0_edge,
+                      index + HEADER_LINES + 1, name);
         docs_admitted++;
         if (timing_on) begin
           if (first_doc_edge < 0) begin
@@ -574,6 +645,9 @@ module borax_bench #(
     drive_idle();
     wait_drained(name);
     $display("bench: stream %s done, %0d scores checked", name, scores_taken - scores_before);
+    if (cut_written + cut_unwritten != cuts_before)
+      $display("bench: of the loads cut short by a core reset, %0d were written and %0d were not, as every later document agreed",
+               cut_written, cut_unwritten);
   endtask
 
   task automatic traffic();
@@ -712,6 +786,19 @@ module borax_bench #(
     ring_read(DOC_DROPS, 8'd3);
     ring_read(LOAD_DROPS, 8'd2);
 
+    $display("bench: the core keeps ENABLE = 0 while the ring node is held in reset");
+    ring_write(CONTROL, 8'h00);
+    expect_stopped(20, "ENABLE = 0 before a long ring reset");
+    ring_claim();
+    beats_forbidden = 1;
+    ring_reset(SETTLE_RING_CYCLES);
+    beats_forbidden = 0;
+    expect_traffic("ENABLE default after a long ring reset");
+    ring_wait(RING_RELEASE_EDGES + 2);
+    ring_follow = 1;
+    ring_busy = 0;
+    ring_read(CONTROL, 8'h01);
+
     $display("bench: ring reset after two ENABLE writes delivers ENABLE = 1");
     ring_write(CONTROL, 8'h01);
     ring_write(CONTROL, 8'h00);
@@ -761,6 +848,43 @@ module borax_bench #(
     beats_forbidden = 0;
     ring_write(CONTROL, 8'h01);
     expect_traffic("ENABLE = 1 after core reset");
+  endtask
+
+  // The core leaves reset only with a fresh copy of CONTROL, which cannot come while the ring node is in reset.
+  task automatic core_reset_ring_held();
+    logic [415:0] first;
+    logic [415:0] second;
+    longint accepted_at;
+    longint beat0_edge;
+    int lines;
+    $display("bench: core reset while the ring node is held in reset, a document offered throughout");
+    read_stream("workload", lines);
+    first = stream_lines[0];
+    second = stream_lines[1];
+    ring_claim();
+    ring_next();
+    ring_follow = 0;
+    ring_rst_n = 0;
+    ring_wait(4);
+    core_reset(6, 0);
+    drive_beat(0, 0, first[287:256] ^ 32'he000_0000, first[255:0]);
+    for (int count = 0; count < 400; count++) begin
+      @(negedge clk);
+      if (s_axis_tready) fail("s_axis_tready rose after a core reset while the ring node was in reset");
+      next_cycle();
+    end
+    ring_next();
+    ring_rst_n = 1;
+    wait_accept(beat0_edge);
+    send(0, 1, second[287:256], second[255:0], accepted_at);
+    push_expected({second[351:320] ^ 32'he000_0000, second[319:288]}, 0, 0, beat0_edge, HEADER_LINES + 2, "workload");
+    drive_idle();
+    wait_drained("document after the ring release");
+    ring_wait(RING_RELEASE_EDGES + 2);
+    ring_follow = 1;
+    ring_busy = 0;
+    ring_read(CONTROL, 8'h01);
+    $display("bench: the document waited for the ring release and was scored");
   endtask
 
   // Figures of the sustained workload
@@ -915,6 +1039,7 @@ module borax_bench #(
             traffic_stop = 1;
           end
         join
+        core_reset_ring_held();
       end
       "engines": begin
         timing_on = 1;
