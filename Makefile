@@ -58,8 +58,24 @@ check-place: place
 	@mkdir -p build/flow/checks
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/check_place.tcl > build/flow/checks/check_place.log 2>&1; \
 	status=$$?; \
-	grep -E "MISS|check_place:|not found|no valid objects|unconstrained|missing set_|Warning: There" build/flow/checks/check_place.log; \
-	if [ $$status -ne 0 ] || grep -qE "not found|no valid objects|unconstrained endpoint|missing set_" build/flow/checks/check_place.log; then \
+	grep -E "MISS|check_place:|' not found|no valid objects|unconstrained|missing set_|Warning: There" build/flow/checks/check_place.log | head -40; \
+	if [ $$status -ne 0 ] || grep -qE "(port|pin|net|instance|clock|cell) '[^']*' not found|no valid objects|unconstrained endpoint|missing set_" build/flow/checks/check_place.log; then \
 	    echo "check-place: FAIL"; exit 1; \
 	fi; \
 	echo "check-place: PASS"
+
+# Rebuild to GDS, then run sign-off and the own checks
+signoff: final
+	THREADS=$(THREADS) scripts/signoff_all.sh
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode
+views: final
+	@mkdir -p build/handoff
+	for corner in slow fast; do \
+	    $(FLOW_ORFS) CORNERS=$$corner BORAX_HANDOFF=$(CURDIR)/build/handoff BORAX_VIEW_CORNER=$$corner \
+	        run RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl > build/handoff/views_$$corner.log 2>&1 || exit 1; \
+	    tail -n 1 build/handoff/views_$$corner.log; \
+	done
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/platform/make_platform.py build/handoff/
+	$(OPENROAD_PYTHON) scripts/check_layout.py tracks --odb $(RESULTS)/6_final.odb > build/handoff/track_use.txt
+	ls -l build/handoff

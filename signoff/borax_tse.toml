@@ -45,3 +45,21 @@ workload = "test=workload"
 # leave the model load out of the activity
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# both resets assert at once and release through their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, each released by a reset synchronizer on its own clock"
+
+# four-phase handshakes of the configuration and status crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.cfg_req", "u_config_ring.cfg_ack", "u_config_ring.status_req", "u_config_ring.status_ack"]
+reason = "request and acknowledge levels, each through a two-flop synchronizer"
+
+# the held words change only while their request is low
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.cfg_hold", "u_config_ring.status_hold"]
+reason = "held from before the request rises until the acknowledge falls, and copied on the edge the synchronized request is first seen high"

@@ -53,21 +53,31 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # Keep its hold check at the launch edge.
     set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # scan_en is timed against clk, so the clk to ring_clk crossing bound would hold it to one core
+    # period at the ring's scan flops. Leave that setup to the shift mode, which times it against ring_clk.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Scan chains 0 to 6 on clk, chain 7 on ring_clk
-# The scan ports carry nothing in this mode, but the scan flops time SI whatever scan_en holds.
-# Chains 0 to 6 take the core port budget here, and the shift mode holds every chain to its own.
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_side -max 400 $core_chain_inputs
-set_input_delay {*}$core_side -min 0 $core_chain_inputs
-set_output_delay {*}$core_side -max 400 $core_chain_outputs
-set_output_delay {*}$core_side -min 0 $core_chain_outputs
-set_input_delay {*}$ring_side -max 4000 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_side -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[7]}]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # The scan ports carry data only in shift, which holds them to their own budgets. With scan_en
+    # at 0 their paths still exist, because the scan flops time SI whatever SE holds.
+    set_false_path -from [get_ports {scan_in[*]}]
+    # Same for the chain ends.
+    set_false_path -to [get_ports {scan_out[*]}]
+} else {
+    # In the flow the chains take the port budgets, so that their ends get hold repair.
+    set_input_delay {*}$core_side -max 400 $core_chain_inputs
+    set_input_delay {*}$core_side -min 0 $core_chain_inputs
+    set_output_delay {*}$core_side -max 400 $core_chain_outputs
+    set_output_delay {*}$core_side -min 0 $core_chain_outputs
+    set_input_delay {*}$ring_side -max 4000 [get_ports {scan_in[7]}]
+    set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$ring_side -max 4000 [get_ports {scan_out[7]}]
+    set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[7]}]
+}
 
 # Resets
 set_input_delay {*}$core_side 0 [get_ports rst_n]

@@ -9,3 +9,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# Join the supplies of the repair buffers
+global_connect

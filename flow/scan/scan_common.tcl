@@ -80,3 +80,21 @@ proc scan::clock_root {iterm} {
   set root_of_net($start) $root
   return $root
 }
+
+# Put a buffer from net input to net output beside a port
+proc scan::port_buffer {block name port input output} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+
+  set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}

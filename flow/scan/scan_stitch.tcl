@@ -142,6 +142,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     utl::error FLW 914 "Port scan_in\[$chain\] or scan_out\[$chain\] is missing."
   }
   set previous [scan::port_net $block $in_port]
+
+  # Buffer the port, as every switching port must be
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  scan::port_buffer $block "scan_in_buffer_$chain" $in_port $previous $buffered
+  set previous $buffered
   foreach name [lindex $chains $chain] {
     set inst [$block findInst $name]
     [$inst findITerm SI] connect $previous
@@ -168,8 +173,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     scan::remove_dangling $old_net
   }
-  $out_port connect $previous
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $out_port connect $buffered
+  scan::port_buffer $block "scan_out_buffer_$chain" $out_port $previous $buffered
 }
+
+# Join the supplies of the port buffers and of the buffers that timing-driven
+# placement added
+global_connect
 
 # Write the chain report
 if {[info exists ::env(SCAN_CHAINS_REPORT)]} {
