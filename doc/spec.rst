@@ -759,9 +759,11 @@ load enables of the output register and the queue pop.
 Size
 ====
 
-The cell counts are estimates from the widths of the registers and from the
-select points (about 2,600 cells each engine). The first synthesis fills in
-its column.
+The estimates come from the widths of the registers and from the select points
+(about 2,600 cells each engine). The first synthesis column maps each module
+alone to the LVT library at the 909 ps target (run 01 in ``runs/``). The flow's
+flat synthesis of the whole block gives 60,670 cells, 55,007 of them without
+buffers, because its script maps for delay over three threshold flavours.
 
 .. list-table::
    :header-rows: 1
@@ -770,27 +772,30 @@ its column.
    * - Unit
      - Cells (estimate)
      - First synthesis
-   * - Ingress and load bus
+   * - Ingress, load register and four load stages
      - 5,000
-     -
+     - 3,459
    * - Binner, two lanes
      - 5,000
-     -
+     - 6,820
    * - Code buffer and bus repeaters
      - 3,500
-     -
+     - 2,782
    * - Tree engines, eight
      - 36,000
-     -
+     - 35,560
    * - Adder tree, egress, ring
      - 2,500
-     -
+     - 2,308
    * - Synthesized total
      - 52,000
-     -
+     - 50,929
    * - Clock tree, hold and repair buffers after placement
      - 4,000 to 8,000
-     -
+     - see the run records
+
+``ENGINES`` is 8. Six or seven engines would miss the interval of 16 cycles and
+need 22 or 23 SRAMs, and nine or ten would move the count further from 50,000.
 
 Engine count
 ============
