@@ -39,7 +39,7 @@ Plan review
      - serious
      - Each gate opens one edge ahead of its unit's work and for table writes
        to its unit. No row is held through an idle period.
-     - ``loads``, ``idle_gaps``
+     - ``loads``, ``gaps``
    * - R3
      - Beat 0 on edge 0, beat 1 on edge 2 and the next document on edges 16
        and 17. Lane 0 writes the next document's code 0 over the first
@@ -47,7 +47,7 @@ Plan review
      - serious
      - Beat 0 waits in the document buffer, and both lanes start on the edge
        that accepts beat 1.
-     - ``idle_gaps``
+     - ``gaps``
    * - R4
      - A one-beat document before a load never makes its last read, and the
        load waits forever. A three-beat document pairs all later beats
@@ -72,7 +72,7 @@ Plan review
      - serious
      - ACC_W = 16 + clog2(TPE), a 9-bit row field in ``s_axis_tuser[8:0]``,
        and zero for slots of tree 128 and above.
-     - ``leaf_extremes``, ``tests/run_engines.sh``
+     - ``extremes``, ``tests/run_engines.sh``
    * - R7
      - In RVT at SS the select path takes about 878 ps against 840 ps, and
        SLVT cannot repair it because the select points are about 40% of the
@@ -114,7 +114,7 @@ Plan review
      - minor
      - The interface document states the cost, and the ``workload`` run
        contains no loads. S2 corrects the drain.
-     - ``workload``, ``load_order``
+     - ``workload``, ``loads``
    * - R13
      - A Gray-coded status counter tears when a core reset clears it
        asynchronously to ``ring_clk``.
@@ -184,7 +184,7 @@ before the RTL was written.
      - Fixed. A load reaches the load bus only on an edge
        A >= S_last + TPE + 23, edge 40 when the last document's beat 0 was on
        edge 0 at eight engines. Its first engine write is on edge 43.
-     - ``load_order``
+     - ``loads``
    * - S3
      - A load to a coarse table writes the macro on edge A + 2. A document
        whose lanes start on edge A + 1 or A + 2 reads row 0 on or before the
@@ -197,8 +197,9 @@ before the RTL was written.
        synchronous reset never clocks the unit's macro input registers, and a
        write enable left high writes again when the gate next opens.
      - serious
-     - Fixed. The gates are forced open while the synchronous reset copy is
-       asserted, which clears the write enables and addresses.
+     - Fixed. The gates are forced open from the second cycle of the
+       synchronous reset copy, which lasts at least two cycles and clears the
+       write enables and addresses.
      - ``core_reset``
    * - S5
      - With a single toggle, whether a ring reset is seen by the core depends

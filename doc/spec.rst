@@ -387,16 +387,21 @@ the adder tree, the egress and the ring run on free clocks.
    * - Gate
      - Open while any of these holds
    * - Lane
-     - ``srst``, beat 0 held (``lane_wake``), lane busy from S to its last fine
+     - ``srst`` (from its second cycle), beat 0 held (``lane_wake``), lane busy from S to its last fine
        read, the load bus addressing one of the lane's tables, a write pending
        in the lane's wrapper registers
    * - Engine
-     - ``srst``, slot load on the next edge (``doc_start``), walk in progress,
+     - ``srst`` (from its second cycle), slot load on the next edge (``doc_start``), walk in progress,
        the column's load bus addressing one of the engine's tables, a write
        pending in the engine's wrapper registers
 
 The gates are forced open while ``srst`` is asserted, to let the synchronous
-reset clear the write enables and addresses behind them. No table row is held
+reset clear the write enables and addresses behind them. Each unit takes
+``srst`` into a register of its own for this, so the gate opens from the
+second cycle of the reset. A clock gate is clocked about a tree's depth (300 ps)
+ahead of its unit's registers, and the reset's own buffer tree would not fit in
+what is left of the cycle. ``srst`` lasts at least two cycles, so every gated
+register sees at least one edge with ``srst`` asserted. No table row is held
 through an idle period and reused. A document after a load or a long gap reads
 the macros afresh.
 
@@ -892,30 +897,35 @@ and each ring read with the model. Its runs are selected with
      - ``score_ready`` always high, toggling every cycle, random, and held low
        for 100 cycles. Each score is taken exactly once and in order
    * - ``loads``
-     - loads the whole model while idle, and scores a document right after a
-       load to each of the 20 tables
+     - loads the whole model while idle, scores a document after a long idle
+       gap and right after a load to each of the 20 tables, updates a table
+       straight after a document (which keeps the old contents), loads one row
+       twice, and alternates documents and loads
    * - ``malformed``
-     - one-beat, three-beat and interrupted documents, a missing ``tlast``, and
-       loads to missing tables and rows. Every good document around them is
-       scored and the drop counters match
-   * - ``idle_gaps``
-     - random idle cycles between beats and between documents, and long idle
-       gaps with all gates closed
+     - one-beat, three-beat and interrupted documents, a four-beat packet with
+       ``tlast`` only on its last beat, and loads to missing tables and rows.
+       Every good document around them is scored and the drop counters match
+   * - ``gaps``
+     - random idle cycles between beats and between documents, with
+       ``score_ready`` random (run twice, with two seeds)
+   * - ``random``
+     - documents, loads, malformed packets and out-of-range loads mixed at
+       random, with random gaps and ``score_ready``
+   * - ``extremes``
+     - all leaves 32767 (score 4,194,176) and all -32768 (score -4,194,304),
+       extreme boundaries and thresholds
    * - ``ring``
      - reads and writes of each register, other nodes' frames and short
        frames, and ENABLE written 0 and 1 during traffic
-   * - ``core_reset``
-     - a core reset alone in mid-traffic and during loads, and a beat offered
-       in the first cycle after it
    * - ``ring_reset``
      - a ring reset alone in mid-traffic and in mid-frame, after ENABLE was
-       written 0, and a frame on the first edge after it
-   * - ``leaf_extremes``
-     - all leaves 32767 (score 4,194,176) and all -32768 (score -4,194,304),
-       extreme boundaries and thresholds
-   * - ``load_order``
-     - loads right after documents and documents right after loads, and two
-       loads to the same row
+       written 0 and held for 40 ring cycles, and a frame on the first edge
+       after it
+   * - ``core_reset``
+     - a core reset alone in mid-traffic, loads cut short by a core reset at
+       every offset up to their write edge (each later document must match the
+       old or the new row, consistently), a core reset while the ring is held
+       in reset, and a beat offered in the first cycle after it
 
 The ``workload`` run prints ``FIGURE doc_interval_cycles`` (mean cycles between
 accepted documents) and ``FIGURE latency_cycles`` (the largest latency from

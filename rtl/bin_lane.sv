@@ -60,6 +60,7 @@ module bin_lane
 
   logic gated_clk;
   logic gate_enable;
+  logic reset_gate;
 
   logic coarse_hit;
   logic fine_hit;
@@ -112,8 +113,15 @@ module bin_lane
     end
   end
 
+  // The clock gate is clocked a tree's depth ahead of the unit's registers, so
+  // keep the reset's wide buffer tree off its enable. A registered copy opens the
+  // gate from the reset's second cycle, and the reset lasts at least two.
+  always_ff @(posedge clk) begin
+    reset_gate <= srst;
+  end
+
   // open the gate one edge ahead of every read, register and write
-  assign gate_enable = srst
+  assign gate_enable = reset_gate
                      | lane_wake
                      | coarse_read_valid
                      | coarse_row_valid

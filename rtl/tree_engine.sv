@@ -47,6 +47,7 @@ module tree_engine
 
   logic gated_clk;
   logic gate_enable;
+  logic reset_gate;
 
   logic top_hit;
   logic subtree_hit;
@@ -133,8 +134,15 @@ module tree_engine
     end
   end
 
+  // The clock gate is clocked a tree's depth ahead of the unit's registers, so
+  // keep the reset's wide buffer tree off its enable. A registered copy opens the
+  // gate from the reset's second cycle, and the reset lasts at least two.
+  always_ff @(posedge clk) begin
+    reset_gate <= srst;
+  end
+
   // open the gate one edge ahead of the walk and of every write
-  assign gate_enable = srst
+  assign gate_enable = reset_gate
                      | doc_start
                      | (|walk_valid)
                      | top_hit
