@@ -64,6 +64,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BORAX_ROOT)/flow/hooks/report_place
 # Clock tree
 # Port budgets count from the built tree, so timing repair runs in the hook after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Balance the levels behind the ten clock gates against the free tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export PRE_CTS_TCL = $(BORAX_ROOT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(BORAX_ROOT)/flow/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
