@@ -11,7 +11,7 @@ REPORTS = build/flow/reports/asap7/borax_tse/base
 FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
 
-.PHONY: test ci model-test cases bench function engines xprop selftest early check-chains signoff views
+.PHONY: test ci model-test cases bench function engines xprop selftest early check-chains check-place signoff views picture
 
 # The test command: what CI runs
 test ci:
@@ -79,3 +79,18 @@ views: final
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/platform/make_platform.py build/handoff/
 	$(OPENROAD_PYTHON) scripts/check_layout.py tracks --odb $(RESULTS)/6_final.odb > build/handoff/track_use.txt
 	ls -l build/handoff
+
+# The README's picture, from the latest placed or routed database
+PICTURE_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
+PICTURE_LEFS = $(subst $(SPACE),$(COMMA),$(strip $(FLOW_PLATFORM)/lef/asap7_tech_m7.lef \
+	$(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef))
+SPACE := $(empty) $(empty)
+COMMA := ,
+
+picture:
+	@mkdir -p build/picture
+	echo "read_db $(PICTURE_DB); write_def build/picture/layout.def" > build/picture/write_def.tcl
+	openroad -no_splash -exit build/picture/write_def.tcl > build/picture/write_def.log
+	klayout -zz -r scripts/layout_picture.py -rd source=build/picture/layout.def -rd lefs=$(PICTURE_LEFS) \
+	    -rd out=doc/layout.png -rd width=640 -rd height=540

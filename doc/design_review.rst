@@ -80,21 +80,22 @@ Plan review
      - serious
      - LVT is the primary flavour (about 700 ps). The fallback is a copy of the
        code slots in each engine column (latency 52).
-     - placed timing run
+     - runs 04 and 07 (placed timing, select and lane paths, SLVT share)
    * - R8
      - The coarse row, 15 compares, a 15-input count and the fine address pins
        80 um away add up to about 920 ps in RVT.
      - serious
      - The coarse index is registered, and the fine table samples one edge
        later.
-     - placed timing run
+     - runs 04 and 07 (lane paths)
    * - R9
      - The 4,276 macro inputs need 50 ps of hold, and a fast-corner
        clock-to-output of 38 ps leaves up to 20 ps short with ideal clocks.
      - serious
-     - Each macro is clocked ahead of the registers at its pin edge, and hold
-       and repair buffers are budgeted (4,000 to 8,000 cells).
-     - post-tree hold run
+     - Planned: each macro is clocked ahead of the registers at its pin edge.
+       Not built yet. The tree clocks each macro with its input registers, and
+       hold repair buffers the inputs instead. This is open.
+     - run 08 (hold at FF after the tree, hold buffers, macro clock arrival)
    * - R10
      - Channels of 8.5 um give 546 vertical tracks for 660 nets at the top
        table's edge. A north row of macros needs 312.1 um of a 313.7 um
@@ -102,7 +103,7 @@ Plan review
      - serious
      - Macros stand in north-south columns with 20 to 25 um channels at every
        pin edge. The outline is the larger of the area and the columns.
-     - global route of the trial floorplan, utilization report
+     - run 03 (global route, congestion, utilization)
    * - R11
      - Unused walk slots at counts other than eight add leaves that no load
        writes.
@@ -137,24 +138,25 @@ Plan review
      - The drop budget counted only the macros' power.
      - minor
      - The grid is sized for at least 65 mW.
-     - global route of the trial floorplan, with its grid and static drop
+     - the grid check of run 03. The static drop waits for the full sign-off run
    * - R17
      - The code buffer's cell count left out the bus repeaters.
      - minor
      - Added to the size table.
-     - utilization report, cell count
+     - run 01 (cell count by unit)
    * - R18
      - Utilization was counted over the core less the keep-out, unlike
        sign-off's figure.
      - minor
      - Counted as sign-off counts it.
-     - utilization report
+     - run 03 and ``scripts/check_floorplan.py``
 
-Micro-architecture review
-=========================
+Second review
+=============
 
-The micro-architecture that the RTL follows was reviewed in the same way
-before the RTL was written.
+The plan was reviewed a second time by reading it against the requirements,
+with nothing run. Each case below held for the plan. Its outcome in this
+design and the test that covers it are given.
 
 .. list-table::
    :header-rows: 1

@@ -412,8 +412,11 @@ rule says the order is free, the testbench must accept either outcome.
        of a drop it falls on is free.
    * - A core reset and a load in flight
      - A load beat accepted before ``rst_n`` fell is written whole or not at
-       all, and a row that is not written keeps its old contents. Which of the
-       last loads are written is free, and you reload them after such a
+       all, and a row that is not written keeps its old contents. No other row
+       changes. A load is certain to be written only when it was accepted at
+       least TPE + 26 cycles (42 at eight engines) before ``rst_n`` fell,
+       because a load may wait that long for a document to drain. Which of the
+       later loads are written is free, and you reload them after such a
        reset.
 
 The ingress enforces the load rules by delaying the load with

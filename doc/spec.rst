@@ -727,14 +727,15 @@ SLVT cannot repair it because the select points are about 40% of the cells
 slots are copied into each engine column for one more cycle of latency.
 
 An SRAM read takes 240 ps with the derate and goes straight into a register
-beside the pins (about 310 ps with wire and setup). Each macro is clocked ahead
-of the registers that drive its inputs. The lead must be at least 25 ps, which
-is the 50 ps input hold with its 10% derate, plus 8 ps of hold uncertainty, less
-the fastest clock-to-output of those registers at the fast corner (about 38 ps
-with the load of a macro pin, estimate). The paths into the macro have several
-hundred picoseconds of setup slack and can give up the lead. It saves hold
-buffers on 4,276 macro inputs, and the flow checks the macros' clock arrival
-after the tree.
+beside the pins (about 310 ps with wire and setup). The plan clocks each macro
+ahead of the registers that drive its inputs. The lead must be at least 25 ps,
+which is the 50 ps input hold with its 10% derate, plus 8 ps of hold
+uncertainty, less the fastest clock-to-output of those registers at the fast
+corner (about 38 ps with the load of a macro pin, estimate). The paths into the
+macro have several hundred picoseconds of setup slack and can give up the lead,
+and it would save hold buffers on 4,276 macro inputs. The flow does not build
+the lead yet. The tree clocks each macro with its input registers, and hold
+repair buffers the macro inputs instead (see the run records).
 
 .. list-table::
    :header-rows: 1

@@ -59,24 +59,23 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Scan chains 0 to 6 on clk, chain 7 on ring_clk
+# The chains take the port budgets here too, so that their ends get hold repair in the flow.
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_side -max 400 $core_chain_inputs
+set_input_delay {*}$core_side -min 0 $core_chain_inputs
+set_output_delay {*}$core_side -max 400 $core_chain_outputs
+set_output_delay {*}$core_side -min 0 $core_chain_outputs
+set_input_delay {*}$ring_side -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_side -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[7]}]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # The scan ports carry data only in shift, which holds them to their own budgets. With scan_en
     # at 0 their paths still exist, because the scan flops time SI whatever SE holds.
     set_false_path -from [get_ports {scan_in[*]}]
     # Same for the chain ends.
     set_false_path -to [get_ports {scan_out[*]}]
-} else {
-    # In the flow the chains take the port budgets, so that their ends get hold repair.
-    set_input_delay {*}$core_side -max 400 $core_chain_inputs
-    set_input_delay {*}$core_side -min 0 $core_chain_inputs
-    set_output_delay {*}$core_side -max 400 $core_chain_outputs
-    set_output_delay {*}$core_side -min 0 $core_chain_outputs
-    set_input_delay {*}$ring_side -max 4000 [get_ports {scan_in[7]}]
-    set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[7]}]
-    set_output_delay {*}$ring_side -max 4000 [get_ports {scan_out[7]}]
-    set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[7]}]
 }
 
 # Resets

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the SS corner with 5% derates and the specification's uncertainty, and hold at
+the FF corner. "Ideal" means before the clock tree. Cells are standard cells
+without fill, taps included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+   * - 01 first synthesis
+     - ``d861388``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 60,670
+   * - 02 routability placement
+     - ``d861388``
+     - global placement, stopped
+     -
+     -
+     -
+     - 0.46 (placer)
+     -
+     -
+   * - 03 placement, no scan
+     - ``d861388``
+     - global route
+     - 0.0 (ideal)
+     - 0.0
+     - -0.7 (ideal)
+     - 0
+     -
+     - 66,023
+   * - 04 placement with scan
+     - ``d861388``
+     - placement
+     - -4.3 (ideal)
+     - -146
+     - -0.2 (ideal)
+     -
+     -
+     - 66,435
+   * - 05 first clock tree
+     - ``d861388``
+     - clock tree, stopped in repair
+     - -73.9
+     - -6,721
+     -
+     -
+     -
+     -
+   * - 06 bench and mutants
+     - ``ff1966c``
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 07 gate enables
+     - ``ff1966c``
+     - clock tree, stopped in repair
+     - -57.6
+     - -13,505
+     -
+     -
+     -
+     - 65,626

@@ -1,0 +1,77 @@
+# Borax-TSE
+
+Borax-TSE is the tree scorer tile of a 32-tile ranking inference chip. It bins
+the 32 features of each document, walks a forest of 128 gradient-boosted trees
+of depth six through eight tree engines and 20 SRAMs, and returns a 32-bit
+score with the document's tag. It takes one document every 16 cycles of its
+1.1 GHz clock and is built in the ASAP7 PDK with the metal stack cut at M7.
+
+![Borax-TSE after placement](doc/layout.png)
+
+## Status
+
+The block is **not signed off**. The RTL, the testbench, the reference model and
+the flow through placement are complete at full size, and CI holds them to the
+specification's function, floorplan and constraint targets. The clock tree,
+routing and the full sign-off run are the open work.
+
+STATUS_PLACEHOLDER
+
+RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
+needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
+## Targets and results
+
+RESULTS_PLACEHOLDER
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make test
+
+It runs the reference model's own tests, checks that the generated cases match
+their generator, runs the testbench, coverage and mutants through the sign-off
+command, simulates the design at 6 and 10 engines, runs the four-state reset
+simulation and the self-tests of the project's own checks, takes the flow
+through global placement, checks the placed design (constraints that match
+nothing, unconstrained endpoints, macro legality, supply pins), runs
+`signoff run --early` on it, and holds it to its floorplan and scan targets.
+It ends with `N passed, N failed` and takes about 50 minutes on 8 threads.
+
+    make signoff
+
+rebuilds the block from this checkout to GDS and runs the sign-off command and
+the project's own checks on it (scan shift simulation, four-state reset
+simulation, SLVT share, keep-out, feed-point pitch, layers above M7, track use
+on M5 to M7, scan chains). It takes several hours and runs outside CI.
+`make synth`, `floorplan`, `place`, `place-timing`, `cts`, `route` and `final`
+stop at a stage, and each stage reruns when the content of its inputs changes.
+`make views` writes the hand-off views (GDS, LEF, Liberty for the slow and fast
+corners, netlist, SPEF, the SDC of each mode, the stack script and the M5 to M7
+track table) into `build/handoff/`.
+
+`build/` holds every generated file and may be a link to a folder elsewhere.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the sign-off of
+record (only `SIGNOFF PASS` signs the block off), OpenROAD-flow-scripts with
+OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and
+Python 3. The ASAP7 PDK comes from the OpenROAD-flow-scripts platform, and
+`flow/platform/make_platform.py` derives the M1 to M7 stack from it at build
+time. No file of the PDK is kept here.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the design, one module per file, and the macro wrappers |
+| `models/` | behavioural models of the three SRAM macros |
+| `model/` | the Python reference model and the case generator |
+| `tb/`, `tests/` | the testbench, its cases, and the short checks |
+| `flow/` | platform script, constraints, floorplan, power grid, scan and flow settings |
+| `scripts/` | the project's own checks, the picture and the CI steps |
+| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
