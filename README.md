@@ -8,6 +8,8 @@ score with the document's tag. It takes one document every 16 cycles of its
 
 ![Borax-TSE after placement](doc/layout.png)
 
+The picture (from `make picture`, run 08 after placement) shows the standard-cell rows in green, the SRAM columns in black, the M6 and M7 straps in red and yellow, and the monitor keep-out at the north-east corner.
+
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the reference model and
@@ -15,14 +17,52 @@ the flow through placement are complete at full size, and CI holds them to the
 specification's function, floorplan and constraint targets. The clock tree,
 routing and the full sign-off run are the open work.
 
-STATUS_PLACEHOLDER
+What is closed:
+
+- Function at the ports. The testbench's eleven runs pass on the RTL, with
+  100% of lines and branches covered and 28 of 30 and 17 of 20 mutants caught
+  (commit `c5cbbdc`). The design also runs at 6 and 10 engines.
+- The trial netlist. Placement with scan flops, clock gates, 5% OCV and the
+  specification's uncertainty is within 5 ps of the 909 ps clock at the slow
+  corner (run 08), and the floorplan routes globally without overflow.
+- CI holds the placed design to its constraints, floorplan and scan targets.
+
+What is open:
+
+- Hold after the tree, on the scan inputs of flops whose chain neighbour sits
+  on another clock branch (run 08).
+- Detailed routing, the full sign-off run and the project's own checks on the
+  routed block. No setup, hold, IR-drop, DRC or LVS figure has been signed off.
+- The macros' early clock, planned against SRAM input hold, is not built.
+  Hold buffers stand in for it.
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-RESULTS_PLACEHOLDER
+Figures come from the run records in `runs/` (run and commit named), or from
+the testbench on commit `c5cbbdc`. Timing is at SS, 0.63 V, 100 C with 5% OCV
+and the specification's uncertainty, with estimated parasitics until the
+sign-off run extracts them.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Core clock, setup | 0.909 ns | +0.055 ps after global route, estimated wires | run 08 |
+| Hold | no violation at FF | -19.8 ps on scan inputs after global route | run 08 |
+| Document interval | at most 16 cycles | 16.0 cycles | bench `workload` |
+| Latency, beat 0 to score | at most 56 cycles | 51 cycles | bench `workload` |
+| Cells | about 50,000 placed | 66,718 standard cells and 12,001 taps | run 08, placement |
+| SRAMs | 20 | 20 | floorplan |
+| SLVT share | at most 25% of cells | 13.6% | run 08, placement |
+| Starting utilization | 50% | 49.1% | run 08, floorplan |
+| Outline | 1.2:1, long side east-west | 320.0 x 267.0 um die | run 08, floorplan |
+| Keep-out, pin sides, macro orientation | as the floorplan states | pass | CI, `scripts/check_floorplan.py` |
+| Scan | 8 chains, 0 to 6 on `clk`, 7 on `ring_clk` | 7 x 1,806 to 1,807 flops and 44 | run 08, CI |
+| Global route | no overflow | 0 | run 08 |
+| Static IR drop | at most 3% per rail | not measured yet | open |
+| Stack | nothing above M7 | derived platform passes its check, GDS not checked yet | CI, open |
+| DRC, LVS | kit deck, no marker | not run yet | open |
 
 ## Using the repository
 
