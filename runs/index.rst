@@ -81,3 +81,12 @@ without fill, taps included.
      -
      -
      - 65,626
+   * - 08 frozen RTL, full pass
+     - ``c5cbbdc``
+     - global route (detailed route running)
+     - +0.055 (estimated wires)
+     - 0
+     - -19.8
+     - 0
+     -
+     - 66,718 placed

@@ -1,5 +1,5 @@
 Run 07: placement on the new ingress, and the clock tree against the gates
-=========================================================================
+==========================================================================
 
 The RTL of ``ff1966c`` (ingress enables off the input paths) was taken through
 synthesis, floorplan, placement with scan and placement timing repair
