@@ -45,6 +45,10 @@ workload = "test=workload"
 # leave the model load out of the activity
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# chip feed points on the M7 straps every 40 um, as printed by
+# scripts/check_layout.py feedpoints on the placed block
+sources.VDD = [["M7", 41.08, 13.515], ["M7", 41.08, 53.515], ["M7", 41.08, 93.515], ["M7", 41.08, 133.515], ["M7", 41.08, 173.515], ["M7", 41.08, 213.515], ["M7", 41.08, 253.515], ["M7", 81.08, 13.515], ["M7", 81.08, 53.515], ["M7", 81.08, 93.515], ["M7", 81.08, 133.515], ["M7", 81.08, 173.515], ["M7", 81.08, 213.515], ["M7", 81.08, 253.515], ["M7", 121.08, 13.515], ["M7", 121.08, 53.515], ["M7", 121.08, 93.515], ["M7", 121.08, 133.515], ["M7", 121.08, 173.515], ["M7", 121.08, 213.515], ["M7", 121.08, 253.515], ["M7", 161.08, 13.515], ["M7", 161.08, 53.515], ["M7", 161.08, 93.515], ["M7", 161.08, 133.515], ["M7", 161.08, 173.515], ["M7", 161.08, 213.515], ["M7", 161.08, 253.515], ["M7", 201.08, 13.515], ["M7", 201.08, 53.515], ["M7", 201.08, 93.515], ["M7", 201.08, 133.515], ["M7", 201.08, 173.515], ["M7", 201.08, 213.515], ["M7", 201.08, 253.515], ["M7", 241.08, 13.515], ["M7", 241.08, 53.515], ["M7", 241.08, 93.515], ["M7", 241.08, 133.515], ["M7", 241.08, 173.515], ["M7", 241.08, 213.515], ["M7", 241.08, 253.515], ["M7", 281.08, 13.515], ["M7", 281.08, 53.515], ["M7", 281.08, 93.515], ["M7", 281.08, 133.515], ["M7", 281.08, 173.515], ["M7", 281.08, 213.515], ["M7", 281.08, 253.515]]
+sources.VSS = [["M7", 21.08, 13.515], ["M7", 21.08, 53.515], ["M7", 21.08, 93.515], ["M7", 21.08, 133.515], ["M7", 21.08, 173.515], ["M7", 21.08, 213.515], ["M7", 21.08, 253.515], ["M7", 61.08, 13.515], ["M7", 61.08, 53.515], ["M7", 61.08, 93.515], ["M7", 61.08, 133.515], ["M7", 61.08, 173.515], ["M7", 61.08, 213.515], ["M7", 61.08, 253.515], ["M7", 101.08, 13.515], ["M7", 101.08, 53.515], ["M7", 101.08, 93.515], ["M7", 101.08, 133.515], ["M7", 101.08, 173.515], ["M7", 101.08, 213.515], ["M7", 101.08, 253.515], ["M7", 141.08, 13.515], ["M7", 141.08, 53.515], ["M7", 141.08, 93.515], ["M7", 141.08, 133.515], ["M7", 141.08, 173.515], ["M7", 141.08, 213.515], ["M7", 141.08, 253.515], ["M7", 181.08, 13.515], ["M7", 181.08, 53.515], ["M7", 181.08, 93.515], ["M7", 181.08, 133.515], ["M7", 181.08, 173.515], ["M7", 181.08, 213.515], ["M7", 181.08, 253.515], ["M7", 221.08, 13.515], ["M7", 221.08, 53.515], ["M7", 221.08, 93.515], ["M7", 221.08, 133.515], ["M7", 221.08, 173.515], ["M7", 221.08, 213.515], ["M7", 221.08, 253.515], ["M7", 261.08, 13.515], ["M7", 261.08, 53.515], ["M7", 261.08, 93.515], ["M7", 261.08, 133.515], ["M7", 261.08, 173.515], ["M7", 261.08, 213.515], ["M7", 261.08, 253.515], ["M7", 301.08, 13.515], ["M7", 301.08, 53.515], ["M7", 301.08, 93.515], ["M7", 301.08, 133.515], ["M7", 301.08, 173.515], ["M7", 301.08, 213.515], ["M7", 301.08, 253.515]]
 
 # both resets assert at once and release through their own synchronizers
 [[crossing]]

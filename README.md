@@ -89,7 +89,8 @@ on M5 to M7, scan chains). It takes several hours and runs outside CI.
 stop at a stage, and each stage reruns when the content of its inputs changes.
 `make views` writes the hand-off views (GDS, LEF, Liberty for the slow and fast
 corners, netlist, SPEF, the SDC of each mode, the stack script and the M5 to M7
-track table) into `build/handoff/`.
+track table) into `build/handoff/`. It has not been run yet, because no routed
+block exists at the commit of this README.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
 
