@@ -459,10 +459,12 @@ pins lie on one vertical edge and a row along the north or south edge leaves no
 room for the 20 to 25 um channels that the pins need. A column holds four
 macros, 261.6 um tall (46.8 + 84.0 + 84.0 + 46.8), and the columns alone ask
 for a core at least 264 um tall, with 1.2 um above and below them. Both
-bounds give the same outline, 316.8 x 264.0 um, at a utilization of 49.96%
-(estimate). The floorplan script takes the larger of the two
-bounds, places the macros by query from the data flow and reports the
-utilization.
+bounds give about the same outline, 316.8 x 264.0 um, at a utilization of
+49.96% (estimate). The floorplan script takes the larger of the two bounds from
+the synthesized netlist, places the macros by query from the data flow and
+reports the utilization. On the netlist of run 08 the macro columns set the
+width, and the core is 317.8 x 264.9 um inside a 320.0 x 267.0 um die, at
+49.1% utilization.
 
 Regions
 -------
@@ -559,7 +561,7 @@ Keep-out
 --------
 
 The tile's process and thermal monitor takes a 35 x 35 um square in the
-northeast corner of the core (x 281.8 to 316.8, y 229.0 to 264.0). It is a
+northeast corner of the die (x 285.0 to 320.0, y 232.0 to 267.0 in run 08). It is a
 placement blockage and a routing blockage on M1 to M5. The grid straps on M6
 and M7 may cross it. Because the east strip holds no macros, the keep-out does
 not push any macro inward.
@@ -615,16 +617,16 @@ M7 feed points.
      - 0.1
    * - M5
      - vertical
-     - 0.216
-     - 5.04
-     - 11%
-     - 0.3
+     - 0.12
+     - 5.4
+     - 9%
+     - 0.5
    * - M6
      - horizontal
-     - 0.544
-     - 10.24
-     - 12.5%
-     - 1.8
+     - 0.288
+     - 10.8
+     - 7%
+     - 3.5
    * - M7
      - vertical
      - 0.544
@@ -642,7 +644,7 @@ M7 feed points.
      -
      -
      -
-     - 10.2
+     - 12.1
 
 VDD and VSS straps alternate, and each net has a strap at the given pitch. The
 M5 straps run over the logic and over the macros, whose supply pins are M4
@@ -657,9 +659,11 @@ as fed at both ends and loaded evenly by a 40 um band. That segment carries
 1.97 mA over 29.4 ohm and drops 1.97 mA x 29.4 ohm / 8 = 7.3 mV. The kit's
 width table limits an M7 strap to 0.544 um, and this single strap per net sets
 the M7 share at about 7 mV. The M6 figure takes each strap as carrying a
-10.24 um band for up to 20 um to the nearest M7 strap. The total of about
-10 mV leaves about 9 mV for local peaks (the 256x256 macros draw about twice
-the average density) and for a workload above the 65 mW budget. The grid takes
+10.8 um band for up to 20 um to the nearest M7 strap. The total of about
+12 mV leaves about 7 mV for local peaks (the 256x256 macros draw about twice
+the average density) and for a workload above the 65 mW budget. The widths
+and pitches are those of the flow's grid script, and the sign-off run's static
+drop will replace these estimates. The grid takes
 under a quarter of the M6 and M7 tracks, and the long signal routes keep the
 rest.
 
