@@ -61,3 +61,21 @@ Global route
 
 No overflow. Repair on the global routes fixed 212 setup endpoints (worst
 +0.055 ps after) and went on with hold on the scan inputs.
+
+The first global route's hold pass stalled: after fixing most scan inputs
+(from -7,550 to -351 ps of total hold slack) it added buffers for over 500
+iterations without moving the worst endpoint, ``u_lane1.feature_queue[2][10]``
+at -19.8 ps, whose chain neighbour sits on another clock branch. It was
+stopped, and repair on the global routes is now bounded to 600 iterations
+(``flow/hooks/pre_global_route.tcl``). The global route was run again with that
+bound, and detailed routing followed. It had not finished when this record was
+written.
+
+Not checked in this run: extracted timing, the shift mode, IR drop, DRC, LVS
+and the project's own checks on a routed block. The scan chains, the SLVT
+share (11.3% of 83,717 cells after the tree), the keep-out and the feed-point
+pitch were checked on the database after the tree, and passed.
+
+Next steps: stitch the chains by clock branch so that neighbours share a
+branch, which removes most hold buffers on the scan inputs, and build the
+macros' clock lead (R9).
