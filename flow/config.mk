@@ -71,6 +71,5 @@ export POST_CTS_TCL = $(BORAX_ROOT)/flow/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(BORAX_ROOT)/flow/hooks/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -83,7 +83,7 @@ without fill, taps included.
      - 65,626
    * - 08 frozen RTL, full pass
      - ``c5cbbdc``
-     - global route (detailed route running)
+     - global route, stopped in hold repair
      - +0.055 (estimated wires)
      - 0
      - -19.8

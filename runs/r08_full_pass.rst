@@ -66,10 +66,11 @@ The first global route's hold pass stalled: after fixing most scan inputs
 (from -7,550 to -351 ps of total hold slack) it added buffers for over 500
 iterations without moving the worst endpoint, ``u_lane1.feature_queue[2][10]``
 at -19.8 ps, whose chain neighbour sits on another clock branch. It was
-stopped, and repair on the global routes is now bounded to 600 iterations
-(``flow/hooks/pre_global_route.tcl``). The global route was run again with that
-bound, and detailed routing followed. It had not finished when this record was
-written.
+stopped, and the global route was run again with ``-max_iterations 600`` given
+to the repair through a hook. The setup pass took the bound, but the hold pass
+ran past 1,080 iterations and stalled on the same endpoint at -19.8 ps, so the
+bound does not reach it. That run was stopped as well and the hook removed.
+Detailed routing has not been run on this design.
 
 Not checked in this run: extracted timing, the shift mode, IR drop, DRC, LVS
 and the project's own checks on a routed block. The scan chains, the SLVT

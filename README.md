@@ -32,8 +32,8 @@ What is open:
 - Hold after the tree, on the scan inputs of flops whose chain neighbour sits
   on another clock branch (run 08).
 - Detailed routing, the full sign-off run and the project's own checks on the
-  routed block. Run 08 reached global routing, and its detailed route had not
-  finished when this README was written. No setup, hold, IR-drop, DRC or LVS
+  routed block. Run 08 reached global routing, where hold repair on the scan
+  inputs stalled, and detailed routing has not been run. No setup, hold, IR-drop, DRC or LVS
   figure has been signed off, so `signoff/pending` holds no rows yet.
 - The macros' early clock, planned against SRAM input hold, is not built.
   Hold buffers stand in for it.
