@@ -33,8 +33,9 @@ What is open:
   on another clock branch (run 08).
 - Detailed routing, the full sign-off run and the project's own checks on the
   routed block. Run 08 reached global routing, where hold repair on the scan
-  inputs stalled, and detailed routing has not been run. No setup, hold, IR-drop, DRC or LVS
-  figure has been signed off, so `signoff/pending` holds no rows yet.
+  inputs stalled, and detailed routing has not been run. No setup, hold,
+  IR-drop, DRC or LVS figure has been signed off, so `signoff/pending` holds
+  no rows yet.
 - The macros' early clock, planned against SRAM input hold, is not built.
   Hold buffers stand in for it.
 
@@ -54,7 +55,7 @@ sign-off run extracts them.
 | Hold | no violation at FF | -19.8 ps on scan inputs after global route | run 08 |
 | Document interval | at most 16 cycles | 16.0 cycles | bench `workload` |
 | Latency, beat 0 to score | at most 56 cycles | 51 cycles | bench `workload` |
-| Cells | about 50,000 placed | 66,718 standard cells and 12,001 taps | run 08, placement |
+| Cells | about 50,000 placed | 66,718 standard cells and 12,001 taps, over the estimate: the kit's scan flops give only QN (about 7,700 inverters) and the SRAM inputs take hold buffers | run 08, placement |
 | SRAMs | 20 | 20 | floorplan |
 | SLVT share | at most 25% of cells | 13.6% | run 08, placement |
 | Starting utilization | 50% | 49.1% | run 08, floorplan |
