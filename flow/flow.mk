@@ -24,7 +24,8 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.py flow/pdn.tcl flow/config.mk flow/const
 	flow/scan/scan_swap.tcl flow/scan/scan_common.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan/scan_stitch.tcl flow/scan/scan_common.tcl
 FLOW_PLACE_TIMING_INPUTS = flow/config.mk flow/hooks/report_place.tcl
-FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/macro_clock.tcl \
+	flow/scan/scan_reorder.tcl flow/scan/scan_common.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_FINAL_INPUTS = flow/config.mk
 

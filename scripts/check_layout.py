@@ -15,6 +15,10 @@ CORE_CHAINS = 7
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)")
 BUFFER_CELLS = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
 INVERTER_CELLS = re.compile(r"^(INV|CKINV)")
+FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
+FLOW_CELLS = re.compile(r"^(hold|place|rebuffer|clkbuf|clkload|delaybuf|wire|input|output|"
+                        r"scan_hop|scan_in_buffer|scan_out_buffer|load_slew)")
+ODB_MAGIC = b"EHTABDAN"
 
 
 class Miss(Exception):
@@ -40,6 +44,11 @@ def load_block(path):
     db = odb.dbDatabase.create()
     if path.endswith(".def"):
         raise Miss("give the .odb, which holds the technology and masters")
+
+    # Check the header first, because read_db aborts the whole process on a foreign file
+    with open(path, "rb") as handle:
+        if handle.read(len(ODB_MAGIC)) != ODB_MAGIC:
+            raise Miss(f"{path} is not an OpenDB database")
     odb.read_db(db, path)
     if db.getChip() is None or db.getChip().getBlock() is None:
         raise Miss(f"{path} holds no block")
@@ -632,7 +641,184 @@ def check_chains(args):
         raise Miss(f"{len(misses)} chain problems")
 
 
+# Utilization
+
+def utilization_groups(block):
+    groups = {name: [0, 0] for name in ("synthesized cells", "taps", "macros", "flow buffers", "fillers")}
+    spacers = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if FILL_CELLS.match(master.getName()):
+            group = "fillers"
+        elif master.isBlock():
+            group = "macros"
+        elif master.getType() == "CORE_WELLTAP" or master.getType().startswith("ENDCAP"):
+            group = "taps"
+        elif FLOW_CELLS.match(inst.getName()):
+            group = "flow buffers"
+        else:
+            group = "synthesized cells"
+
+        # A spacer whose name the filler rule misses would be counted
+        if group != "fillers" and master.getType() == "CORE_SPACER":
+            spacers.append(inst.getName())
+        groups[group][0] += 1
+        groups[group][1] += master.getWidth() * master.getHeight()
+    return groups, spacers
+
+
+def check_utilization(args):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from check_floorplan import UTILIZATION_TARGET, UTILIZATION_TOLERANCE
+
+    _, block = load_block(args.odb)
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    if core_area <= 0:
+        raise Miss(f"{args.odb} holds no core")
+    print(f"Core x {um(block, core.xMin()):.3f} to {um(block, core.xMax()):.3f}, "
+          f"y {um(block, core.yMin()):.3f} to {um(block, core.yMax()):.3f} um, {core_area:.1f} um2, keep-out included")
+
+    # Sort the instances into groups
+    groups, spacers = utilization_groups(block)
+    counted = ["synthesized cells", "taps", "macros"]
+    if not args.start:
+        counted.append("flow buffers")
+    rows = [(name, count, f"{area / dbu / dbu:.1f}", f"{100.0 * area / dbu / dbu / core_area:.2f}",
+             "yes" if name in counted else "no")
+            for name, (count, area) in groups.items()]
+    table(["group", "cells", "area um2", "% of core", "counted"], rows)
+    if sum(groups[name][0] for name in ("synthesized cells", "taps", "macros", "flow buffers")) == 0:
+        raise Miss(f"{args.odb} holds no cells")
+    if spacers:
+        raise Miss(f"fillers counted: {len(spacers)} cells of class CORE SPACER, such as {spacers[0]}, "
+                   f"are not named as fillers")
+
+    # Starting figure on the floorplan
+    synthesized = sum(groups[name][1] for name in ("synthesized cells", "taps", "macros")) / dbu / dbu
+    if args.start:
+        utilization = 100.0 * synthesized / core_area
+        if groups["flow buffers"][0]:
+            print(f"{groups['flow buffers'][0]} cells named by the flow are left out, "
+                  f"as the starting figure counts the synthesized netlist")
+        print(f"Starting utilization {utilization:.1f}% ({synthesized:.0f} of {core_area:.0f} um2), "
+              f"target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}%")
+        if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+            raise Miss(f"utilization {utilization:.1f}% is outside {UTILIZATION_TARGET:.0f} "
+                       f"+/- {UTILIZATION_TOLERANCE:.0f}%")
+        return
+
+    # Routed figures, reported only
+    added = groups["flow buffers"][1] / dbu / dbu
+    print(f"Utilization {100.0 * (synthesized + added) / core_area:.1f}% with the {groups['flow buffers'][0]} "
+          f"cells added by the flow, {100.0 * synthesized / core_area:.1f}% without them, fillers never counted")
+    print("No bound applies to the routed figure, as the specification bounds only the starting utilization")
+
+
 # Bad inputs
+
+def utilization_cases(work):
+    """Write scratch databases for the utilization check, derived from the good layout."""
+    import odb
+
+    def open_good():
+        db = odb.dbDatabase.create()
+        odb.read_db(db, os.path.join(work, "good.odb"))
+        return db, db.getChip().getBlock()
+
+    def place(block, master, name, x, y):
+        inst = odb.dbInst.create(block, master, name)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        return inst
+
+    def used_area(block):
+        return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+
+    def add_table_and_taps(db, block):
+        library = odb.read_lef(db, platform_file("lef", "fakeram7_64x256.lef"))
+        if library is None or db.findMaster("fakeram7_64x256") is None:
+            raise Miss("could not read the macro's LEF for the utilization cases")
+        place(block, db.findMaster("fakeram7_64x256"), "u_table", 8000, 8640)
+        tap = db.findMaster("TAPCELL_ASAP7_75t_R")
+        for k in range(40):
+            place(block, tap, f"TAP_{k}", 2000, 1080 + 540 * k)
+
+    def size_core(block, utilization):
+        # Keep the height over the macro and stretch the width to the area
+        height = 56700
+        width = int(round(used_area(block) / utilization / height))
+        block.setCoreArea(odb.Rect(0, 0, width, height))
+        outside = [inst.getName() for inst in block.getInsts()
+                   if inst.getBBox().xMax() > width or inst.getBBox().yMax() > height]
+        if outside:
+            raise Miss(f"utilization case leaves {outside[0]} outside its core")
+
+    def add_flow_cells(db, block):
+        buffer = db.findMaster("BUFx2_ASAP7_75t_R")
+        prefixes = ["hold", "place", "rebuffer", "clkbuf_", "clkload", "delaybuf_", "wire", "input",
+                    "output", "scan_hop_2_"]
+        for k in range(200):
+            place(block, buffer, f"{prefixes[k % 10]}{k}", 42000 + 540 * (k % 20), 12000 + 1080 * (k // 20))
+        for k, master_name in enumerate(["FILLERxp5_ASAP7_75t_R", "DECAPx4_ASAP7_75t_R"] * 20):
+            place(block, db.findMaster(master_name), f"FILLER_{k}", 44000 + 540 * (k % 10), 30000 + 270 * (k // 10))
+
+    def write(db, name):
+        odb.write_db(db, os.path.join(work, name))
+
+    # Good floorplan at exactly 50%
+    db, block = open_good()
+    add_table_and_taps(db, block)
+    size_core(block, 0.50)
+    write(db, "util_good.odb")
+
+    # Core shrunk to 80% of its width
+    core = block.getCoreArea()
+    block.setCoreArea(odb.Rect(0, 0, core.xMax() * 4 // 5, core.yMax()))
+    write(db, "util_shrunk.odb")
+
+    # No core left
+    block.setCoreArea(odb.Rect(0, 0, 0, 0))
+    write(db, "util_nocore.odb")
+
+    # Every cell and the macro doubled in the good core
+    db, block = open_good()
+    add_table_and_taps(db, block)
+    size_core(block, 0.50)
+    for inst in list(block.getInsts()):
+        origin = inst.getOrigin()
+        place(block, inst.getMaster(), inst.getName() + "_twin", origin[0], origin[1])
+    write(db, "util_doubled.odb")
+
+    # Routed database with flow buffers and fillers
+    db, block = open_good()
+    add_table_and_taps(db, block)
+    size_core(block, 0.50)
+    add_flow_cells(db, block)
+    write(db, "util_routed.odb")
+
+    # A filler master whose name the filler rule misses
+    library = odb.dbLib.create(db, "spacer_case", db.getTech(), "/")
+    spacer = odb.dbMaster.create(library, "FILL_SPACER_X2")
+    spacer.setType("CORE_SPACER")
+    spacer.setWidth(108)
+    spacer.setHeight(270)
+    spacer.setFrozen()
+    for k in range(4):
+        place(block, spacer, f"spacer_{k}", 44000 + 540 * k, 33000)
+    write(db, "util_spacer.odb")
+
+    # No cells at all
+    db, block = open_good()
+    for inst in list(block.getInsts()):
+        odb.dbInst.destroy(inst)
+    write(db, "util_empty.odb")
+
+    # A file that is not a database
+    with open(os.path.join(work, "not_a_database.odb"), "w") as handle:
+        handle.write("placeholder text, not an OpenDB database\n")
+
 
 def selftest(args):
     here = os.path.dirname(os.path.abspath(__file__))
@@ -649,6 +835,10 @@ def selftest(args):
         if result.returncode != 0 or not os.path.isfile(os.path.join(work, f"{case}.odb")):
             print(result.stdout[-3000:])
             raise Miss(f"could not build case {case}")
+
+    # Derive the utilization cases from the good layout
+    print(f"Building the utilization cases in {work}")
+    utilization_cases(work)
 
     # Draw one M7 box, and one more on M8 for the bad stack
     import klayout.db as kdb
@@ -678,6 +868,15 @@ def selftest(args):
          "flops listed"),
         (["chains", "--odb", "chain_broken.odb", "--chains", os.path.join(cases, "chains_good.txt")],
          "not driven by the previous stage"),
+        (["utilization", "--odb", "util_good.odb", "--start"], None),
+        (["utilization", "--odb", "util_shrunk.odb", "--start"], "is outside 50 +/- 5%"),
+        (["utilization", "--odb", "util_doubled.odb", "--start"], "is outside 50 +/- 5%"),
+        (["utilization", "--odb", "util_routed.odb"], None),
+        (["utilization", "--odb", "util_routed.odb", "--start"], None),
+        (["utilization", "--odb", "util_spacer.odb"], "fillers counted"),
+        (["utilization", "--odb", "util_nocore.odb", "--start"], "holds no core"),
+        (["utilization", "--odb", "util_empty.odb"], "holds no cells"),
+        (["utilization", "--odb", "not_a_database.odb", "--start"], "not an OpenDB database"),
     ]
     failures = 0
     for command, expected in runs:
@@ -723,12 +922,15 @@ def main():
     command = commands.add_parser("chains")
     command.add_argument("--odb", required=True)
     command.add_argument("--chains", required=True)
+    command = commands.add_parser("utilization")
+    command.add_argument("--odb", required=True)
+    command.add_argument("--start", action="store_true")
     command = commands.add_parser("selftest")
     command.add_argument("--work", default="build/check_layout")
     args = parser.parse_args()
     checks = {"slvt": check_slvt, "keepout": check_keepout, "feedpoints": check_feedpoints,
               "stack": check_stack, "tracks": check_tracks, "chains": check_chains,
-              "selftest": selftest}
+              "utilization": check_utilization, "selftest": selftest}
     print(f"check_layout {args.command}")
     try:
         checks[args.command](args)

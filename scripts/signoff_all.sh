@@ -37,12 +37,14 @@ check signoff signoff run signoff/borax_tse.toml -j "$threads"
 
 # own checks of what sign-off does not measure
 check slvt layout slvt --odb $results/6_final.odb
+check utilization-start layout utilization --start --odb $results/2_floorplan.odb
+check utilization layout utilization --odb $results/6_final.odb
 check keepout layout keepout --odb $results/6_final.odb --gds $results/6_final.gds
 check feedpoints layout feedpoints --odb $results/6_final.odb
 check stack layout stack --gds $results/6_final.gds
 check tracks layout tracks --odb $results/6_final.odb
-check chains layout chains --odb $results/6_final.odb --chains $reports/scan_chains.txt
-check scan-shift python3 scripts/scan_shift_sim.py --odb $results/6_final.odb --chains $reports/scan_chains.txt --work build/scan_sim
+check chains layout chains --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt
+check scan-shift python3 scripts/scan_shift_sim.py --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt --work build/scan_sim
 check xprop scripts/xprop_sim.sh
 
 echo "signoff_all: missed: ${missed[*]:-none}"
