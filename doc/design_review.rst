@@ -92,10 +92,11 @@ Plan review
      - The 4,276 macro inputs need 50 ps of hold, and a fast-corner
        clock-to-output of 38 ps leaves up to 20 ps short with ideal clocks.
      - serious
-     - Planned: each macro is clocked ahead of the registers at its pin edge.
-       Not built yet. The tree clocks each macro with its input registers, and
-       hold repair buffers the inputs instead. This is open.
-     - run 08 (hold at FF after the tree, hold buffers, macro clock arrival)
+     - Each macro is clocked ahead of the registers at its pin edge. After
+       the tree, the flow takes the tree builder's delay buffers out of each
+       macro tree, which gives a lead of 25 to 67 ps at the fast corner.
+     - run 08 (macros 55 ps late, 751 hold buffers), run 09 (lead built, 43
+       hold buffers after the tree)
    * - R10
      - Channels of 8.5 um give 546 vertical tracks for 660 nets at the top
        table's edge. A north row of macros needs 312.1 um of a 313.7 um

@@ -155,6 +155,13 @@ clocks at 100 MHz. In ``func`` ``scan_en`` must be 0. The reset synchronizer
 flops and the first stage of each synchronizer are left out of the chains.
 The stitched netlist gives the chain lengths.
 
+The chains are stitched by location after placement and put in their final
+order after the clock tree. Each chain then takes its flops leaf by leaf of the
+tree, from late clock arrival to early, so that shift hold needs few buffers.
+The chain report of the routed block (``scan_chains_cts.txt`` among the flow's
+reports) lists every chain in shift order, with its length and its inversion
+parity, because each ``SDFHx1`` stage inverts.
+
 Reduced stack
 =============
 

@@ -737,9 +737,16 @@ which is the 50 ps input hold with its 10% derate, plus 8 ps of hold
 uncertainty, less the fastest clock-to-output of those registers at the fast
 corner (about 38 ps with the load of a macro pin, estimate). The paths into the
 macro have several hundred picoseconds of setup slack and can give up the lead,
-and it would save hold buffers on 4,276 macro inputs. The flow does not build
-the lead yet. The tree clocks each macro with its input registers, and hold
-repair buffers the macro inputs instead (see the run records).
+and it saves hold buffers on 4,276 macro inputs.
+
+The tree builder gives the macros a tree of their own and pads it with delay
+buffers to the mean register arrival, which clocked each macro about 55 ps
+after its input registers (run 08). After the tree is built, the flow takes
+those delay buffers out, so that each macro hangs directly on its clock gate.
+In run 09 this clocks the macros 25 to 67 ps ahead of the mean arrival of their
+wrapper registers at the fast corner, the read paths keep at least 92 ps of
+hold slack and the write paths at least 372 ps of setup slack, with estimated
+wires.
 
 .. list-table::
    :header-rows: 1

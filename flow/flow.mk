@@ -27,6 +27,7 @@ FLOW_PLACE_TIMING_INPUTS = flow/config.mk flow/hooks/report_place.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/macro_clock.tcl \
 	flow/scan/scan_reorder.tcl flow/scan/scan_common.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk
+FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # Stage commands
@@ -38,7 +39,10 @@ FLOW_FLOORPLAN_COMMAND = openroad -python -no_init -exit flow/floorplan.py --odb
 FLOW_PLACE_COMMAND = $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_PLACE_TIMING_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 FLOW_CTS_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
-FLOW_ROUTE_COMMAND = $(FLOW_ORFS) do-route
+FLOW_ROUTE_COMMAND = $(FLOW_ORFS) do-route \
+	&& cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb \
+	&& cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_base.sdc
+FLOW_ECO_COMMAND = $(FLOW_ORFS) HOLD_SLACK_MARGIN=5 RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
 FLOW_FINAL_COMMAND = $(FLOW_ORFS) do-finish do-gds
 
 # Run a stage when the content of its inputs or of the stage before it has changed
@@ -57,7 +61,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: platform synth floorplan place place-timing cts route final platform-refuses-stock check-floorplan
+.PHONY: platform synth floorplan place place-timing cts route eco final platform-refuses-stock check-floorplan
 
 platform:
 	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_PLATFORM_COMMAND))
@@ -81,8 +85,13 @@ cts: place
 route: cts
 	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_COMMAND))
 
-final: route
-	$(call flow_stage,final,route,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_COMMAND))
+# Timing ECO on the routed block, from 5_route_base.odb back into 5_route.odb
+# Its hold margin is 5 ps rather than the flow's 10, because it works on extracted wires.
+eco: route
+	$(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),$(FLOW_ECO_COMMAND))
+
+final: eco
+	$(call flow_stage,final,eco,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_COMMAND))
 
 # The platform check must refuse the installed kit, which still has M8 and M9
 platform-refuses-stock:
