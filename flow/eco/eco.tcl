@@ -90,6 +90,25 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
+# Rename nets that carry an instance's name
+# A net named like an instance (the scan hop buffers and their nets) breaks the netlist, where
+# both share one scope, and the SPEF, whose reader takes NET:NODE for an instance pin.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new_name "${name}_net"
+        if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+            utl::error FLW 715 "Net $name carries an instance's name, and $new_name is taken."
+        }
+        $net rename $new_name
+        incr renamed
+    }
+}
+puts "eco: renamed $renamed nets that carried an instance's name"
+set renamed_input $::env(OBJECTS_DIR)/5_eco_input.odb
+write_db $renamed_input
+
 # Read the constraints
 set ::clock_tree_built 1
 source $::env(BORAX_SDC)
@@ -101,7 +120,7 @@ set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_eco_before.spef
 set extraction $::env(OBJECTS_DIR)/5_eco_extract.tcl
 set channel [open $extraction w]
-puts $channel [list read_db $input]
+puts $channel [list read_db $renamed_input]
 puts $channel [list define_process_corner -ext_model_index 0 X]
 puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
 puts $channel [list write_spef $spef]
