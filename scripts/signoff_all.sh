@@ -33,7 +33,7 @@ layout() {
 }
 
 # the sign-off command on every check
-check signoff signoff run signoff/borax_tse.toml -j "$threads"
+check signoff signoff run signoff/borax_tse.toml -j "$threads" ${SIGNOFF_ARGS:-}
 
 # own checks of what sign-off does not measure
 check slvt layout slvt --odb $results/6_final.odb

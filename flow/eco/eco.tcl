@@ -106,6 +106,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: renamed $renamed nets that carried an instance's name"
+
 set renamed_input $::env(OBJECTS_DIR)/5_eco_input.odb
 write_db $renamed_input
 
@@ -113,6 +114,17 @@ write_db $renamed_input
 set ::clock_tree_built 1
 source $::env(BORAX_SDC)
 set_propagated_clock [all_clocks]
+
+# Stop here unless timing repair is asked for
+# In run 09 the reroute of the repaired nets stopped on DRT-1231 at two scan enable pins, and the
+# second route in the same session stalled at 6,004 violations. Until that is mended, the stage
+# only renames, and ECO_REPAIR=1 runs the repair by hand.
+if {![env_var_equals ECO_REPAIR 1]} {
+    write_db $output
+    write_sdc -no_timestamp [file rootname $output].sdc
+    puts "eco: timing repair not run (ECO_REPAIR is not 1), wrote $output"
+    exit 0
+}
 
 # Extract the routed block in a session of its own
 # OpenRCX reorders the wires that it extracts, and the detailed router then takes the old wires
