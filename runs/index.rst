@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 the SS corner with 5% derates and the specification's uncertainty, and hold at
 the FF corner. "Ideal" means before the clock tree. Cells are standard cells
-without fill, taps included.
+without fill, taps included. Area is the design area that the flow reports
+(standard cells without fill, taps and macros), where it was kept.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ without fill, taps included.
      - Overflow
      - DRC
      - Cells
+     - Area (um2)
    * - 01 first synthesis
      - ``d861388``
      - synthesis
@@ -27,6 +29,7 @@ without fill, taps included.
      -
      -
      - 60,670
+     -
    * - 02 routability placement
      - ``d861388``
      - global placement, stopped
@@ -34,6 +37,7 @@ without fill, taps included.
      -
      -
      - 0.46 (placer)
+     -
      -
      -
    * - 03 placement, no scan
@@ -45,6 +49,7 @@ without fill, taps included.
      - 0
      -
      - 66,023
+     -
    * - 04 placement with scan
      - ``d861388``
      - placement
@@ -54,6 +59,7 @@ without fill, taps included.
      -
      -
      - 66,435
+     -
    * - 05 first clock tree
      - ``d861388``
      - clock tree, stopped in repair
@@ -63,9 +69,11 @@ without fill, taps included.
      -
      -
      -
+     -
    * - 06 bench and mutants
      - ``ff1966c``
      - RTL
+     -
      -
      -
      -
@@ -81,6 +89,7 @@ without fill, taps included.
      -
      -
      - 65,626
+     -
    * - 08 frozen RTL, full pass
      - ``c5cbbdc``
      - global route, stopped in hold repair
@@ -90,3 +99,14 @@ without fill, taps included.
      - 0
      -
      - 66,718 placed
+     - 43,000 (placed)
+   * - 09 macro clock lead, scan order, routed
+     - ``c5cbbdc``
+     - GDS, sign-off
+     - -36.4 (extracted)
+     - -1,779
+     - -13.4 (extracted)
+     - 0
+     - 0 (router), DRC deck pass
+     - 70,154 and 12,001 taps
+     - 43,561

@@ -248,7 +248,14 @@ def check_keepout(args):
                 shapes.next()
             if count:
                 hits.append(("gds", f"{info.layer}/{info.datatype}", f"{names[0]}, {count} shapes"))
+
+        # Grid vias between the M6 and M7 straps may stand in the keep-out, since the straps cross it
+        grid_layers = set(gds_layer_numbers(["M6", "V6", "M7"]).values())
         for inst in top.each_overlapping_inst(region):
+            used = {layout.get_info(index).layer for index in layout.layer_indexes()
+                    if not inst.cell.bbox_per_layer(index).empty()}
+            if used and used <= grid_layers:
+                continue
             hits.append(("gds cell", inst.cell.name, ""))
     if not args.odb and not args.gds:
         raise Miss("give --odb, --gds or both")

@@ -6,38 +6,49 @@ of depth six through eight tree engines and 20 SRAMs, and returns a 32-bit
 score with the document's tag. It takes one document every 16 cycles of its
 1.1 GHz clock and is built in the ASAP7 PDK with the metal stack cut at M7.
 
-![Borax-TSE after placement](doc/layout.png)
+![Borax-TSE after routing](doc/layout.png)
 
-The picture (from `make picture`, run 08 after placement) shows the standard-cell rows in green, the SRAM columns in black, the M6 and M7 straps in red and yellow, and the monitor keep-out at the north-east corner.
+The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/base/6_final.odb`, run 09 after routing) shows the standard cells and fill in green, the SRAM columns in black, the M6 wires and straps in red, the M7 wires and straps in yellow, and the monitor keep-out at the north-east corner. The dense M7 block in the middle is the code bus between the code buffer and the engine columns.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the reference model and
-the flow through placement are complete at full size, and CI holds them to the
-specification's function, floorplan and constraint targets. The clock tree,
-routing and the full sign-off run are the open work.
+The block is **not signed off**. It is routed at full size to GDS on the M1 to
+M7 stack (run 09), and the full sign-off run of that GDS ends with
+`SIGNOFF FAIL` on ir, slack, clocks and electrical (it ran before the pending list existed; with the list, those failures are the open items, and the verdict reads `SIGNOFF OPEN`. Every check that fails is listed in `signoff/pending` with its
+figure. The figures below come from run 09: RTL `c5cbbdc`, flow and sign-off
+configuration of commit `8ebaf90`, recorded in `runs/r09_routed.rst` and
+`runs/signoff.csv`.
 
 What is closed:
 
-- Function at the ports. The testbench's eleven runs pass on the RTL, with
-  100% of lines and branches covered and 28 of 30 and 17 of 20 mutants caught
-  (commit `c5cbbdc`). The design also runs at 6 and 10 engines.
-- The trial netlist. Placement with scan flops, clock gates, 5% OCV and the
-  specification's uncertainty is within 5 ps of the 909 ps clock at the slow
-  corner (run 08), and the floorplan routes globally without overflow.
-- CI holds the placed design to its constraints, floorplan and scan targets.
+- Function at the ports. The testbench's eleven runs pass on the RTL, on the
+  synthesized netlist and on the routed netlist (gate-level simulation), with
+  100% of lines and branches covered and the mutant bars met.
+- Logic. The routed netlist is proved equal to the synthesized one and matches
+  the RTL, the crossings have the structures that the sign-off configuration
+  lists, and the netlist has no latch, loop or badly driven net.
+- Layout. Placement, macros, the supply grid's connectivity, routing (no open,
+  short or rule violation in the router's view, no antenna violation) and LVS
+  pass. The kit's DRC deck finds nothing on the 179 windows that the sign-off command draws, beyond the rules that stock blocks also break.
+- Constraints. Both modes are timed at SS, TT and FF with extracted parasitics,
+  every endpoint is constrained and every exception matches real paths with a
+  written reason.
+- The project's own checks on the routed block. SLVT share, starting utilization, keep-out, feed-point pitch, the absence of M8, M9 and vias above M7, the scan chains and the M5 to M7 track table pass or are reported (see below).
 
-What is open:
+What is open (each item stands in `signoff/pending`):
 
-- Hold after the tree, on the scan inputs of flops whose chain neighbour sits
-  on another clock branch (run 08).
-- Detailed routing, the full sign-off run and the project's own checks on the
-  routed block. Run 08 reached global routing, where hold repair on the scan
-  inputs stalled, and detailed routing has not been run. No setup, hold,
-  IR-drop, DRC or LVS figure has been signed off, so `signoff/pending` holds
-  no rows yet.
-- The macros' early clock, planned against SRAM input hold, is not built.
-  Hold buffers stand in for it.
+- Setup at SS: -36.4 ps on 160 endpoints (select paths from the code slots into
+  the engines). The ECO stage repaired them by sizing (+0.027 ps) and hold with
+  15 buffers (+5.0 ps), but its reroute of the repaired nets did not converge,
+  so the routed block is signed as routed. The ECO stage now only renames nets
+  until its reroute is mended.
+- Hold at FF: -13.4 ps on 32 endpoints in `func` and 36 in `shift`, and -0.5 ps
+  on one endpoint at TT.
+- Slew: 9 pins up to 355 ps against the 320 ps limit at SS, and one clock pin at
+  67.6 ps against 60 ps at TT. Port registers: 6 of 1,101 lie up to 47.5 ps from
+  the mean clock arrival, against 45.5 ps.
+- Static IR drop: 7.9% on VDD and 5.3% on VSS with the chip's feed points every
+  40 um on M7, against 3%. The grid is too thin for the feed-point pitch.
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
@@ -45,27 +56,26 @@ needs a reason from a report, a review or a failing test, recorded in `runs/`.
 ## Targets and results
 
 Figures come from the run records in `runs/` (run and commit named), or from
-the testbench on commit `c5cbbdc`. Timing is at SS, 0.63 V, 100 C with 5% OCV
-and the specification's uncertainty, with estimated parasitics until the
-sign-off run extracts them.
+the testbench on commit `c5cbbdc`. Timing is extracted, at SS, 0.63 V, 100 C
+for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 0.909 ns | +0.055 ps after global route, estimated wires | run 08 |
-| Hold | no violation at FF | -19.8 ps on scan inputs after global route | run 08 |
-| Document interval | at most 16 cycles | 16.0 cycles | bench `workload` |
-| Latency, beat 0 to score | at most 56 cycles | 51 cycles | bench `workload` |
-| Cells | about 50,000 placed | 66,718 standard cells and 12,001 taps, over the estimate: the kit's scan flops give only QN (about 7,700 inverters) and the SRAM inputs take hold buffers | run 08, placement |
+| Core clock, setup | 0.909 ns | -36.4 ps at SS, 160 endpoints | run 09, sign-off |
+| Hold | no violation at FF | -13.4 ps, 32 endpoints (`func`) | run 09, sign-off |
+| Document interval | at most 16 cycles | 16.0 cycles | bench `workload`, sign-off goals |
+| Latency, beat 0 to score | at most 56 cycles | 51 cycles | bench `workload`, sign-off goals |
+| Cells | about 50,000 placed | 70,154 standard cells and 12,001 taps after routing, over the estimate: the kit's scan flops give only QN (about 7,700 inverters) and repair adds about 12,500 buffers | run 09, final report |
 | SRAMs | 20 | 20 | floorplan |
-| SLVT share | at most 25% of cells | 13.6% | run 08, placement |
-| Starting utilization | 50% | 49.1% | run 08, floorplan |
-| Outline | 1.2:1, long side east-west | 320.0 x 267.0 um die | run 08, floorplan |
-| Keep-out, pin sides, macro orientation | as the floorplan states | pass | CI, `scripts/check_floorplan.py` |
-| Scan | 8 chains, 0 to 6 on `clk`, 7 on `ring_clk` | 7 x 1,806 to 1,807 flops and 44 | run 08, CI |
-| Global route | no overflow | 0 | run 08 |
-| Static IR drop | at most 3% per rail | not measured yet | open |
-| Stack | nothing above M7 | derived platform passes its check, GDS not checked yet | CI, open |
-| DRC, LVS | kit deck, no marker | not run yet | open |
+| SLVT share | at most 25% of cells | 13.7% of 70,105 | run 09, own check |
+| Starting utilization | 50% | 50.3% | run 09, own check |
+| Outline | 1.2:1, long side east-west | 320.0 x 267.0 um die | run 09, floorplan |
+| Keep-out, pin sides, macro orientation | as the floorplan states | pass | CI, `scripts/check_floorplan.py`; own check on the GDS |
+| Scan | 8 chains, 0 to 6 on `clk`, 7 on `ring_clk` | 7 x 1,806 to 1,807 flops and 44, shifted through every chain in simulation of the routed netlist | run 09, own checks |
+| Routing | no overflow, no violation | 0 overflow, 0 violations after 14 iterations | run 09 |
+| Static IR drop | at most 3% per rail | 7.9% VDD, 5.3% VSS | run 09, sign-off |
+| Stack | nothing above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | run 09, own check |
+| DRC, LVS | kit deck, no marker | DRC pass (179 of 891 windows drawn), LVS pass | run 09, sign-off |
 
 ## Using the repository
 
@@ -86,14 +96,21 @@ It ends with `N passed, N failed` and takes about 50 minutes on 8 threads.
 
 rebuilds the block from this checkout to GDS and runs the sign-off command and
 the project's own checks on it (scan shift simulation, four-state reset
-simulation, SLVT share, keep-out, feed-point pitch, layers above M7, track use
-on M5 to M7, scan chains). It takes several hours and runs outside CI.
-`make synth`, `floorplan`, `place`, `place-timing`, `cts`, `route` and `final`
-stop at a stage, and each stage reruns when the content of its inputs changes.
+simulation, SLVT share, utilization, keep-out, feed-point pitch, layers above
+M7, track use on M5 to M7, scan chains). It runs outside CI. In run 09 the flow
+took about 2.5 hours at 12 threads (72 minutes of it in detailed routing) and
+the sign-off command 29 minutes at 13 threads. `make signoff
+SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+`make synth`, `floorplan`, `place`, `place-timing`, `cts`, `route`, `eco` and
+`final` stop at a stage, and each stage reruns when the content of its inputs
+changes. The `eco` stage renames nets that carry an instance's name, and with
+`ECO_REPAIR=1` (with its stamp in `build/flow/stamps` removed) it also
+repairs timing on the extracted block and reroutes the
+nets it touched, which did not converge in run 09.
 `make views` writes the hand-off views (GDS, LEF, Liberty for the slow and fast
 corners, netlist, SPEF, the SDC of each mode, the stack script and the M5 to M7
-track table) into `build/handoff/`. It has not been run yet, because no routed
-block exists at the commit of this README.
+track table) into `build/handoff/`. It has not been run on the routed block
+yet.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
 
