@@ -128,7 +128,13 @@ project's own checks.
    fail slew/func/SS: 9 pins over; worst place28348/A 0.3554 ns (at most 0.32), place28350/A 0.3548 ns (at most 0.32)
 
 The run had no pending list, so its verdict is FAIL. Every failing item now
-stands in ``signoff/pending`` with its figure. Passed: lock, size, placement,
+stands in ``signoff/pending`` with its figure. A second run of the sign-off
+command on the same GDS with that list (6 threads, 52 minutes) ended with:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN borax_tse (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults Passed: lock, size, placement,
 structure, design, coverage, bench, grid, crossings, equivalence, macros,
 parasitics, corners, gate-level simulation, mutants, LVS, power (150.3 mW at
 SS, an estimate, because the macros' power is only their stated figure), the

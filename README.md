@@ -14,10 +14,11 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 
 The block is **not signed off**. It is routed at full size to GDS on the M1 to
 M7 stack (run 09), and the full sign-off run of that GDS ends with
-`SIGNOFF FAIL` on ir, slack, clocks and electrical (it ran before the pending list existed; with the list, those failures are the open items, and the verdict reads `SIGNOFF OPEN`. Every check that fails is listed in `signoff/pending` with its
-figure. The figures below come from run 09: RTL `c5cbbdc`, flow and sign-off
-configuration of commit `8ebaf90`, recorded in `runs/r09_routed.rst` and
-`runs/signoff.csv`.
+`SIGNOFF OPEN`: 25 checks pass, and ir, slack, clocks and electrical are open.
+Every item that fails is listed in `signoff/pending` with its figure. The
+figures below come from run 09, with the RTL of `c5cbbdc`, the flow of
+`8ebaf90`, and the pending list and own checks of `045c26d`. They are recorded
+in `runs/r09_routed.rst` and `runs/signoff.csv`.
 
 What is closed:
 
