@@ -84,3 +84,8 @@ max = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56.0
+
+# outline at the 50% starting utilization, with the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 86000.0
