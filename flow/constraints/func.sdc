@@ -48,13 +48,12 @@ set_output_delay {*}$ring_side -min 0 [get_ports {ring_out[*] ring_out_frame}]
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$core_side -max 400 [get_ports scan_en]
     set_input_delay {*}$core_side -min 0 [get_ports scan_en]
-    # scan_en changes only between shift and capture, which run at the 10 ns test clock, so give its
-    # setup ten core cycles. Repair would otherwise fight the early clock at every clock gate's SE pin.
+    # scan_en changes only between shift and capture, which both run at the 10 ns test clock, so give
+    # its setup ten core cycles. The shift mode times it at that clock in sign-off, with a 4 ns budget.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # Keep its hold check at the launch edge.
     set_multicycle_path -hold 9 -from [get_ports scan_en]
-    # scan_en is timed against clk, so the clk to ring_clk crossing bound would hold it to one core
-    # period at the ring's scan flops. Leave that setup to the shift mode, which times it against ring_clk.
+    # Its setup to the ring's scan flops is timed by the shift mode against ring_clk.
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
@@ -91,15 +90,19 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings
-# clk and ring_clk are asynchronous. Every crossing is a register set qualified by one synchronized
-# toggle, so its data need only arrive within one core period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same bound for the status snapshot that crosses back to the ring.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The toggle is sampled two edges after the data settle, so the crossing has no hold check.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same for the snapshot.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# clk and ring_clk are asynchronous. The configuration and status words cross as four-phase handshakes:
+# each request and acknowledge level enters a two-flop synchronizer, and each held word stays stable
+# from before its request rises until its acknowledge falls. Only these registers launch across.
+set ring_to_core [get_cells {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
+set core_to_ring [get_cells {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
+# Levels and held words need only settle within one core period, well inside the two synchronizer edges.
+set_max_delay $clk_period -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
+# Same bound towards the ring.
+set_max_delay $clk_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
+# The synchronizer takes the metastability and the held word is stable when copied, so no hold check applies.
+set_false_path -hold -from $ring_to_core -to [get_clocks clk]
+# Same towards the ring.
+set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 
 # On-chip variation
 set_timing_derate -cell_delay -early 0.95

@@ -1,4 +1,4 @@
-# Borax-TSE scan shift mode
+# Borax-TSE scan shift and capture mode
 
 set clk_period 10000
 set ring_period 10000
@@ -8,10 +8,6 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-
-# Scan enable
-# Shift holds scan_en high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -55,6 +51,13 @@ set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_side -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[7]}]
 
+# Scan enable
+# scan_en switches between shift and capture, and both run at this 10 ns test clock, so it is timed
+# here with the scan ports' budget. The functional mode holds it low. The tester drives clk and
+# ring_clk in phase from one test clock, so the ring's scan flops take scan_en as a path to ring_clk.
+set_input_delay {*}$core_side -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+
 # Resets
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}$ring_side 0 [get_ports ring_rst_n]
@@ -68,15 +71,19 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings
-# clk and ring_clk stay asynchronous in shift, and no chain crosses between them. The functional
-# crossings keep the bound of one core period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same bound for the status snapshot that crosses back to the ring.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The toggle is sampled two edges after the data settle, so the crossing has no hold check.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same for the snapshot.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# clk and ring_clk stay asynchronous in shift, and no chain crosses between them. The configuration and status words cross as four-phase handshakes:
+# each request and acknowledge level enters a two-flop synchronizer, and each held word stays stable
+# from before its request rises until its acknowledge falls. Only these registers launch across.
+set ring_to_core [get_cells {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
+set core_to_ring [get_cells {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
+# Levels and held words need only settle within one core period, well inside the two synchronizer edges.
+set_max_delay $clk_period -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
+# Same bound towards the ring.
+set_max_delay $clk_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
+# The synchronizer takes the metastability and the held word is stable when copied, so no hold check applies.
+set_false_path -hold -from $ring_to_core -to [get_clocks clk]
+# Same towards the ring.
+set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 
 # On-chip variation
 set_timing_derate -cell_delay -early 0.95
