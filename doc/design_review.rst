@@ -219,3 +219,126 @@ design and the test that covers it are given.
      - Settled. Beats are discarded through the next ``s_axis_tlast`` and
        counted once. A load beat or a core reset also ends the discard.
      - ``malformed``
+
+Review of run 09
+================
+
+Run 09 was reviewed after its sign-off run, with the same aim of showing
+each fault on a concrete case, against its reports and the flow of
+``8ebaf90``. A row is open until a run or test shows its fix. The tests named
+here are the self-test cases of ``scripts/check_layout.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R09-1
+     - ``SDF*`` and ``ICG*`` stay in ``DONT_USE_CELLS`` after the scan swap,
+       so repair can size neither a scan flop nor a clock gate. All 12,691
+       scan flops and the ten gates of run 09 are x1 cells, including the
+       code slot that launches the worst select path into three buffers.
+     - serious
+     - Both are kept out of synthesis only. Later stages may size ``SDFH``
+       flops and ``ICG`` gates. ``SDFL`` stays out, because the scan scripts
+       expect ``SDFH``.
+     - open
+   * - R09-2
+     - No stage keeps a setup margin, and the flow's wire RC is the kit's
+       setRC.tcl, fitted for the full stack. Setup met with +0.056 ps on
+       the global routes and lost 36 ps once the routed wires were extracted
+       (-36.4 ps on 160 endpoints).
+     - serious
+     - A setup margin for each stage, derived from the measured gap between
+       estimated and extracted slack.
+     - open
+   * - R09-3
+     - The ECO stage can neither converge nor be repeated. On DRT-1231 it
+       destroys the whole scan enable net at the pin and reroutes in the same
+       session. A failed legalization unlocks every cell. Hold buffers go in
+       without a setup check and under fixed names. Changed nets are timed
+       without parasitics, a remaining miss is only a warning, and
+       ``ECO_REPAIR`` is not part of the stage digest. Run 09b stalled at
+       6,004 violations.
+     - serious
+     - The ECO stage is being rewritten.
+     - open (run 09b shows the fault)
+   * - R09-4
+     - ``scan_en`` is never timed in sign-off, since ``func`` holds it at 0
+       and ``shift`` held it at 1. The flow's ten-cycle multicycle on it
+       rests on slow capture, and the comment that the shift mode times it
+       against ``ring_clk`` was untrue.
+     - serious
+     - The shift mode becomes the shift and capture mode and leaves
+       ``scan_en`` free. It is timed from ``clk`` with a 4 ns input budget at
+       the 10 ns test clock, to the ring's scan flops too, since the tester
+       runs both clocks in phase in test. The functional constraints
+       keep the multicycle for the flow only. The specification states that
+       capture runs at the 10 ns test clock and that ``scan_en`` changes only
+       with it.
+     - open
+   * - R09-5
+     - The crossing exceptions ran from clock to clock, so any path between
+       ``clk`` and ``ring_clk``, intended or not, was bounded at one core
+       period and had no hold check.
+     - minor
+     - Scoped to the registers that launch across: ``cfg_req``,
+       ``cfg_hold`` and ``status_ack`` from ``ring_clk`` to ``clk``, and
+       ``cfg_ack``, ``status_req`` and ``status_hold`` from ``clk`` to
+       ``ring_clk``, with the four-phase handshake as the reason.
+     - open
+   * - R09-6
+     - The load bus toggles on every document beat. The ingress samples
+       ``s_axis_tdata`` into ``load_data`` on every accepted beat, and the
+       load stages and the wrappers' write data registers (``wdata_q``)
+       follow. In the workload of run 09 these 3,086 registers toggle on
+       6.2% of the cycles, and with their 6,728 output inverters and fan-out
+       buffers they take 4.9 mW, of which about 1.9 mW comes from the
+       toggling.
+     - minor
+     - None in this round. The fix is an RTL change after the freeze, and it
+       has not been decided.
+     - open
+   * - R09-7
+     - The feed points were typed into the sign-off configuration. A new grid
+       leaves them on no strap, and the static drop is then measured from
+       points that the chip does not feed, with nothing failing.
+     - serious
+     - ``check_layout.py feedpoints`` finds each net's M7 straps by query,
+       groups straps less than 1 um apart into bundles, and puts one source
+       on the centre line of each strap at every feed row. It fails when
+       ``power.sources`` differs, and ``--write`` prints the lines for the
+       configuration.
+     - cases ``feed_moved`` and ``feed_centres``; the configuration for the
+       new grid is open
+   * - R09-8
+     - Figures without a run. The ECO figures (+0.027 ps setup, +5.0 ps hold)
+       came from a stopped session whose database was not kept, and no run
+       recorded it. The record of run 09 named flow commits other than the
+       one that built it. The specification still gave the 65 mW grid and
+       the 60 um select path as the design basis.
+     - minor
+     - Run 09b records the session from its log. The record of run 09 names
+       ``8ebaf90``, whose stage digests match the build. The power grid and
+       timing budget sections of the specification are restated from run 09.
+     - run 09b; the specification is open
+   * - R09-9
+     - The starting-utilization check passed anywhere from 45% to 55%, so a
+       floorplan sized four points off the 50% target passed.
+     - minor
+     - Held to 50% within one percentage point. Run 09's floorplan gives
+       50.31%.
+     - cases ``util_high`` (52.00%, fails) and ``util_edge`` (50.8%, passes)
+   * - R09-10
+     - The keep-out check lets GDS cells with only M6, V6 and M7 shapes cross
+       the keep-out, as grid vias must, but no case showed that it still
+       fails a via cell with a lower cut or an M5 wire there.
+     - minor
+     - Bad GDS cases added. A via cell with V5 and M6 shapes and an M5 wire
+       in the keep-out fail, and M6 to M7 grid vias pass. Run 09's GDS
+       passes.
+     - cases ``keepout_vias``, ``keepout_via_low`` and ``keepout_wire``

@@ -110,3 +110,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0 (router), DRC deck pass
      - 70,154 and 12,001 taps
      - 43,561
+   * - 09b timing ECO on run 09, stopped
+     - ``c5cbbdc``
+     - ECO, stopped in the reroute
+     - +0.027 (ECO session, before reroute)
+     - 0
+     - +5.0 (ECO session, before reroute)
+     -
+     - 6,004 (router, stopped)
+     -
+     -

@@ -2,9 +2,13 @@ Run 09: macro clock lead, scan order after the tree, routing and sign-off
 =========================================================================
 
 The frozen RTL of ``c5cbbdc`` was taken from synthesis to GDS in folder
-``build/flow`` at 12 threads (10 for the ECO and the final stage), with the flow
-of ``605e9a4`` to routing and the ECO stage of ``2040664``. Two changes after
-the tree answer the findings of run 08.
+``build/flow`` at 12 threads (10 for the ECO and the final stage) with the flow
+of ``8ebaf90``, whose ECO stage only renames nets. The stage digests in
+``build/flow/stamps`` equal those of a checkout of ``8ebaf90`` for every stage
+from the platform to the final one. The stages through detailed routing had
+the same inputs at ``605e9a4``. The sign-off configuration is that of
+``8ebaf90`` (the constraint digests in the sign-off report match it), and the pending list and the project's own checks are those of
+``045c26d``. Two changes after the tree answer the findings of run 08.
 
 Cause and fix
 -------------
@@ -80,34 +84,11 @@ was found.
 
 The ECO stage renamed the 359 nets of the hop buffers, which carried their
 buffers' names (the final report of the first attempt could not annotate them,
-STA-1652), extracted the routed block with OpenRCX and repaired it.
-
-.. code-block:: text
-
-   eco: before: setup (slow) WNS -36.4 ps, TNS -1779.1 ps, 159 failing; hold (fast) WNS -21.0 ps, TNS -449.7 ps, 94 failing
-   [INFO RSZ-0051] Resized 233 instances: 209 up, 0 up match, 0 down, 24 VT
-   [INFO RSZ-0032] Inserted 15 hold buffers.
-   eco: 623 nets to route, listed in 5_eco_nets.rpt; 73136 nets had wires before the edits
-
-The repair itself worked on the extracted block: sizing brought setup to
-+0.027 ps and 15 buffers brought hold to +5.0 ps. The reroute did not. The
-first detailed route stopped on DRT-1231 at two scan enable pins beside the
-new cells; the script freed those nets, which are large scan enable nets, and
-routed again in the same session, where the router stalled at 6,004
-violations after about 30 minutes.
-
-.. code-block:: text
-
-   [ERROR DRT-1231] Pin gen_engine\[3\].u_engine.top_nodes\[0\]\[78\]$_DFF_P_/SE does not have access point
-   [INFO DRT-0199]   Number of violations = 13179.
-   [INFO DRT-0199]   Number of violations = 6004.
-
-That run was stopped. The ECO stage now renames only, and runs its repair with
-``ECO_REPAIR=1``, so the final stage and sign-off below take the block as
-routed. The next attempt should route the repaired nets in a fresh session
-from the saved database, keep the new cells clear of the neighbours' pin
-access (placement padding for the new cells), and leave the scan enable nets
-in place.
+STA-1652). A first ECO session with timing repair, run 09b, repaired the
+extracted block but stalled in its reroute and was stopped, and its database
+was not kept. The ECO stage of ``8ebaf90`` renames only and runs its repair
+with ``ECO_REPAIR=1``, so the final stage and sign-off below take the block as
+routed.
 
 Sign-off
 --------
@@ -134,19 +115,22 @@ command on the same GDS with that list (6 threads, 52 minutes) ended with:
 .. code-block:: text
 
    PASS  record       19 of 19 items passed, 0 s
-   SIGNOFF OPEN borax_tse (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults Passed: lock, size, placement,
+   SIGNOFF OPEN borax_tse (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Passed: lock, size, placement,
 structure, design, coverage, bench, grid, crossings, equivalence, macros,
 parasitics, corners, gate-level simulation, mutants, LVS, power (150.3 mW at
-SS, an estimate, because the macros' power is only their stated figure), the
+SS, an estimate, because 101.6 mW of it is the macros' fakeram Liberty power
+of 62.6 mW with their stated 39 mW added on top), the
 constraint checks (constrained, exceptions, sdc), RTL match, routing, DRC and
 goals. DRC ran the kit's deck on 179 of the die's 891 windows, which the
 sign-off command draws, and found nothing beyond the 17 rules that stock blocks
 also break. The macros are black boxes in DRC and LVS, and LVS traced metal
 and vias to the cells' pins, because the kit has no LVS deck.
 
-The extracted setup and hold figures equal the ECO session's before its repair
-(-36.4 ps on 160 endpoints, and -13.4 ps), so the ECO's own timing can be
-trusted for the next attempt. Against the estimates at global route, setup lost
+The extracted setup figure equals that of the ECO session of run 09b before
+its repair (-36.4 ps). Its hold figure differs, because the ECO times the scan
+inputs with ``scan_en`` free (run 09b). Against the estimates at global route, setup lost
 36 ps once the wires were extracted.
 
 The project's own checks on the routed block:
@@ -182,6 +166,13 @@ the keep-out). The keep-out check first failed on three grid vias between the M6
 straps, which the specification allows to cross the keep-out, because it
 counted every cell of the GDS. It now passes such via cells only when all their
 shapes lie on M6, V6 and M7, and passes on this GDS.
+
+Three of these checks were tightened after the run (design review R09-7,
+R09-9 and R09-10) and rerun on the same databases. The feed-point check now
+derives the sources from the M7 straps and compares them with the sign-off
+configuration, and all 49 VDD and 56 VSS sources match. The starting
+utilization is 50.31% against 50 +/- 1%, and the keep-out check passes on the
+GDS with its new bad cases.
 
 Not run: the hand-off views (``make views``), and the ECO's timing repair
 through to a routed block.

@@ -10,7 +10,9 @@ import sys
 KEEPOUT_UM = 35.0
 SLVT_LIMIT_PCT = 25.0
 FEED_PITCH_UM = 40.0
+BUNDLE_GAP_UM = 1.0
 GRID_SHARE_LIMIT_PCT = 25.0
+START_TOLERANCE_PCT = 1.0
 CORE_CHAINS = 7
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)")
 BUFFER_CELLS = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
@@ -19,6 +21,8 @@ FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 FLOW_CELLS = re.compile(r"^(hold|place|rebuffer|clkbuf|clkload|delaybuf|wire|input|output|"
                         r"scan_hop|scan_in_buffer|scan_out_buffer|load_slew)")
 ODB_MAGIC = b"EHTABDAN"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SIGNOFF_CONFIG = os.path.join(ROOT, "signoff", "borax_tse.toml")
 
 
 class Miss(Exception):
@@ -270,89 +274,159 @@ def check_keepout(args):
 
 # Feed points
 
-def strap_positions(block, net, layer_name):
-    straps = []
+def supply_straps(block, net, layer_name):
+    """Return the net's straps on a layer as (direction, low, high, start, end), pieces merged."""
+    pieces = {}
     for swire in net.getSWires():
         for shape in swire.getWires():
             if shape.isVia() or shape.getTechLayer().getName() != layer_name:
                 continue
-            width = shape.xMax() - shape.xMin()
-            height = shape.yMax() - shape.yMin()
-            if height >= width:
-                straps.append(("vertical", (shape.xMin() + shape.xMax()) // 2,
-                               shape.yMin(), shape.yMax()))
+            if shape.yMax() - shape.yMin() >= shape.xMax() - shape.xMin():
+                key = ("vertical", shape.xMin(), shape.xMax())
+                span = (shape.yMin(), shape.yMax())
             else:
-                straps.append(("horizontal", (shape.yMin() + shape.yMax()) // 2,
-                               shape.xMin(), shape.xMax()))
-    return straps
+                key = ("horizontal", shape.yMin(), shape.yMax())
+                span = (shape.xMin(), shape.xMax())
+            merged = pieces.setdefault(key, list(span))
+            merged[0] = min(merged[0], span[0])
+            merged[1] = max(merged[1], span[1])
+    return sorted((key[0], key[1], key[2], span[0], span[1]) for key, span in pieces.items())
+
+
+def bundles_of(straps, gap):
+    """Group straps side by side whose edges are less than gap apart."""
+    bundles = []
+    for strap in sorted(straps, key=lambda s: s[1]):
+        if bundles and strap[1] - bundles[-1][-1][2] < gap:
+            bundles[-1].append(strap)
+        else:
+            bundles.append([strap])
+    return bundles
+
+
+def feed_sources(block, bundle, pitch):
+    """One source on the centre line of each strap of a bundle, at every feed row along it."""
+    start = max(s[3] for s in bundle)
+    end = min(s[4] for s in bundle)
+    count = int((end - start) // pitch) + 1
+    first = start + ((end - start) - (count - 1) * pitch) // 2
+    points = []
+    for row in range(count):
+        along = first + row * pitch
+        for direction, low, high, _, _ in bundle:
+            across = (low + high) / 2
+            xy = (across, along) if direction == "vertical" else (along, across)
+            points.append((round(um(block, xy[0]), 3), round(um(block, xy[1]), 3)))
+    return points
+
+
+def micron_text(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def configured_sources(path, nets):
+    import tomllib
+
+    if not os.path.isfile(path):
+        raise Miss(f"sign-off configuration {path} not found")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = config.get("power", {}).get("sources")
+    if not sources:
+        raise Miss(f"{path} has no [power] sources")
+    found = {}
+    for net_name in nets:
+        if net_name not in sources:
+            raise Miss(f"{path} gives no sources for {net_name}")
+        found[net_name] = []
+        for entry in sources[net_name]:
+            if len(entry) != 3 or not isinstance(entry[0], str):
+                raise Miss(f"{path}: cannot read source {entry} of {net_name}")
+            found[net_name].append((entry[0], round(float(entry[1]), 3), round(float(entry[2]), 3)))
+    extra = sorted(set(sources) - set(nets))
+    if extra:
+        raise Miss(f"{path} gives sources for {', '.join(extra)}, which are not checked")
+    return found
 
 
 def check_feedpoints(args):
     _, block = load_block(args.odb)
     core = block.getCoreArea()
-    pitch = int(round(args.pitch * block.getDbUnitsPerMicron()))
+    dbu = block.getDbUnitsPerMicron()
+    pitch = int(round(args.pitch * dbu))
+    gap = int(round(args.bundle_gap * dbu))
     rows = []
     misses = []
-    sources = {}
+    derived = {}
     for net_name in args.nets:
         net = block.findNet(net_name)
         if net is None:
             raise Miss(f"supply net {net_name} not found")
-        straps = strap_positions(block, net, args.layer)
+        straps = supply_straps(block, net, args.layer)
         if not straps:
-            misses.append(f"{net_name} has no {args.layer} straps")
-            rows.append((net_name, 0, "-", "-", "-", 0))
-            continue
-        directions = {s[0] for s in straps}
-        if len(directions) != 1:
+            raise Miss(f"{net_name} has no {args.layer} straps")
+        if len({s[0] for s in straps}) != 1:
             misses.append(f"{net_name} has {args.layer} straps in both directions")
         direction = straps[0][0]
-        # Merge pieces of one strap that a via or cut split.
-        merged = {}
-        for _, position, low, high in straps:
-            span = merged.setdefault(position, [low, high])
-            span[0] = min(span[0], low)
-            span[1] = max(span[1], high)
-        positions = sorted(merged)
+
+        # Find the bundles and check their pitch and reach
+        bundles = bundles_of(straps, gap)
+        centres = [(bundle[0][1] + bundle[-1][2]) // 2 for bundle in bundles]
         across = (core.xMin(), core.xMax()) if direction == "vertical" else (core.yMin(), core.yMax())
         along = (core.yMin(), core.yMax()) if direction == "vertical" else (core.xMin(), core.xMax())
-        gaps = [b - a for a, b in zip(positions, positions[1:])]
-        edge_gaps = [positions[0] - across[0], across[1] - positions[-1]]
-        worst = max(gaps + [0])
-        if worst > pitch:
-            misses.append(f"{net_name} straps are {um(block, worst):.2f} um apart")
-        if max(edge_gaps) > pitch:
-            misses.append(f"{net_name} leaves {um(block, max(edge_gaps)):.2f} um to the core edge")
-        short = [p for p in positions if merged[p][0] - along[0] > pitch or along[1] - merged[p][1] > pitch]
+        spacings = [b - a for a, b in zip(centres, centres[1:])]
+        widest = max(spacings + [0])
+        if widest > pitch:
+            misses.append(f"{net_name} feed columns are {um(block, widest):.2f} um apart")
+        edge = max(centres[0] - across[0], across[1] - centres[-1])
+        if edge > pitch:
+            misses.append(f"{net_name} leaves {um(block, edge):.2f} um to the core edge")
+        short = [s for s in straps if s[3] - along[0] > pitch or along[1] - s[4] > pitch]
         if short:
             misses.append(f"{net_name} has {len(short)} straps that stop short of the core edge")
+
+        # Put a source on every strap of a bundle at each feed row
         points = []
-        for position in positions:
-            low, high = merged[position]
-            count = int((high - low) // pitch) + 1
-            start = low + ((high - low) - (count - 1) * pitch) // 2
-            for k in range(count):
-                point = start + k * pitch
-                xy = (position, point) if direction == "vertical" else (point, position)
-                points.append((args.layer, round(um(block, xy[0]), 3), round(um(block, xy[1]), 3)))
-        sources[net_name] = points
-        rows.append((net_name, len(positions), direction,
-                     f"{um(block, min(gaps)):.2f}" if gaps else "-",
-                     f"{um(block, worst):.2f}", len(points)))
-    table(["net", "straps", "direction", "least pitch um", "most pitch um", "feed points"], rows)
-    print()
-    print("# feed points for [power] in the sign-off configuration")
-    for net_name, points in sources.items():
-        entries = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
-        print(f"sources.{net_name} = [{entries}]")
-    if args.toml:
-        with open(args.toml, "w") as out:
-            out.write("# Written by scripts/check_layout.py feedpoints from the routed database\n")
-            for net_name, points in sources.items():
-                entries = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
-                out.write(f"sources.{net_name} = [{entries}]\n")
+        for bundle in bundles:
+            points.extend((args.layer, x, y) for x, y in feed_sources(block, bundle, pitch))
+        derived[net_name] = points
+        sizes = sorted({len(bundle) for bundle in bundles})
+        rows.append((net_name, direction, len(bundles), "/".join(str(s) for s in sizes),
+                     " ".join(f"{um(block, c):.3f}" for c in centres[:3]) + (" ..." if len(centres) > 3 else ""),
+                     f"{um(block, min(spacings)):.2f}" if spacings else "-", f"{um(block, widest):.2f}",
+                     len(points)))
+    table(["net", "direction", "bundles", "straps each", "first centres um", "least pitch um",
+           "most pitch um", "sources"], rows)
+
+    # Print the lines for the sign-off configuration
+    if args.write:
+        print()
+        print("# chip feed points, one source on each strap of a bundle, from scripts/check_layout.py feedpoints")
+        for net_name, points in derived.items():
+            entries = ", ".join(f'["{layer}", {micron_text(x)}, {micron_text(y)}]' for layer, x, y in points)
+            print(f"sources.{net_name} = [{entries}]")
+        print()
+
+    # Compare with the sources that sign-off uses
+    configured = configured_sources(args.toml, args.nets)
+    for net_name in args.nets:
+        grid = set(derived[net_name])
+        given = set(configured[net_name])
+        if len(given) != len(configured[net_name]):
+            misses.append(f"{net_name} sources in {args.toml} repeat a point")
+        absent = sorted(grid - given)
+        stray = sorted(given - grid)
+        print(f"{net_name}: {len(grid)} sources on the grid, {len(given)} in {os.path.basename(args.toml)}, "
+              f"{len(absent)} missing there, {len(stray)} on no strap")
+        for layer, x, y in absent[:3]:
+            print(f"  missing {layer} ({micron_text(x)}, {micron_text(y)})")
+        for layer, x, y in stray[:3]:
+            print(f"  on no strap {layer} ({micron_text(x)}, {micron_text(y)})")
+        if absent or stray:
+            misses.append(f"{net_name} sources differ from the grid ({len(absent)} missing, {len(stray)} on no strap)")
     if misses:
         raise Miss("; ".join(misses))
+    print(f"Sources in {args.toml} match the {args.layer} grid")
 
 
 # Stack
@@ -676,7 +750,7 @@ def utilization_groups(block):
 
 def check_utilization(args):
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-    from check_floorplan import UTILIZATION_TARGET, UTILIZATION_TOLERANCE
+    from check_floorplan import UTILIZATION_TARGET
 
     _, block = load_block(args.odb)
     dbu = block.getDbUnitsPerMicron()
@@ -709,11 +783,11 @@ def check_utilization(args):
         if groups["flow buffers"][0]:
             print(f"{groups['flow buffers'][0]} cells named by the flow are left out, "
                   f"as the starting figure counts the synthesized netlist")
-        print(f"Starting utilization {utilization:.1f}% ({synthesized:.0f} of {core_area:.0f} um2), "
-              f"target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}%")
-        if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-            raise Miss(f"utilization {utilization:.1f}% is outside {UTILIZATION_TARGET:.0f} "
-                       f"+/- {UTILIZATION_TOLERANCE:.0f}%")
+        print(f"Starting utilization {utilization:.2f}% ({synthesized:.0f} of {core_area:.0f} um2), "
+              f"target {UTILIZATION_TARGET:.0f} +/- {args.tolerance:g}%")
+        if abs(utilization - UTILIZATION_TARGET) > args.tolerance:
+            raise Miss(f"utilization {utilization:.2f}% is outside {UTILIZATION_TARGET:.0f} "
+                       f"+/- {args.tolerance:g}%")
         return
 
     # Routed figures, reported only
@@ -780,7 +854,22 @@ def utilization_cases(work):
     size_core(block, 0.50)
     write(db, "util_good.odb")
 
+    # Just inside the tolerance
+    db, block = open_good()
+    add_table_and_taps(db, block)
+    size_core(block, 0.508)
+    write(db, "util_edge.odb")
+
+    # Two points over the target
+    db, block = open_good()
+    add_table_and_taps(db, block)
+    size_core(block, 0.52)
+    write(db, "util_high.odb")
+
     # Core shrunk to 80% of its width
+    db, block = open_good()
+    add_table_and_taps(db, block)
+    size_core(block, 0.50)
     core = block.getCoreArea()
     block.setCoreArea(odb.Rect(0, 0, core.xMax() * 4 // 5, core.yMax()))
     write(db, "util_shrunk.odb")
@@ -858,13 +947,43 @@ def selftest(args):
         for layer in layers:
             top.shapes(layout.layer(numbers[layer], 0)).insert(kdb.Box(0, 0, 5000, 5000))
         layout.write(os.path.join(work, f"{name}.gds"))
+
+    # Draw grid vias and wires in the keep-out of the good case, which is x and y 65 to 100 um
+    numbers = gds_layer_numbers(["M5", "V5", "M6", "V6", "M7"])
+    via_layers = {"grid_via67": ["M6", "V6", "M7"], "grid_via56": ["V5", "M6"]}
+    keepout_cases = {"keepout_vias": (["grid_via67"], []),
+                     "keepout_via_low": (["grid_via67", "grid_via56"], []),
+                     "keepout_wire": (["grid_via67"], ["M5"])}
+    for name, (vias, wires) in keepout_cases.items():
+        layout = kdb.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("keepout_case")
+        for via in vias:
+            cell = layout.create_cell(via)
+            for layer in via_layers[via]:
+                cell.shapes(layout.layer(numbers[layer], 0)).insert(kdb.Box(-272, -272, 272, 272))
+            for x in (80000, 90000):
+                top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans(x, 90000)))
+        top.shapes(layout.layer(numbers["M7"], 0)).insert(kdb.Box(89728, 0, 90272, 100000))
+        for layer in wires:
+            top.shapes(layout.layer(numbers[layer], 0)).insert(kdb.Box(70000, 85000, 95000, 85120))
+        layout.write(os.path.join(work, f"{name}.gds"))
+
     runs = [
         (["slvt", "--odb", "good.odb"], None),
         (["slvt", "--odb", "slvt_bad.odb"], "SLVT share"),
         (["keepout", "--odb", "good.odb"], None),
         (["keepout", "--odb", "keepout_bad.odb"], "inside the keep-out"),
-        (["feedpoints", "--odb", "good.odb"], None),
-        (["feedpoints", "--odb", "feed_bad.odb"], "apart"),
+        (["keepout", "--odb", "good.odb", "--gds", "keepout_vias.gds"], None),
+        (["keepout", "--odb", "good.odb", "--gds", "keepout_via_low.gds"], "grid_via56"),
+        (["keepout", "--odb", "good.odb", "--gds", "keepout_wire.gds"], "M5, 1 shapes"),
+        (["feedpoints", "--odb", "good.odb", "--toml", os.path.join(cases, "feed_good.toml")], None),
+        (["feedpoints", "--odb", "good.odb", "--toml", os.path.join(cases, "feed_moved.toml")],
+         "VSS sources differ from the grid (1 missing, 1 on no strap)"),
+        (["feedpoints", "--odb", "good.odb", "--toml", os.path.join(cases, "feed_centres.toml")],
+         "sources differ from the grid"),
+        (["feedpoints", "--odb", "good.odb", "--toml", "no_such.toml"], "not found"),
+        (["feedpoints", "--odb", "feed_bad.odb", "--toml", os.path.join(cases, "feed_good.toml")], "apart"),
         (["tracks", "--odb", "good.odb"], None),
         (["tracks", "--odb", "tracks_bad.odb"], "grid share of M6"),
         (["stack", "--gds", "stack_good.gds"], None),
@@ -876,8 +995,10 @@ def selftest(args):
         (["chains", "--odb", "chain_broken.odb", "--chains", os.path.join(cases, "chains_good.txt")],
          "not driven by the previous stage"),
         (["utilization", "--odb", "util_good.odb", "--start"], None),
-        (["utilization", "--odb", "util_shrunk.odb", "--start"], "is outside 50 +/- 5%"),
-        (["utilization", "--odb", "util_doubled.odb", "--start"], "is outside 50 +/- 5%"),
+        (["utilization", "--odb", "util_edge.odb", "--start"], None),
+        (["utilization", "--odb", "util_high.odb", "--start"], "is outside 50 +/- 1%"),
+        (["utilization", "--odb", "util_shrunk.odb", "--start"], "is outside 50 +/- 1%"),
+        (["utilization", "--odb", "util_doubled.odb", "--start"], "is outside 50 +/- 1%"),
         (["utilization", "--odb", "util_routed.odb"], None),
         (["utilization", "--odb", "util_routed.odb", "--start"], None),
         (["utilization", "--odb", "util_spacer.odb"], "fillers counted"),
@@ -897,6 +1018,9 @@ def selftest(args):
             good = result.returncode == 1 and expected in output
             verdict = "failed as expected" if good else "DID NOT FAIL as expected"
         print(f"{' '.join(os.path.basename(part) for part in command):55s} {verdict}")
+        outcome = [line for line in output.splitlines() if line.startswith(("FAIL ", "PASS "))]
+        if expected is not None and outcome:
+            print(f"    {outcome[-1]}")
         if not good:
             failures += 1
             print(output[-2000:])
@@ -920,7 +1044,9 @@ def main():
     command.add_argument("--layer", default="M7")
     command.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     command.add_argument("--pitch", type=float, default=FEED_PITCH_UM)
-    command.add_argument("--toml")
+    command.add_argument("--bundle-gap", type=float, default=BUNDLE_GAP_UM)
+    command.add_argument("--toml", default=SIGNOFF_CONFIG)
+    command.add_argument("--write", action="store_true")
     command = commands.add_parser("stack")
     command.add_argument("--gds", required=True)
     command = commands.add_parser("tracks")
@@ -932,6 +1058,7 @@ def main():
     command = commands.add_parser("utilization")
     command.add_argument("--odb", required=True)
     command.add_argument("--start", action="store_true")
+    command.add_argument("--tolerance", type=float, default=START_TOLERANCE_PCT)
     command = commands.add_parser("selftest")
     command.add_argument("--work", default="build/check_layout")
     args = parser.parse_args()

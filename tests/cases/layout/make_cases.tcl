@@ -63,8 +63,8 @@ proc segment {block net_name layer_name x0 y0 x1 y1} {
 
 # Build the layout that every check passes
 set block [build $cases/chain_small.v]
-straps $block VDD POWER M7 {10000 50000 90000} 1 544
-straps $block VSS GROUND M7 {12000 52000 92000} 1 544
+straps $block VDD POWER M7 {9384 10000 10616 49384 50000 50616 89384 90000 90616} 1 544
+straps $block VSS GROUND M7 {29076 29692 30308 30924 69076 69692 70308 70924} 1 544
 straps $block VDD POWER M6 {20000 60000} 0 288
 straps $block VSS GROUND M6 {40000 80000} 0 288
 straps $block VDD POWER M5 {15000 55000} 1 120
