@@ -10,8 +10,9 @@ REPORTS = build/flow/reports/asap7/borax_tse/base
 
 FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
+include flow/handoff/views.mk
 
-.PHONY: test ci model-test cases bench function engines xprop selftest early check-chains check-place signoff views picture
+.PHONY: test ci model-test cases bench function engines xprop selftest early check-chains check-place signoff picture
 
 # The test command: what CI runs
 test ci:
@@ -42,7 +43,7 @@ xprop:
 	scripts/xprop_sim.sh --selftest --work build/xprop_selftest
 
 # Own checks against their bad inputs
-selftest: platform-refuses-stock
+selftest: platform-refuses-stock check-views-selftest
 	$(OPENROAD_PYTHON) scripts/check_layout.py selftest --work build/check_layout
 	$(PYTHON) scripts/scan_shift_sim.py --selftest --work build/scan_sim_selftest
 
@@ -67,18 +68,6 @@ check-place: place
 # Rebuild to GDS, then run sign-off and the own checks
 signoff: final
 	THREADS=$(THREADS) scripts/signoff_all.sh
-
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of each mode
-views: final
-	@mkdir -p build/handoff
-	for corner in slow fast; do \
-	    $(FLOW_ORFS) CORNERS=$$corner BORAX_HANDOFF=$(CURDIR)/build/handoff BORAX_VIEW_CORNER=$$corner \
-	        run RUN_SCRIPT=$(CURDIR)/flow/handoff/views.tcl > build/handoff/views_$$corner.log 2>&1 || exit 1; \
-	    tail -n 1 build/handoff/views_$$corner.log; \
-	done
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc flow/platform/make_platform.py build/handoff/
-	$(OPENROAD_PYTHON) scripts/check_layout.py tracks --odb $(RESULTS)/6_final.odb > build/handoff/track_use.txt
-	ls -l build/handoff
 
 # The README's picture, from the latest placed or routed database
 PICTURE_DB ?= $(RESULTS)/3_6_place_repair_timing.odb

@@ -1,0 +1,36 @@
+# Port timing at sign-off
+
+set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set results $::env(VIEWS_RESULTS)
+set out $::env(VIEWS_OUT)
+set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
+
+# Read one corner and the routed block
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $library
+}
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# Read the mode's constraints as sign-off reads them
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+source $::env(VIEWS_SDC)
+
+# Write the mean clock arrivals and the slack at each port
+file mkdir $out/timing
+set report [open $out/timing/signoff_${mode}_$corner.txt w]
+puts $report "# port timing at sign-off, mode $mode, corner $corner, [file normalize $results/6_final.odb]"
+foreach clock {clk ring_clk} {
+    puts $report [format "arrival %s %.3f" $clock [mean_clock_arrival $clock]]
+}
+foreach port [get_ports *] {
+    if {[get_full_name $port] in {clk ring_clk}} {
+        continue
+    }
+    puts $report [format "port %s %s %s %s" [get_full_name $port] [get_property $port direction] \
+        [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $report
+puts "port_timing: wrote $out/timing/signoff_${mode}_$corner.txt"
