@@ -24,7 +24,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.py flow/pdn.tcl flow/config.mk flow/const
 	flow/scan/scan_swap.tcl flow/scan/scan_common.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan/scan_stitch.tcl flow/scan/scan_common.tcl
 FLOW_PLACE_TIMING_INPUTS = flow/config.mk flow/hooks/report_place.tcl
-FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/macro_clock.tcl \
+FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/macro_clock.tcl flow/hooks/gate_balance.tcl \
 	flow/scan/scan_reorder.tcl flow/scan/scan_common.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl
@@ -33,7 +33,7 @@ FLOW_FINAL_INPUTS = flow/config.mk
 # Stage commands
 FLOW_PLATFORM_COMMAND = $(FLOW_PYTHON) flow/platform/make_platform.py --source $(FLOW_KIT) --output $(FLOW_PLATFORM) \
 	&& $(FLOW_PYTHON) flow/platform/check_platform.py $(FLOW_PLATFORM)
-FLOW_SYNTH_COMMAND = $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+FLOW_SYNTH_COMMAND = $(FLOW_ORFS) BORAX_STAGE=synth do-yosys-canonicalize do-yosys do-1_synth
 FLOW_FLOORPLAN_COMMAND = openroad -python -no_init -exit flow/floorplan.py --odb $(FLOW_RESULTS)/1_synth.odb --output $(FLOW_BUILD)/floorplan \
 	&& $(FLOW_ORFS) do-floorplan
 FLOW_PLACE_COMMAND = $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

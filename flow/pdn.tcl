@@ -13,18 +13,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 every 5.4 um feeds the rails and crosses the M4 supply stripes of every SRAM.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 every 2.7 um feeds the rails and crosses the M4 supply stripes of every SRAM.
+# At 5.4 um, run 09's two clock buffers at a macro's edge drew 100 uA through 5 um of rail
+# to the first via stack, which alone dropped 17.7 mV.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
-# M6 every 10.8 um spreads the current east-west. At 0.288 um a strap drops about 3.5 mV over
-# the 20 um to the nearest M7 strap of its net, and the grid keeps 7% of the M6 tracks.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# M6 every 5.4 um carries the current east-west to the feed columns. At 0.288 um the kit's via
+# rule gives one V5 bar of the strap's full width at each M5 crossing, as in run 09.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 takes the chip's feed points every 40 um, one VDD and one VSS strap each 40 um, 20 um apart.
-# At 0.544 um (0.74 ohm/um) and 2 mA a feed point at 65 mW, a strap drops about 7 mV between
-# feed points, and the grid keeps 3% of the M7 tracks. With M6, M5 and the vias the estimate
-# stays near 12 mV of the 18.9 mV allowed.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 19.456 -pitch 40 -offset 20
+# M7 takes the chip's feed points every 40 um. The kit's width table stops a strap at 0.544 um,
+# so each net has a bundle of four straps at each feed column, with VDD centred at x = 5 + 40k
+# and VSS at x = 25 + 40k. pdngen drops straps of a net closer than 0.2 um, hence the 0.744 um pitch.
+set bundle_pitch 0.744
+set core_x [[[ord::get_db_block] getCoreArea] xMin]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {net centre} {VDD 5.0 VSS 25.0} {
+    foreach step {-1.5 -0.5 0.5 1.5} {
+        set offset [expr {$centre + $step * $bundle_pitch - double($core_x) / $dbu}]
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 40 -offset [format %.3f $offset] -nets $net
+    }
+}
 
 # Core vias
 add_pdn_connect -grid core -layers {M1 M2}

@@ -45,10 +45,10 @@ workload = "test=workload"
 # leave the model load out of the activity
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-# chip feed points on the M7 straps every 40 um, as printed by
-# scripts/check_layout.py feedpoints on the placed block
-sources.VDD = [["M7", 41.08, 13.515], ["M7", 41.08, 53.515], ["M7", 41.08, 93.515], ["M7", 41.08, 133.515], ["M7", 41.08, 173.515], ["M7", 41.08, 213.515], ["M7", 41.08, 253.515], ["M7", 81.08, 13.515], ["M7", 81.08, 53.515], ["M7", 81.08, 93.515], ["M7", 81.08, 133.515], ["M7", 81.08, 173.515], ["M7", 81.08, 213.515], ["M7", 81.08, 253.515], ["M7", 121.08, 13.515], ["M7", 121.08, 53.515], ["M7", 121.08, 93.515], ["M7", 121.08, 133.515], ["M7", 121.08, 173.515], ["M7", 121.08, 213.515], ["M7", 121.08, 253.515], ["M7", 161.08, 13.515], ["M7", 161.08, 53.515], ["M7", 161.08, 93.515], ["M7", 161.08, 133.515], ["M7", 161.08, 173.515], ["M7", 161.08, 213.515], ["M7", 161.08, 253.515], ["M7", 201.08, 13.515], ["M7", 201.08, 53.515], ["M7", 201.08, 93.515], ["M7", 201.08, 133.515], ["M7", 201.08, 173.515], ["M7", 201.08, 213.515], ["M7", 201.08, 253.515], ["M7", 241.08, 13.515], ["M7", 241.08, 53.515], ["M7", 241.08, 93.515], ["M7", 241.08, 133.515], ["M7", 241.08, 173.515], ["M7", 241.08, 213.515], ["M7", 241.08, 253.515], ["M7", 281.08, 13.515], ["M7", 281.08, 53.515], ["M7", 281.08, 93.515], ["M7", 281.08, 133.515], ["M7", 281.08, 173.515], ["M7", 281.08, 213.515], ["M7", 281.08, 253.515]]
-sources.VSS = [["M7", 21.08, 13.515], ["M7", 21.08, 53.515], ["M7", 21.08, 93.515], ["M7", 21.08, 133.515], ["M7", 21.08, 173.515], ["M7", 21.08, 213.515], ["M7", 21.08, 253.515], ["M7", 61.08, 13.515], ["M7", 61.08, 53.515], ["M7", 61.08, 93.515], ["M7", 61.08, 133.515], ["M7", 61.08, 173.515], ["M7", 61.08, 213.515], ["M7", 61.08, 253.515], ["M7", 101.08, 13.515], ["M7", 101.08, 53.515], ["M7", 101.08, 93.515], ["M7", 101.08, 133.515], ["M7", 101.08, 173.515], ["M7", 101.08, 213.515], ["M7", 101.08, 253.515], ["M7", 141.08, 13.515], ["M7", 141.08, 53.515], ["M7", 141.08, 93.515], ["M7", 141.08, 133.515], ["M7", 141.08, 173.515], ["M7", 141.08, 213.515], ["M7", 141.08, 253.515], ["M7", 181.08, 13.515], ["M7", 181.08, 53.515], ["M7", 181.08, 93.515], ["M7", 181.08, 133.515], ["M7", 181.08, 173.515], ["M7", 181.08, 213.515], ["M7", 181.08, 253.515], ["M7", 221.08, 13.515], ["M7", 221.08, 53.515], ["M7", 221.08, 93.515], ["M7", 221.08, 133.515], ["M7", 221.08, 173.515], ["M7", 221.08, 213.515], ["M7", 221.08, 253.515], ["M7", 261.08, 13.515], ["M7", 261.08, 53.515], ["M7", 261.08, 93.515], ["M7", 261.08, 133.515], ["M7", 261.08, 173.515], ["M7", 261.08, 213.515], ["M7", 261.08, 253.515], ["M7", 301.08, 13.515], ["M7", 301.08, 53.515], ["M7", 301.08, 93.515], ["M7", 301.08, 133.515], ["M7", 301.08, 173.515], ["M7", 301.08, 213.515], ["M7", 301.08, 253.515]]
+# chip feed points, one source on each strap of the M7 bundle at each feed point, printed by
+# scripts/check_layout.py feedpoints --write from the floorplan, which fails if they differ
+sources.VDD = [["M7", 3.884, 13.515], ["M7", 4.628, 13.515], ["M7", 5.372, 13.515], ["M7", 6.116, 13.515], ["M7", 3.884, 53.515], ["M7", 4.628, 53.515], ["M7", 5.372, 53.515], ["M7", 6.116, 53.515], ["M7", 3.884, 93.515], ["M7", 4.628, 93.515], ["M7", 5.372, 93.515], ["M7", 6.116, 93.515], ["M7", 3.884, 133.515], ["M7", 4.628, 133.515], ["M7", 5.372, 133.515], ["M7", 6.116, 133.515], ["M7", 3.884, 173.515], ["M7", 4.628, 173.515], ["M7", 5.372, 173.515], ["M7", 6.116, 173.515], ["M7", 3.884, 213.515], ["M7", 4.628, 213.515], ["M7", 5.372, 213.515], ["M7", 6.116, 213.515], ["M7", 3.884, 253.515], ["M7", 4.628, 253.515], ["M7", 5.372, 253.515], ["M7", 6.116, 253.515], ["M7", 43.884, 13.515], ["M7", 44.628, 13.515], ["M7", 45.372, 13.515], ["M7", 46.116, 13.515], ["M7", 43.884, 53.515], ["M7", 44.628, 53.515], ["M7", 45.372, 53.515], ["M7", 46.116, 53.515], ["M7", 43.884, 93.515], ["M7", 44.628, 93.515], ["M7", 45.372, 93.515], ["M7", 46.116, 93.515], ["M7", 43.884, 133.515], ["M7", 44.628, 133.515], ["M7", 45.372, 133.515], ["M7", 46.116, 133.515], ["M7", 43.884, 173.515], ["M7", 44.628, 173.515], ["M7", 45.372, 173.515], ["M7", 46.116, 173.515], ["M7", 43.884, 213.515], ["M7", 44.628, 213.515], ["M7", 45.372, 213.515], ["M7", 46.116, 213.515], ["M7", 43.884, 253.515], ["M7", 44.628, 253.515], ["M7", 45.372, 253.515], ["M7", 46.116, 253.515], ["M7", 83.884, 13.515], ["M7", 84.628, 13.515], ["M7", 85.372, 13.515], ["M7", 86.116, 13.515], ["M7", 83.884, 53.515], ["M7", 84.628, 53.515], ["M7", 85.372, 53.515], ["M7", 86.116, 53.515], ["M7", 83.884, 93.515], ["M7", 84.628, 93.515], ["M7", 85.372, 93.515], ["M7", 86.116, 93.515], ["M7", 83.884, 133.515], ["M7", 84.628, 133.515], ["M7", 85.372, 133.515], ["M7", 86.116, 133.515], ["M7", 83.884, 173.515], ["M7", 84.628, 173.515], ["M7", 85.372, 173.515], ["M7", 86.116, 173.515], ["M7", 83.884, 213.515], ["M7", 84.628, 213.515], ["M7", 85.372, 213.515], ["M7", 86.116, 213.515], ["M7", 83.884, 253.515], ["M7", 84.628, 253.515], ["M7", 85.372, 253.515], ["M7", 86.116, 253.515], ["M7", 123.884, 13.515], ["M7", 124.628, 13.515], ["M7", 125.372, 13.515], ["M7", 126.116, 13.515], ["M7", 123.884, 53.515], ["M7", 124.628, 53.515], ["M7", 125.372, 53.515], ["M7", 126.116, 53.515], ["M7", 123.884, 93.515], ["M7", 124.628, 93.515], ["M7", 125.372, 93.515], ["M7", 126.116, 93.515], ["M7", 123.884, 133.515], ["M7", 124.628, 133.515], ["M7", 125.372, 133.515], ["M7", 126.116, 133.515], ["M7", 123.884, 173.515], ["M7", 124.628, 173.515], ["M7", 125.372, 173.515], ["M7", 126.116, 173.515], ["M7", 123.884, 213.515], ["M7", 124.628, 213.515], ["M7", 125.372, 213.515], ["M7", 126.116, 213.515], ["M7", 123.884, 253.515], ["M7", 124.628, 253.515], ["M7", 125.372, 253.515], ["M7", 126.116, 253.515], ["M7", 163.884, 13.515], ["M7", 164.628, 13.515], ["M7", 165.372, 13.515], ["M7", 166.116, 13.515], ["M7", 163.884, 53.515], ["M7", 164.628, 53.515], ["M7", 165.372, 53.515], ["M7", 166.116, 53.515], ["M7", 163.884, 93.515], ["M7", 164.628, 93.515], ["M7", 165.372, 93.515], ["M7", 166.116, 93.515], ["M7", 163.884, 133.515], ["M7", 164.628, 133.515], ["M7", 165.372, 133.515], ["M7", 166.116, 133.515], ["M7", 163.884, 173.515], ["M7", 164.628, 173.515], ["M7", 165.372, 173.515], ["M7", 166.116, 173.515], ["M7", 163.884, 213.515], ["M7", 164.628, 213.515], ["M7", 165.372, 213.515], ["M7", 166.116, 213.515], ["M7", 163.884, 253.515], ["M7", 164.628, 253.515], ["M7", 165.372, 253.515], ["M7", 166.116, 253.515], ["M7", 203.884, 13.515], ["M7", 204.628, 13.515], ["M7", 205.372, 13.515], ["M7", 206.116, 13.515], ["M7", 203.884, 53.515], ["M7", 204.628, 53.515], ["M7", 205.372, 53.515], ["M7", 206.116, 53.515], ["M7", 203.884, 93.515], ["M7", 204.628, 93.515], ["M7", 205.372, 93.515], ["M7", 206.116, 93.515], ["M7", 203.884, 133.515], ["M7", 204.628, 133.515], ["M7", 205.372, 133.515], ["M7", 206.116, 133.515], ["M7", 203.884, 173.515], ["M7", 204.628, 173.515], ["M7", 205.372, 173.515], ["M7", 206.116, 173.515], ["M7", 203.884, 213.515], ["M7", 204.628, 213.515], ["M7", 205.372, 213.515], ["M7", 206.116, 213.515], ["M7", 203.884, 253.515], ["M7", 204.628, 253.515], ["M7", 205.372, 253.515], ["M7", 206.116, 253.515], ["M7", 243.884, 13.515], ["M7", 244.628, 13.515], ["M7", 245.372, 13.515], ["M7", 246.116, 13.515], ["M7", 243.884, 53.515], ["M7", 244.628, 53.515], ["M7", 245.372, 53.515], ["M7", 246.116, 53.515], ["M7", 243.884, 93.515], ["M7", 244.628, 93.515], ["M7", 245.372, 93.515], ["M7", 246.116, 93.515], ["M7", 243.884, 133.515], ["M7", 244.628, 133.515], ["M7", 245.372, 133.515], ["M7", 246.116, 133.515], ["M7", 243.884, 173.515], ["M7", 244.628, 173.515], ["M7", 245.372, 173.515], ["M7", 246.116, 173.515], ["M7", 243.884, 213.515], ["M7", 244.628, 213.515], ["M7", 245.372, 213.515], ["M7", 246.116, 213.515], ["M7", 243.884, 253.515], ["M7", 244.628, 253.515], ["M7", 245.372, 253.515], ["M7", 246.116, 253.515], ["M7", 283.884, 13.515], ["M7", 284.628, 13.515], ["M7", 285.372, 13.515], ["M7", 286.116, 13.515], ["M7", 283.884, 53.515], ["M7", 284.628, 53.515], ["M7", 285.372, 53.515], ["M7", 286.116, 53.515], ["M7", 283.884, 93.515], ["M7", 284.628, 93.515], ["M7", 285.372, 93.515], ["M7", 286.116, 93.515], ["M7", 283.884, 133.515], ["M7", 284.628, 133.515], ["M7", 285.372, 133.515], ["M7", 286.116, 133.515], ["M7", 283.884, 173.515], ["M7", 284.628, 173.515], ["M7", 285.372, 173.515], ["M7", 286.116, 173.515], ["M7", 283.884, 213.515], ["M7", 284.628, 213.515], ["M7", 285.372, 213.515], ["M7", 286.116, 213.515], ["M7", 283.884, 253.515], ["M7", 284.628, 253.515], ["M7", 285.372, 253.515], ["M7", 286.116, 253.515]]
+sources.VSS = [["M7", 23.884, 13.515], ["M7", 24.628, 13.515], ["M7", 25.372, 13.515], ["M7", 26.116, 13.515], ["M7", 23.884, 53.515], ["M7", 24.628, 53.515], ["M7", 25.372, 53.515], ["M7", 26.116, 53.515], ["M7", 23.884, 93.515], ["M7", 24.628, 93.515], ["M7", 25.372, 93.515], ["M7", 26.116, 93.515], ["M7", 23.884, 133.515], ["M7", 24.628, 133.515], ["M7", 25.372, 133.515], ["M7", 26.116, 133.515], ["M7", 23.884, 173.515], ["M7", 24.628, 173.515], ["M7", 25.372, 173.515], ["M7", 26.116, 173.515], ["M7", 23.884, 213.515], ["M7", 24.628, 213.515], ["M7", 25.372, 213.515], ["M7", 26.116, 213.515], ["M7", 23.884, 253.515], ["M7", 24.628, 253.515], ["M7", 25.372, 253.515], ["M7", 26.116, 253.515], ["M7", 63.884, 13.515], ["M7", 64.628, 13.515], ["M7", 65.372, 13.515], ["M7", 66.116, 13.515], ["M7", 63.884, 53.515], ["M7", 64.628, 53.515], ["M7", 65.372, 53.515], ["M7", 66.116, 53.515], ["M7", 63.884, 93.515], ["M7", 64.628, 93.515], ["M7", 65.372, 93.515], ["M7", 66.116, 93.515], ["M7", 63.884, 133.515], ["M7", 64.628, 133.515], ["M7", 65.372, 133.515], ["M7", 66.116, 133.515], ["M7", 63.884, 173.515], ["M7", 64.628, 173.515], ["M7", 65.372, 173.515], ["M7", 66.116, 173.515], ["M7", 63.884, 213.515], ["M7", 64.628, 213.515], ["M7", 65.372, 213.515], ["M7", 66.116, 213.515], ["M7", 63.884, 253.515], ["M7", 64.628, 253.515], ["M7", 65.372, 253.515], ["M7", 66.116, 253.515], ["M7", 103.884, 13.515], ["M7", 104.628, 13.515], ["M7", 105.372, 13.515], ["M7", 106.116, 13.515], ["M7", 103.884, 53.515], ["M7", 104.628, 53.515], ["M7", 105.372, 53.515], ["M7", 106.116, 53.515], ["M7", 103.884, 93.515], ["M7", 104.628, 93.515], ["M7", 105.372, 93.515], ["M7", 106.116, 93.515], ["M7", 103.884, 133.515], ["M7", 104.628, 133.515], ["M7", 105.372, 133.515], ["M7", 106.116, 133.515], ["M7", 103.884, 173.515], ["M7", 104.628, 173.515], ["M7", 105.372, 173.515], ["M7", 106.116, 173.515], ["M7", 103.884, 213.515], ["M7", 104.628, 213.515], ["M7", 105.372, 213.515], ["M7", 106.116, 213.515], ["M7", 103.884, 253.515], ["M7", 104.628, 253.515], ["M7", 105.372, 253.515], ["M7", 106.116, 253.515], ["M7", 143.884, 13.515], ["M7", 144.628, 13.515], ["M7", 145.372, 13.515], ["M7", 146.116, 13.515], ["M7", 143.884, 53.515], ["M7", 144.628, 53.515], ["M7", 145.372, 53.515], ["M7", 146.116, 53.515], ["M7", 143.884, 93.515], ["M7", 144.628, 93.515], ["M7", 145.372, 93.515], ["M7", 146.116, 93.515], ["M7", 143.884, 133.515], ["M7", 144.628, 133.515], ["M7", 145.372, 133.515], ["M7", 146.116, 133.515], ["M7", 143.884, 173.515], ["M7", 144.628, 173.515], ["M7", 145.372, 173.515], ["M7", 146.116, 173.515], ["M7", 143.884, 213.515], ["M7", 144.628, 213.515], ["M7", 145.372, 213.515], ["M7", 146.116, 213.515], ["M7", 143.884, 253.515], ["M7", 144.628, 253.515], ["M7", 145.372, 253.515], ["M7", 146.116, 253.515], ["M7", 183.884, 13.515], ["M7", 184.628, 13.515], ["M7", 185.372, 13.515], ["M7", 186.116, 13.515], ["M7", 183.884, 53.515], ["M7", 184.628, 53.515], ["M7", 185.372, 53.515], ["M7", 186.116, 53.515], ["M7", 183.884, 93.515], ["M7", 184.628, 93.515], ["M7", 185.372, 93.515], ["M7", 186.116, 93.515], ["M7", 183.884, 133.515], ["M7", 184.628, 133.515], ["M7", 185.372, 133.515], ["M7", 186.116, 133.515], ["M7", 183.884, 173.515], ["M7", 184.628, 173.515], ["M7", 185.372, 173.515], ["M7", 186.116, 173.515], ["M7", 183.884, 213.515], ["M7", 184.628, 213.515], ["M7", 185.372, 213.515], ["M7", 186.116, 213.515], ["M7", 183.884, 253.515], ["M7", 184.628, 253.515], ["M7", 185.372, 253.515], ["M7", 186.116, 253.515], ["M7", 223.884, 13.515], ["M7", 224.628, 13.515], ["M7", 225.372, 13.515], ["M7", 226.116, 13.515], ["M7", 223.884, 53.515], ["M7", 224.628, 53.515], ["M7", 225.372, 53.515], ["M7", 226.116, 53.515], ["M7", 223.884, 93.515], ["M7", 224.628, 93.515], ["M7", 225.372, 93.515], ["M7", 226.116, 93.515], ["M7", 223.884, 133.515], ["M7", 224.628, 133.515], ["M7", 225.372, 133.515], ["M7", 226.116, 133.515], ["M7", 223.884, 173.515], ["M7", 224.628, 173.515], ["M7", 225.372, 173.515], ["M7", 226.116, 173.515], ["M7", 223.884, 213.515], ["M7", 224.628, 213.515], ["M7", 225.372, 213.515], ["M7", 226.116, 213.515], ["M7", 223.884, 253.515], ["M7", 224.628, 253.515], ["M7", 225.372, 253.515], ["M7", 226.116, 253.515], ["M7", 263.884, 13.515], ["M7", 264.628, 13.515], ["M7", 265.372, 13.515], ["M7", 266.116, 13.515], ["M7", 263.884, 53.515], ["M7", 264.628, 53.515], ["M7", 265.372, 53.515], ["M7", 266.116, 53.515], ["M7", 263.884, 93.515], ["M7", 264.628, 93.515], ["M7", 265.372, 93.515], ["M7", 266.116, 93.515], ["M7", 263.884, 133.515], ["M7", 264.628, 133.515], ["M7", 265.372, 133.515], ["M7", 266.116, 133.515], ["M7", 263.884, 173.515], ["M7", 264.628, 173.515], ["M7", 265.372, 173.515], ["M7", 266.116, 173.515], ["M7", 263.884, 213.515], ["M7", 264.628, 213.515], ["M7", 265.372, 213.515], ["M7", 266.116, 213.515], ["M7", 263.884, 253.515], ["M7", 264.628, 253.515], ["M7", 265.372, 253.515], ["M7", 266.116, 253.515], ["M7", 303.884, 13.515], ["M7", 304.628, 13.515], ["M7", 305.372, 13.515], ["M7", 306.116, 13.515], ["M7", 303.884, 53.515], ["M7", 304.628, 53.515], ["M7", 305.372, 53.515], ["M7", 306.116, 53.515], ["M7", 303.884, 93.515], ["M7", 304.628, 93.515], ["M7", 305.372, 93.515], ["M7", 306.116, 93.515], ["M7", 303.884, 133.515], ["M7", 304.628, 133.515], ["M7", 305.372, 133.515], ["M7", 306.116, 133.515], ["M7", 303.884, 173.515], ["M7", 304.628, 173.515], ["M7", 305.372, 173.515], ["M7", 306.116, 173.515], ["M7", 303.884, 213.515], ["M7", 304.628, 213.515], ["M7", 305.372, 213.515], ["M7", 306.116, 213.515], ["M7", 303.884, 253.515], ["M7", 304.628, 253.515], ["M7", 305.372, 253.515], ["M7", 306.116, 253.515]]
 
 # both resets assert at once and release through their own synchronizers
 [[crossing]]
