@@ -93,16 +93,21 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # clk and ring_clk are asynchronous. The configuration and status words cross as four-phase handshakes:
 # each request and acknowledge level enters a two-flop synchronizer, and each held word stays stable
 # from before its request rises until its acknowledge falls. Only these registers launch across.
-set ring_to_core [get_cells {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
-set core_to_ring [get_cells {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
-# Levels and held words need only settle within one core period, well inside the two synchronizer edges.
-set_max_delay $clk_period -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
-# Same bound towards the ring.
-set_max_delay $clk_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
-# The synchronizer takes the metastability and the held word is stable when copied, so no hold check applies.
-set_false_path -hold -from $ring_to_core -to [get_clocks clk]
-# Same towards the ring.
-set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
+# The flow's scan swap replaces these flops by new instances and would leave exceptions that name
+# the plain ones empty, so the exceptions are set once the registers are scan flops. The swap reads
+# this file again.
+set ring_to_core [get_cells -quiet -filter "ref_name =~ SDFH*" {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
+set core_to_ring [get_cells -quiet -filter "ref_name =~ SDFH*" {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
+if {[llength $ring_to_core] > 0} {
+    # Levels and held words need only settle within one core period, well inside the two synchronizer edges.
+    set_max_delay $clk_period -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
+    # Same bound towards the ring.
+    set_max_delay $clk_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
+    # The synchronizer takes the metastability and the held word is stable when copied, so no hold check applies.
+    set_false_path -hold -from $ring_to_core -to [get_clocks clk]
+    # Same towards the ring.
+    set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
+}
 
 # On-chip variation
 set_timing_derate -cell_delay -early 0.95

@@ -103,6 +103,9 @@ foreach entry $swap_list {
   }
 }
 
+# Read the constraints again, since the crossing exceptions name the scan flops
+source $::env(BORAX_SDC)
+
 # Report the split
 puts "Scan swap: [llength $swap_list] flops now scan flops"
 puts "Scan swap: [llength $kept_async] flops with asynchronous set or reset kept plain"
