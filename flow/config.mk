@@ -31,7 +31,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Keep DFFHQx4 out so that every flop maps to DFFHQN, which has a scan twin.
 # The platform assigns this list after the design settings, so it is overridden here.
+# Scan flops and clock gates are kept out of synthesis only. Later stages may size the SDFH
+# flops and the clock gates, while SDFL stays out because the scan scripts expect SDFH.
+ifeq ($(BORAX_STAGE),synth)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+else
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*
+endif
 
 # Synthesis
 # Adders and logic are mapped by the ABC pass alone, without the stock adder map, for speed at this clock.
@@ -64,11 +70,21 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BORAX_ROOT)/flow/hooks/report_place
 # Clock tree
 # Port budgets count from the built tree, so timing repair runs in the hook after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Balance the levels behind the ten clock gates against the free tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Balance the levels behind the ten clock gates against the free tree.
+# Leaf clusters stay within 35 um and 18 sinks: in run 09 a leaf of five flops spread over the
+# code buffer, an engine and the adder tree gave a clock pin 67.6 ps of slew at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 35 -sink_clustering_size 18 \
+	-repair_clock_nets -balance_levels
 export PRE_CTS_TCL = $(BORAX_ROOT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(BORAX_ROOT)/flow/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Repair margins after the tree and after global routing, in ps and percent
+# They cover the gap between the flow's estimates and extraction, as derived in the specification's
+# timing budget. The ECO on the extracted block repairs with smaller ones.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

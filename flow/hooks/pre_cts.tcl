@@ -1,4 +1,5 @@
 # Before the clock tree
 
-# Estimate clock wires on M5, where the tree is routed, rather than with the platform's default
+# Build the tree with clock wires estimated on M5 rather than with the platform's default.
+# M5's resistance keeps the buffers close enough for the 60 ps clock pin slew.
 set_wire_rc -clock -layer M5
