@@ -122,19 +122,36 @@ The Makefile builds the views from a clean checkout and the installed tools.
 Grid connection
 ===============
 
-The block's supply pins are its M7 straps, 0.544 um wide and vertical. VDD and
-VSS alternate at 20 um, which gives each net a strap at a pitch of 40 um. The
-chip's grid lands on feed points 40 um apart along each strap, which puts the
-feed points of each net on a 40 x 40 um grid. The block's drop figures hold
-only when all of them are connected.
+The block's supply pins are its M7 straps, vertical and 0.544 um wide, in
+bundles of four at a pitch of 0.744 um (2.78 um across a bundle). Each net has
+one bundle every 40 um. The block assumes that the chip's feed grid has this
+phase against the block's origin (its southwest corner):
 
-The grid is sized for at least 65 mW (39 mW of macros at the specification's
-estimates and 26 mW of logic and clock, estimate). Its static drop limit is 3%
-of 0.63 V, 18.9 mV a rail, measured from the feed points at the SS corner. The
-drops of the levels add, so the chip must budget its own drop up to the feed
-points separately and leave this block its full 18.9 mV a rail. The block's own
-drop is about 10 mV (estimate, from a uniform current density), of which about
-7 mV is in the M7 straps.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Net
+     - Feed columns (bundle centres)
+     - Feed rows along each bundle
+   * - VDD
+     - x = 5 + 40k um, k = 0 to 7
+     - y = 13.515 + 40k um, k = 0 to 6
+   * - VSS
+     - x = 25 + 40k um, k = 0 to 7
+     - y = 13.515 + 40k um, k = 0 to 6
+
+At each feed point the chip's landing must span all four straps of the bundle,
+which is how the block's drop was measured (one source on each strap). If the
+chip's feed grid has another phase, the bundles move with the grid script
+(``flow/pdn.tcl``) and the drop must be measured again.
+
+The grid is sized for 170 mW at SS. Sign-off measured the block's power in the
+sustained workload and its static drop from the feed points, and the README
+gives both figures with their run. The limit is 3% of 0.63 V, 18.9 mV a rail.
+In the chip the drops of the levels add: the chip's grid up to the feed points
+and this block's grid share the 3%, so the chip must hold its own drop to what
+the block's measured drop leaves.
 
 Keep-out for the monitor
 ========================

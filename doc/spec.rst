@@ -336,16 +336,25 @@ Clocks, resets and modes
 
    * - Clock
      - ``func``
-     - ``shift``
+     - ``shift`` (shift and capture)
    * - ``clk``
      - 0.909 ns, setup uncertainty 27 ps, hold 8 ps
      - 10 ns
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
-     - 10 ns
+     - 10 ns, in phase with ``clk``
 
-In ``func`` the input ``scan_en`` is 0, and in ``shift`` it is 1 and both
-clocks run at 100 MHz. No port is on a divided or generated clock.
+In ``func`` the input ``scan_en`` is 0. Scan test runs both shift and capture
+at the 10 ns test clock (slow capture), and the tester drives ``clk`` and
+``ring_clk`` in phase from that clock. ``scan_en`` changes only between shift
+and capture, with the test clock. The ``shift`` mode covers both: it leaves
+``scan_en`` free and times it from ``clk`` with an input delay of 4 ns of the
+10 ns period, the budget of the other scan ports, to every scan flop and clock
+gate of both domains. Capture at the core clock is not supported. The flow's
+functional constraints time ``scan_en`` as a core input with a setup
+multicycle of ten core cycles (9.09 ns), which stands for the test period, and
+sign-off's ``shift`` mode times the path at the test clock itself. No port is
+on a divided or generated clock.
 
 ``rst_n`` resets the core (the ``clk`` domain) and ``ring_rst_n`` the ring node
 (the ``ring_clk`` domain). Each passes a reset synchronizer that asserts at
@@ -404,6 +413,18 @@ what is left of the cycle. ``srst`` lasts at least two cycles, so every gated
 register sees at least one edge with ``srst`` asserted. No table row is held
 through an idle period and reused. A document after a load or a long gap reads
 the macros afresh.
+
+The tree builder balances the branches behind the gates against the free tree
+only coarsely. In run 09's extracted tree the lane branches ran 45 and 53 ps
+ahead of the free registers at SS, and the engine branches 9 to 21 ps. After
+the tree the flow delays each gated branch by a chain of ``BUFx4`` buffers at
+its gate's output, in front of the register subtrees only, so that the macro
+subtrees keep their lead. Each branch is delayed until its mean arrival lags
+that of the free registers by 12.5 ps in the estimate, which is the mean amount
+by which the estimate read the ten gated branches late against extraction in
+run 09 (5 to 25 ps). The engine branches lag by 20 ps more, as useful skew for
+the select paths from the code slots, because the engines' own outputs into the
+adder tree kept more than 80 ps of setup slack in run 09.
 
 Configuration ring
 ------------------
@@ -591,81 +612,234 @@ The east edge has no pins. No pin or shape lies above M7.
 Power grid
 ==========
 
-The grid is sized for at least 65 mW. The macros take 39 mW at the
-specification's estimates (2 x 4 mW + 8 x 2 mW + 10 x 1.5 mW), and 26 mW is
-allowed for the logic and the clock tree (estimate, about 0.46 uW a cell for
-56,000 cells at 1.1 GHz, until the workload run gives the activity). At the
-SS supply of 0.63 V this is 103 mA a rail, or 1.23 uA/um2 on average over the
-core. The static drop limit is 3% of 0.63 V, 18.9 mV a rail, measured from the
-M7 feed points.
+The grid is sized for 170 mW, which is the 150.3 mW that sign-off measured on
+run 09 in the sustained workload at SS with about 13% of margin. The macros
+take 101.6 mW of that figure. Sign-off takes each macro's internal power from
+the kit's memory view (62.6 mW for the 20 macros in the workload) and adds the
+estimate of the limits to each instance (2 x 4 mW + 8 x 2 mW + 10 x 1.5 mW =
+39 mW), so the macro share is counted twice in effect and the grid carries
+both. At the SS supply of 0.63 V, 170 mW is 270 mA a rail, or 3.2 uA/um2 on
+average over the core of 84,187 um2. The static drop limit is 3% of 0.63 V,
+18.9 mV a rail, measured from the M7 feed points, and the grid aims at 2.5% so
+that routing and the ECO leave room.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 14 20 20 20
+   :widths: 12 14 12 26 14 22
 
    * - Layer
      - Direction
      - Width (um)
      - Pitch for each net (um)
-     - Share of tracks
+     - Metal share
      - Drop (mV, estimate)
    * - M1, M2
      - rows
      - 0.018
      - 0.54, cell rails
      -
-     - 0.1
+     - 1 to 4, at a macro edge
    * - M5
      - vertical
      - 0.12
-     - 5.4
-     - 9%
-     - 0.5
+     - 2.7
+     - 8.9%
+     - with M7
    * - M6
      - horizontal
      - 0.288
-     - 10.8
-     - 7%
-     - 3.5
+     - 5.4
+     - 10.7%
+     - 4.5, 7 at the west edge
    * - M7
      - vertical
-     - 0.544
-     - 40
-     - 3%
-     - 7.3
+     - 4 x 0.544 at 0.744
+     - 40, one bundle
+     - 10.9%
+     - 2.7
    * - Vias V2 to V6
      -
      -
      -
      -
-     - 0.7
+     - 1
+
+VDD and VSS straps alternate on M5 and M6. On M7 each net has a bundle of four
+straps at each feed column, because the kit's width table stops an M7 strap at
+0.544 um. The VDD bundles are centred at x = 5 + 40k um and the VSS bundles at
+x = 25 + 40k um (k = 0 to 7), so both nets have a feed column within 25 um of
+the west edge, where the ingress and the lanes draw the densest current. The
+feed rows are at y = 13.515 + 40k um (k = 0 to 6) along each bundle, and each
+net is fed on a 40 x 40 um grid. The kit has no bump cell for ASAP7, and the
+chip's landing at a feed point spans the bundle, so sign-off takes one source
+on the centre line of each strap of the bundle at each feed row
+(``power.sources``). ``scripts/check_layout.py feedpoints --write`` prints them
+from the floorplan, and the same check fails when the sign-off configuration
+differs from the grid.
+
+The drops are estimated with a uniform current density of 3.2 uA/um2 and the
+kit's layer resistances (0.40 ohm/sq on M7, 0.38 on M6, 0.46 on M5). Between
+two feed rows a bundle and the M5 straps beside it carry the current of a
+40 x 40 um cell, 5.1 mA, over 4.3 ohm fed from both ends, which drops
+5.1 mA x 4.3 ohm / 8 = 2.7 mV. M6 (7.1 ohm/sq as a sheet) carries the current
+of 20 um on either side of a column to it, J x L^2 x R / 2 = 4.5 mV, and 7 mV
+in the 25 um band west of the first VSS column. The local figure on the rails is
+set by the distance to the nearest via stack: in run 09, with M5 every 5.4 um,
+two clock buffers at a macro's edge drew 100 uA through 5 um of rail and
+dropped 17.7 mV there alone. With M5 every 2.7 um the distance halves.
+
+The grid was chosen on run 09's routed block with its grid rebuilt by the flow's
+script and sign-off's ir check at run 09's power (150.3 mW), as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Run 09: one M7 strap per net every 40 um, M5 5.4 um, M6 0.288 um at 10.8 um
+     - 7.92%
+     - 5.34%
+   * - Bundles of four, M5 5.4 um, M6 0.544 um at 5.4 um, columns at 10 and 30 um
+     - 2.82%
+     - 2.34%
+   * - Bundles of four, M5 2.7 um, M6 0.288 um at 5.4 um, columns at 10 and 30 um
+     - 1.71%
+     - 2.46%
+   * - Bundles of four, M5 2.7 um, M6 0.288 um at 5.4 um, columns at 5 and 25 um (the grid)
+     - 1.62%
+     - 1.85%
+
+At 170 mW the chosen grid scales to about 1.8% and 2.1%. Wider M6 straps drop
+less (1.49% and 1.61% at 0.416 um) but the kit's via rule then gives arrays of
+small cuts in place of one V5 bar of the strap's width, which run 09 has not
+shown to pass the design rules. The grid takes about a tenth of the metal on
+each of M5, M6 and M7, and the long signal routes keep the rest. The measured
+drop of the final block and the track table are given in the README.
+
+Power in run 09
+---------------
+
+Sign-off's power run (run 09, ``func`` at SS with extracted parasitics and the
+activity of the ``workload`` test from 2,590.4 ns to 5,414.7 ns) gives the
+following figures. The first three columns come from the Liberty models, and
+the macros' stated figure is added without a split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Figure
+     - mW
+   * - Internal
+     - 91.8
+   * - Switching
+     - 15.7
+   * - Leakage
+     - 3.9
+   * - Stated macro figure, added by sign-off
+     - 39.0
+   * - Total
+     - 150.3
+   * - Clock network
+     - 17.0
+   * - Sequential
+     - 20.7
+   * - Combinational
+     - 11.0
+   * - Macros (62.6 from Liberty and 39.0 stated)
+     - 101.6
+
+The table below splits the same figure by group of cells. Flop output
+inverters are inverters whose input is an ``SDFH`` flop's QN, directly or
+through buffers. Repair and placement buffers are the buffers and inverters
+that the flow names ``place``, ``hold``, ``rebuffer``, ``wire`` or ``split``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Group
+     - Cells
+     - mW
+     - Sign-off group
+   * - Macros, Liberty power
+     - 20
+     - 62.65
+     - macro
+   * - Macros, stated figure
+     - 20
+     - 39.00
+     - macro
+   * - Flops (12,691 ``SDFHx1``, 13 others)
+     - 12,704
+     - 20.65
+     - sequential
+   * - Clock buffers (858), dummy loads (656), delay buffers (14)
+     - 1,528
+     - 16.97
+     - clock
+   * - Clock gates
+     - 10
+     - 0.05
+     - clock
+   * - Synthesized logic
+     - 35,292
+     - 6.00
+     - combinational
+   * - Repair and placement buffers (8,251 ``place``, 3,763 ``hold``, 121
+       ``rebuffer``, 25 ``wire``)
+     - 12,160
+     - 3.44
+     - combinational
+   * - Flop output inverters
+     - 7,357
+     - 1.31
+     - combinational
+   * - Port, scan hop and other buffers
+     - 1,083
+     - 0.25
+     - combinational
+   * - Taps and fill
+     - 184,025
+     - 0
+     -
    * - Total
      -
+     - 150.32
      -
-     -
-     -
-     - 12.1
 
-VDD and VSS straps alternate, and each net has a strap at the given pitch. The
-M5 straps run over the logic and over the macros, whose supply pins are M4
-stripes. The M7 straps carry the chip's feed points, one each 40 um along a
-strap, and each net is fed on a 40 x 40 um grid. The kit has no bump cell for
-ASAP7, and the feed points are given to sign-off as ``power.sources`` on the M7
-straps.
+The ten clock gates are those of the two lanes and the eight engines, as in
+"Clock gating". The adder tree, like the ingress, the code buffer, the load
+stages and the egress, runs on the free clock. In the workload a document
+arrives every 16 cycles, so every gated unit has work on almost every edge.
+The lane gates are open on 99.0% of the cycles and the engine gates on 99.2%.
+The 10,416 flops behind the gates take 18.05 mW and their trees 13.38 mW, and
+the 2,238 flops on the free ``clk`` take 2.60 mW and their tree 3.59 mW. The
+gates save power only while a unit is idle, and the workload figure is that of
+an ungated block.
 
-The drops are estimated with a uniform current density and the kit's layer
-resistances (0.40 ohm/sq on M7). The M7 figure takes each 40 um strap segment
-as fed at both ends and loaded evenly by a 40 um band. That segment carries
-1.97 mA over 29.4 ohm and drops 1.97 mA x 29.4 ohm / 8 = 7.3 mV. The kit's
-width table limits an M7 strap to 0.544 um, and this single strap per net sets
-the M7 share at about 7 mV. The M6 figure takes each strap as carrying a
-10.8 um band for up to 20 um to the nearest M7 strap. The total of about
-12 mV leaves about 7 mV for local peaks (the 256x256 macros draw about twice
-the average density) and for a workload above the 65 mW budget. The widths
-and pitches are those of the flow's grid script, and the sign-off run's static
-drop will replace these estimates. The grid takes
-under a quarter of the M6 and M7 tracks, and the long signal routes keep the
-rest.
+The logic and the clock network take 48.7 mW for 70,154 standard cells, about
+0.69 uW a cell against the 0.46 uW estimated before the workload run. The flops
+and the clock network (37.7 mW) make up most of it, because every flop is
+clocked on every edge. The repair and placement buffers take 3.44 mW and the
+flop output inverters 1.31 mW, together 4.75 mW, or 3.2% of the total.
+
+Two shares are not explained by the design:
+
+- The macros' Liberty power (62.6 mW) is counted in addition to their stated
+  figure (39 mW). It is the largest share of the total, and it comes from the
+  kit's placeholder models, not from the design.
+- The load path takes 4.9 mW although loads arrive only between documents.
+  ``load_data`` samples ``s_axis_tdata`` on every accepted beat, and the load
+  stages and the wrappers' write data registers (``wdata_q``) follow, so these
+  3,086 registers toggle on 6.2% of the cycles in the workload. Their
+  toggling, in the registers' data power and in 6,728 output inverters and
+  fan-out buffers, costs about 1.9 mW (design review R09-6).
+
+The 656 dummy loads that the tree builder adds for balance take 0.99 mW, and
+the 3,763 hold buffers 0.33 mW.
 
 Timing budget
 =============
@@ -688,8 +862,8 @@ only, at most 25% of the cells. All delays below are estimates for LVT at SS.
      - 90
      - 90
      - 90
-   * - Code bus wire and repeaters, about 60 um
-     - 150
+   * - Code bus wire and repeaters, 40 to 70 um to the first select gate
+     - 100 to 225
      -
      -
    * - 64-to-1 byte select
@@ -717,18 +891,50 @@ only, at most 25% of the cells. All delays below are estimates for LVT at SS.
      - 60
      - 60
    * - Total, against 840
-     - 700
+     - 650 to 775
      - 580
      - 670
 
 The select path runs from a code slot to a level register of an engine, the
 coarse index path from the coarse row register to the fine wrapper's input
 register, and the code path from the fine row register to the code buffer's
-assembly register. The select path keeps 140 ps of margin for the clock skew
-after the tree. In RVT the same path would take about 878 ps (estimate), and
+assembly register. The code bus figure is run 09's: the five worst select
+paths, all in engines 1 and 5, ran 40 to 70 um from the slot to the first gate
+of its select, 81 to 90 um through one to three repeaters, and took 101 to
+224 ps on the bus, 790 to 821 ps in all with the derate from the launching
+edge. The select path keeps 65 to 190 ps of margin for the clock skew after the
+tree. In run 09 the engines' level registers were clocked 85 to 96 ps before
+the code slots on those paths, which gave the slack of -29 to -36 ps. In RVT the same path would take about 878 ps (estimate), and
 SLVT cannot repair it because the select points are about 40% of the cells
 (8 x 2,600 of 52,000). If placed timing shows the path short of time, the code
 slots are copied into each engine column for one more cycle of latency.
+
+Estimates and margins
+---------------------
+
+The flow repairs timing on estimated wires, and sign-off times extracted ones.
+In run 09 the estimate on the global routes gave +0.056 ps of setup slack and
+extraction -36.4 ps. Over the 810 endpoints within 80 ps of failing, the
+extracted slack was 1.6 ps better than the estimate on average, but 17 ps worse
+on the engines' select endpoints and 67 ps better on the code buffer's. Most of
+that spread is the clock: the estimate after the tree, with clock wires on M5,
+read the free tree 28 ps late and the gated branches 5 to 25 ps later still,
+so it saw the engines' capture later than it was and the lanes' launch
+later too. After the tree the flow now times the clock wires on M7, which read
+the free tree's extracted latency within 2 ps, and balances the gated branches
+to extraction (Clock gating). The data wires keep the kit's layer resistance
+and capacitance.
+
+The margins for the rest are taken from the same run. Setup repair after the
+tree and after global routing works to 15 ps, which is about the gap left on
+the select endpoints once the clock's share is taken out. Hold repair works to
+15 ps: the estimate read +10.0 ps at the fast corner and sign-off -13.4 ps,
+and the worst of those paths ran from a lane branch 80 ps ahead of the free
+tree. Electrical repair keeps 15% of the slew limit and 10% of the capacitance
+limit, because run 09 missed the 320 ps slew limit by up to 11% on the nets of
+code slot outputs, whose x1 scan flops repair could not size (design review
+R09-1). The ECO on the routed block repairs on extracted wires with smaller
+margins, given in its stage.
 
 An SRAM read takes 240 ps with the derate and goes straight into a register
 beside the pins (about 310 ps with wire and setup). The plan clocks each macro
