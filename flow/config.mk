@@ -31,12 +31,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Keep DFFHQx4 out so that every flop maps to DFFHQN, which has a scan twin.
 # The platform assigns this list after the design settings, so it is overridden here.
-# Scan flops and clock gates are kept out of synthesis only. Later stages may size the SDFH
-# flops and the clock gates, while SDFL stays out because the scan scripts expect SDFH.
-ifeq ($(BORAX_STAGE),synth)
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-else
+# Scan flops and clock gates are kept out of synthesis and placement. From the repair after the
+# tree on, which frees them in flow/hooks/post_cts.tcl, repair may size the SDFH flops and the
+# clock gates. Before the scan enable's buffer tree exists, sizing a scan flop made the placer
+# estimate the whole 12,700-pin scan enable net again, and global placement stalled.
+# SDFL stays out because the scan scripts expect SDFH.
+ifeq ($(BORAX_STAGE),route)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*
+else
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 endif
 
 # Synthesis

@@ -33,16 +33,16 @@ FLOW_FINAL_INPUTS = flow/config.mk
 # Stage commands
 FLOW_PLATFORM_COMMAND = $(FLOW_PYTHON) flow/platform/make_platform.py --source $(FLOW_KIT) --output $(FLOW_PLATFORM) \
 	&& $(FLOW_PYTHON) flow/platform/check_platform.py $(FLOW_PLATFORM)
-FLOW_SYNTH_COMMAND = $(FLOW_ORFS) BORAX_STAGE=synth do-yosys-canonicalize do-yosys do-1_synth
+FLOW_SYNTH_COMMAND = $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 FLOW_FLOORPLAN_COMMAND = openroad -python -no_init -exit flow/floorplan.py --odb $(FLOW_RESULTS)/1_synth.odb --output $(FLOW_BUILD)/floorplan \
 	&& $(FLOW_ORFS) do-floorplan
 FLOW_PLACE_COMMAND = $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_PLACE_TIMING_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 FLOW_CTS_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
-FLOW_ROUTE_COMMAND = $(FLOW_ORFS) do-route \
+FLOW_ROUTE_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route do-route \
 	&& cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb \
 	&& cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_base.sdc
-FLOW_ECO_COMMAND = $(FLOW_ORFS) HOLD_SLACK_MARGIN=5 RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
+FLOW_ECO_COMMAND = $(FLOW_ORFS) HOLD_SLACK_MARGIN=5 BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
 FLOW_FINAL_COMMAND = $(FLOW_ORFS) do-finish do-gds
 
 # Run a stage when the content of its inputs or of the stage before it has changed

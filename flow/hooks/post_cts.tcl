@@ -21,6 +21,9 @@ source [file join [file dirname [info script]] .. scan scan_reorder.tcl]
 estimate_parasitics -placement
 repair_design_helper
 
+# Let repair size the scan flops and the clock gates, now that the scan enable is buffered
+unset_dont_use [get_lib_cells {*/SDFH* */ICG*}]
+
 # Repair setup and hold
 # Setup repair works on the worst quarter of the endpoints below the margin. In run 08 it spent a
 # minute for each picosecond on the last ones, which global routing's repair then takes.
