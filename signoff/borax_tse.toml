@@ -32,6 +32,12 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# scan enable, timed at the test clock in the shift and capture mode
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -53,8 +53,9 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # Keep its hold check at the launch edge.
     set_multicycle_path -hold 9 -from [get_ports scan_en]
-    # Its setup to the ring's scan flops is timed by the shift mode against ring_clk.
-    set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+    # Its setup and hold to the ring's scan flops are timed by the shift mode, where both clocks
+    # run in phase at the test clock. Here the ring's clock has no common period with clk.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Scan chains 0 to 6 on clk, chain 7 on ring_clk
