@@ -27,7 +27,8 @@ FLOW_PLACE_TIMING_INPUTS = flow/config.mk flow/hooks/report_place.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/macro_clock.tcl flow/hooks/gate_balance.tcl \
 	flow/scan/scan_reorder.tcl flow/scan/scan_common.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk
-FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl
+FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl flow/eco/eco_common.tcl flow/eco/eco_route.tcl flow/eco/eco_extract.tcl \
+	build/flow/stamps/eco_settings.txt
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # Stage commands
@@ -42,7 +43,7 @@ FLOW_CTS_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place 
 FLOW_ROUTE_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route do-route \
 	&& cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb \
 	&& cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_base.sdc
-FLOW_ECO_COMMAND = $(FLOW_ORFS) HOLD_SLACK_MARGIN=5 BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
+FLOW_ECO_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
 FLOW_FINAL_COMMAND = $(FLOW_ORFS) do-finish do-gds
 
 # Run a stage when the content of its inputs or of the stage before it has changed
@@ -86,8 +87,14 @@ route: cts
 	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_COMMAND))
 
 # Timing ECO on the routed block, from 5_route_base.odb back into 5_route.odb
-# Its hold margin is 5 ps rather than the flow's 10, because it works on extracted wires.
+# Settings given on the command line change the result without touching a file, so they are
+# written to a file that the stage hashes. Empty ones come from flow/config.mk or the script.
+FLOW_ECO_VARIABLES = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_PADDING ECO_MAX_DISPLACEMENT \
+	ECO_ACCEPT_MISS ECO_FREE_SCAN_ENABLE_PINS ECO_INPUT ECO_OUTPUT
 eco: route
+	@mkdir -p $(FLOW_STAMPS)
+	@printf '%s\n' threads=$(FLOW_THREADS) $(foreach name,$(FLOW_ECO_VARIABLES),$(name)=$($(name))) \
+	    > $(FLOW_STAMPS)/eco_settings.txt
 	$(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),$(FLOW_ECO_COMMAND))
 
 final: eco

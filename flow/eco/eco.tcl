@@ -1,93 +1,39 @@
 # Borax-TSE post-route timing ECO
 
-source $::env(SCRIPTS_DIR)/util.tcl
-
-proc failing_endpoints {delay corner} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
-                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {[$path_end slack] < 0} {
-            incr count
-        }
-    }
-    return $count
-}
-
-proc timing_figures {label} {
-    set figures [dict create \
-        setup_wns [worst_slack -max -corner slow] \
-        setup_tns [total_negative_slack -max -corner slow] \
-        setup_failing [failing_endpoints max slow] \
-        hold_wns [worst_slack -min -corner fast] \
-        hold_tns [total_negative_slack -min -corner fast] \
-        hold_failing [failing_endpoints min fast]]
-    puts [format "eco: %s: setup (slow) WNS %.1f ps, TNS %.1f ps, %d failing; hold (fast) WNS %.1f ps, TNS %.1f ps, %d failing" \
-              $label {*}[dict values $figures]]
-    return $figures
-}
-
-# Route the open nets, and again after freeing the nets that the router names in DRT-1231.
-# A pin beside a new or moved cell can lose its access point while its own net was not touched.
-proc route_open_nets {arguments report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        file delete $report
-        puts "eco: detailed route, attempt $attempt"
-        if {![catch {tee -variable output [list detailed_route {*}$arguments]} message]} {
-            if {![regexp {.*Number of violations = (\d+)} $output -> violations]} {
-                utl::error FLW 701 "The detailed router reported no violation count."
-            }
-            return $violations
-        }
-        if {$message ne "DRT-1231"} {
-            utl::error FLW 702 "Detailed routing failed: $message"
-        }
-        set freed 0
-        foreach {-> name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output] {
-            set pin [$block findITerm $name]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getWire] ne "NULL"} {
-                puts "eco: freeing [[$pin getNet] getName] for $name"
-                odb::dbWire_destroy [[$pin getNet] getWire]
-                incr freed
-            }
-        }
-        if {$freed == 0} {
-            utl::error FLW 703 "DRT-1231 named no routed net that could be freed."
-        }
-    }
-    utl::error FLW 704 "Detailed routing still stops on DRT-1231 after three attempts."
-}
-
-# Inputs
-set input [file join $::env(RESULTS_DIR) [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_base.odb"}]]
-set output [file join $::env(RESULTS_DIR) [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_route.odb"}]]
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-foreach name {BORAX_SDC RCX_RULES FILL_CELLS CORNERS} {
-    if {![env_var_exists_and_non_empty $name]} {
-        utl::error FLW 705 "$name is not set."
-    }
-}
-if {![file exists $input]} {
-    utl::error FLW 706 "ECO input $input does not exist."
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+set eco_dir [file dirname [file normalize [info script]]]
+eco_require {BORAX_SDC RCX_RULES FILL_CELLS CORNERS OPENROAD_EXE}
 if {[lsort $::env(CORNERS)] ne {fast slow}} {
     utl::error FLW 707 "The ECO needs the corners slow and fast, not $::env(CORNERS)."
 }
 
-# Load the routed block
-puts "eco: loading $input"
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $input
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-} else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
+# Settings
+set setup_margin [eco_setting ECO_SETUP_MARGIN 10]
+set hold_margin [eco_setting ECO_HOLD_MARGIN 8]
+set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
+set cell_padding [eco_setting ECO_CELL_PADDING 2]
+set max_displacement [eco_setting ECO_MAX_DISPLACEMENT 10]
+set accept_miss [eco_setting ECO_ACCEPT_MISS 0]
+set threads [eco_setting NUM_CORES 1]
+puts "eco: margins setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %;\
+      padding $cell_padding sites, displacement $max_displacement um, accept miss $accept_miss"
+
+# Files
+set input [file join $::env(RESULTS_DIR) [eco_setting ECO_INPUT 5_route_base.odb]]
+set output [file join $::env(RESULTS_DIR) [eco_setting ECO_OUTPUT 5_route.odb]]
+set renamed_db $::env(OBJECTS_DIR)/5_4_eco_input.odb
+set placed_db $::env(OBJECTS_DIR)/5_4_eco_placed.odb
+set routed_db $::env(OBJECTS_DIR)/5_4_eco_routed.odb
+set after_file $::env(OBJECTS_DIR)/5_4_eco_after.tcl
+set before_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+
+# Remove the old output so that a failed ECO leaves no routed block for the final stage
+set freed_file $::env(OBJECTS_DIR)/5_4_eco_freed.txt
+file delete $output [file rootname $output].sdc $routed_db $after_file $report_file $freed_file
+set start_time [clock seconds]
+
+eco_load $input
 set block [ord::get_db_block]
 
 # Rename nets that carry an instance's name
@@ -106,44 +52,37 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: renamed $renamed nets that carried an instance's name"
-
-set renamed_input $::env(OBJECTS_DIR)/5_eco_input.odb
-write_db $renamed_input
-
-# Read the constraints
-set ::clock_tree_built 1
-source $::env(BORAX_SDC)
-set_propagated_clock [all_clocks]
-
-# Stop here unless timing repair is asked for
-# In run 09 the reroute of the repaired nets stopped on DRT-1231 at two scan enable pins, and the
-# second route in the same session stalled at 6,004 violations. Until that is mended, the stage
-# only renames, and ECO_REPAIR=1 runs the repair by hand.
-if {![env_var_equals ECO_REPAIR 1]} {
-    write_db $output
-    write_sdc -no_timestamp [file rootname $output].sdc
-    puts "eco: timing repair not run (ECO_REPAIR is not 1), wrote $output"
-    exit 0
-}
+write_db $renamed_db
 
 # Extract the routed block in a session of its own
 # OpenRCX reorders the wires that it extracts, and the detailed router then takes the old wires
-# for broken (DRT-0206), so this session's block is extracted only after its last route.
-set spef $::env(RESULTS_DIR)/5_eco_before.spef
-set extraction $::env(OBJECTS_DIR)/5_eco_extract.tcl
-set channel [open $extraction w]
-puts $channel [list read_db $renamed_input]
-puts $channel [list define_process_corner -ext_model_index 0 X]
-puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-puts $channel [list write_spef $spef]
-close $channel
-puts "eco: extracting parasitics into $spef"
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
-file delete $::env(DESIGN_NAME).totCap
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+# for broken (DRT-0206), so no database that is routed later is extracted in place.
+set ::env(ECO_EXTRACT_INPUT) $renamed_db
+set ::env(ECO_EXTRACT_SPEF) $before_spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+
+# Time the routed block
+eco_read_constraints
+eco_read_spef $before_spef
+set before [eco_timing_figures before]
+
+# Hold the scan enable tree
+# The tree reaches every scan flop and clock gate, and its nets keep their wires. Repair drops the
+# wires of every net on a cell that it resizes, so no cell on the tree is given to it.
+set scan_enable_nets [eco_scan_enable_nets]
+set scan_enable_names [dict create]
+set scan_enable_cells [dict create]
+foreach net $scan_enable_nets {
+    dict set scan_enable_names [$net getName] 1
+    foreach pin [$net getITerms] {
+        dict set scan_enable_cells [[$pin getInst] getName] 1
+    }
 }
-set before [timing_figures before]
+set scan_enable_sta_nets {}
+foreach name [dict keys $scan_enable_names] {
+    lappend scan_enable_sta_nets {*}[get_nets $name]
+}
+set tree_buffers [get_cells -of_objects [get_pins -of_objects $scan_enable_sta_nets -filter "direction == output"]]
 
 # Take out the fillers
 set fillers 0
@@ -156,42 +95,89 @@ remove_fillers
 puts "eco: removed $fillers fillers"
 
 # Record cells and net pins before the edits
+set shapes [dict create]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set master [$inst getMaster]
+    if {![dict exists $shapes [$master getName]]} {
+        dict set shapes [$master getName] [eco_master_shape $master]
+    }
+    dict set cells_before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
-set wires_before 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    dict set pins_before [$net getName] [lsort [lmap pin [$net getITerms] {list [$pin getName] [$pin getId]}]]
-    if {[$net getWire] ne "NULL"} {
-        incr wires_before
+    if {[eco_signal_net $net]} {
+        dict set pins_before [$net getName] [lsort [lmap pin [$net getITerms] {$pin getId}]]
     }
 }
 
-# Repair setup where it fails, then hold
-global_route -start_incremental
-set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-# Setup repair keeps to sizing and pin swaps. Its buffering moves stop with RSZ-0074 on a routed
-# block, because they rebuild nets from global routes that no longer reach every pin.
-if {[dict get $before setup_wns] < 0} {
-    puts "eco: repairing setup, margin $setup_margin ps"
-    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+# Swap the flavour of held flops that launch failing paths
+# A flavour swap keeps the cell's shapes, so its wires stay valid. It is made ahead of the incremental
+# global route, which would take the flop's nets for changed and drop their wires.
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    if {$start eq "NULL" || ![dict exists $scan_enable_cells [[$start getInst] getName]]} {
+        continue
+    }
+    set inst [$start getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_(L|R)$} [$master getName] -> stem flavour]} {
+        continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}_SL]
+    if {$faster eq "NULL" || [eco_master_shape $faster] ne [dict get $shapes [$master getName]]} {
+        continue
+    }
+    puts "eco: [$inst getName] from [$master getName] to [$faster getName]"
+    $inst swapMaster $faster
+    incr swapped
 }
+puts "eco: $swapped held flops swapped to the fast flavour"
+
+# Give repair no cell of the scan enable tree
+set_dont_touch $scan_enable_sta_nets
+set_dont_touch [get_cells -of_objects $scan_enable_sta_nets]
+puts "eco: holding [dict size $scan_enable_names] scan enable nets and the [dict size $scan_enable_cells] cells on them"
+
+# Start the incremental global route
+# Nets that the repair changes fall back to estimates from their global routes, and the SPEF is read
+# again over the estimates for every other net.
+global_route -start_incremental
+estimate_parasitics -global_routing
+eco_read_spef $before_spef
+
+# Repair slew and capacitance
+puts "eco: repairing slew and capacitance, slew margin $slew_margin %"
+repair_design -slew_margin $slew_margin -verbose
+
+# Repair setup by sizing and pin swaps
+# Buffering moves stop with RSZ-0074 on a routed block, because they rebuild nets from global
+# routes that no longer reach every pin.
+puts "eco: repairing setup, margin $setup_margin ps"
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+
+# Free the flops and clock gates for hold repair
+# Hold repair only adds buffers ahead of their inputs, which leaves the scan enable pins alone.
+unset_dont_touch [get_cells -of_objects $scan_enable_sta_nets]
+set_dont_touch $tree_buffers
+
 puts "eco: repairing hold, margin $hold_margin ps"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Buffer the hold misses that repair_timing left (RSZ-0064)
-# Every call names its buffer and net, because insert_buffer crashes without them. The HB delay
-# cells are barred by the dont-use list, so the slow flavour of BUFx2 serves instead.
+# A buffer goes only where the endpoint has a setup check with room for it, and stays only if
+# setup still meets its margin. The HB delay cells are barred by the dont-use list, so the
+# slow flavour of BUFx2 serves instead.
 set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set buffer_delay 25
+set hold_buffers {}
+set hold_skipped {}
+set serial 0
 for {set round 1} {$round <= 3} {incr round} {
     set misses {}
-    foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
                           -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         if {[$path_end slack] < 0} {
             lappend misses [$path_end pin]
@@ -201,178 +187,286 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     puts "eco: round $round, [llength $misses] hold misses left after repair_timing"
+    set inserted 0
     foreach pin $misses {
-        puts "eco: delay buffer before [get_full_name $pin]"
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
+        set pin_name [get_full_name $pin]
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack eq "" || $setup_slack eq "INF" || $setup_slack > 1e6} {
+            lappend hold_skipped "$pin_name: no setup check"
+            continue
+        }
+        if {$setup_slack < $setup_margin + $buffer_delay} {
+            lappend hold_skipped [format "%s: setup slack %.1f ps" $pin_name $setup_slack]
+            continue
+        }
+        while {[$block findInst eco_hold_$serial] ne "NULL" || [$block findNet eco_hold_${serial}_net] ne "NULL"} {
+            incr serial
+        }
+        set name eco_hold_$serial
+        incr serial
+        set placement {}
+        set load [sta::sta_to_db_pin $pin]
+        if {$load ne "NULL"} {
+            lassign [[$load getInst] getLocation] x y
+            set placement [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net {*}$placement
+        if {[$block findInst $name] eq "NULL"} {
+            utl::error FLW 717 "insert_buffer did not create $name before $pin_name."
+        }
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack < $setup_margin} {
+            remove_buffers [get_cells $name]
+            lappend hold_skipped [format "%s: buffer removed, setup slack %.1f ps" $pin_name $setup_slack]
+            continue
+        }
+        puts "eco: $name before $pin_name"
+        lappend hold_buffers $name
+        incr inserted
+    }
+    if {$inserted == 0} {
+        break
     }
 }
+set channel [open $::env(REPORTS_DIR)/5_4_eco_hold_skipped.rpt w]
+puts $channel [join [lsort -unique $hold_skipped] \n]
+close $channel
+puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -unique $hold_skipped]] endpoints left"
 
-# Legalize new and resized cells only
-set held {}
+puts "eco: after repair, changed nets estimated from global routes"
+set repaired [eco_timing_figures repaired]
+
+# Legalize new and changed cells around the locked rest
+# New cells keep a gap of their own on both sides, so that the neighbours keep their pin access.
+set locked {}
+set free {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-        && $status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    set master [$inst getMaster]
+    if {![dict exists $shapes [$master getName]]} {
+        dict set shapes [$master getName] [eco_master_shape $master]
     }
-}
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Release the old cells when the new ones find no room between them. Every cell that then
-# moves has its nets rerouted below.
-if {[catch {detailed_placement} message]} {
-    utl::warn FLW 714 "Legalization around locked cells failed ($message), so every cell may move."
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+    if {[dict exists $cells_before $name]} {
+        lassign [dict get $cells_before $name] old_master location orient
+        if {[dict get $shapes [$master getName]] eq [dict get $shapes $old_master]
+            && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
+        }
     }
-    detailed_placement
+    lappend free $name
 }
-foreach inst $held {
+puts "eco: [llength $free] cells to legalize, [llength $locked] locked"
+foreach name $free {
+    dpl::set_padding_inst [$block findInst $name] $cell_padding $cell_padding
+}
+if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
+    utl::error FLW 714 "Legalization of the new and changed cells failed: $message"
+}
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement
+check_placement -verbose
 
 # Free the wires of every net whose pins changed or moved
 set touched [dict create]
 set new_cells 0
-set changed_cells 0
+set resized_cells 0
+set moved_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set master [$inst getMaster]
     if {![dict exists $cells_before $name]} {
         incr new_cells
-    } elseif {[dict get $cells_before $name] ne $now} {
-        incr changed_cells
     } else {
-        continue
+        lassign [dict get $cells_before $name] old_master location orient
+        set same_shape [expr {[dict get $shapes [$master getName]] eq [dict get $shapes $old_master]}]
+        set same_place [expr {[$inst getLocation] eq $location && [$inst getOrient] eq $orient}]
+        if {[$master getName] ne $old_master} {
+            incr resized_cells
+        }
+        if {$same_shape && $same_place} {
+            continue
+        }
+        if {!$same_place} {
+            incr moved_cells
+        }
     }
     foreach pin [$inst getITerms] {
-        if {[$pin getNet] ne "NULL"} {
+        if {[$pin getNet] ne "NULL" && [eco_signal_net [$pin getNet]]} {
             dict set touched [[$pin getNet] getName] 1
         }
     }
 }
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {![eco_signal_net $net]} {
         continue
     }
     set name [$net getName]
     if {![dict exists $pins_before $name]
-        || [dict get $pins_before $name] ne [lsort [lmap pin [$net getITerms] {list [$pin getName] [$pin getId]}]]} {
+        || [dict get $pins_before $name] ne [lsort [lmap pin [$net getITerms] {$pin getId}]]} {
         dict set touched $name 1
     }
 }
 set freed 0
 foreach name [dict keys $touched] {
+    if {[dict exists $scan_enable_names $name]} {
+        utl::error FLW 719 "The ECO changed the pins of scan enable net $name."
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr freed
     }
 }
+puts "eco: $new_cells new, $resized_cells resized and $moved_cells moved cells, [dict size $touched] nets changed, $freed wires freed"
+
+# Route the changed nets globally
+# The loaded guides of the untouched nets take more room than their wires, so the incremental route
+# can end with overflow on a block that routed clean. The detailed router judges the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_connect
+foreach net $scan_enable_nets {
+    if {[$net getWire] eq "NULL"} {
+        utl::error FLW 725 "Scan enable net [$net getName] lost its wire."
+    }
+}
 
 # List the nets that the router will route
-# repair_timing drops the wires of every net that it tries a move on, kept or not, so this list is
-# longer than the list of changed nets.
+# repair_timing drops the wires of every net that it tries a move on, kept or not, so this list
+# is longer than the list of changed nets.
 set open_nets {}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+    if {[eco_signal_net $net] && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend open_nets [$net getName]
     }
 }
-set open_report [open $::env(REPORTS_DIR)/5_eco_nets.rpt w]
-puts $open_report [join [lsort $open_nets] \n]
-close $open_report
-puts "eco: $new_cells new and $changed_cells resized or moved cells, [dict size $touched] nets changed, $freed wires freed here"
-puts "eco: [llength $open_nets] nets to route, listed in 5_eco_nets.rpt; $wires_before nets had wires before the edits"
+set channel [open $::env(REPORTS_DIR)/5_4_eco_nets.rpt w]
+puts $channel [join [lsort $open_nets] \n]
+close $channel
+puts "eco: [llength $open_nets] nets to route, listed in 5_4_eco_nets.rpt"
+unset_dont_touch $tree_buffers
+unset_dont_touch $scan_enable_sta_nets
+write_db $placed_db
+set repair_time [expr {[clock seconds] - $start_time}]
 
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Route the open nets
-# The layers come from set_routing_layers, since detailed_route refuses its own layer options (DRT-0509).
-set route_arguments [list -output_drc $drc_report]
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_arguments -verbose 1
-set violations [route_open_nets $route_arguments $drc_report]
-
-# Repair antennas that the new wires break
-set antenna_rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]
-for {set round 1} {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log] > 0} {incr round} {
-    if {$round > $antenna_rounds} {
-        utl::warn FLW 709 "Antenna violations remain after $antenna_rounds repairs."
-        break
+# Route in sessions of their own
+# A detailed route that stops on DRT-1231 leaves its session unfit for a second route, so the
+# route session frees the nets that it names, saves, and the next attempt starts from that save.
+set ::env(ECO_ROUTE_FIGURES) $after_file
+set ::env(ECO_ROUTE_OUTPUT) $routed_db
+set route_input $placed_db
+set route_status ""
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set ::env(ECO_ROUTE_INPUT) $route_input
+    set ::env(ECO_ROUTE_RETRY) $::env(OBJECTS_DIR)/5_4_eco_retry_$attempt.odb
+    puts "eco: route session $attempt from [file tail $route_input]"
+    set status 0
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_route.tcl \
+                    >@ stdout 2>@ stderr} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS"} {
+            utl::error FLW 720 "Route session $attempt did not run: $message"
+        }
+        set status [lindex $code 2]
     }
-    puts "eco: antenna repair, round $round"
-    repair_antennas
-    set violations [route_open_nets $route_arguments $drc_report]
+    if {$status == 3} {
+        set route_input $::env(ECO_ROUTE_RETRY)
+        continue
+    }
+    if {$status != 0} {
+        utl::error FLW 721 "Route session $attempt failed with status $status."
+    }
+    set route_status done
+    break
 }
+if {$route_status ne "done"} {
+    utl::error FLW 704 "Detailed routing still stops on DRT-1231 after three sessions."
+}
+if {![file exists $after_file]} {
+    utl::error FLW 722 "The route session wrote no figures to $after_file."
+}
+source $after_file
+set freed_nets {}
+if {[file exists $freed_file]} {
+    set channel [open $freed_file]
+    set freed_nets [split [string trim [read $channel]] \n]
+    close $channel
+}
+set total_time [expr {[clock seconds] - $start_time}]
 
-# Check the routing
-if {$violations != 0} {
-    utl::error FLW 710 "The detailed router left $violations violations, listed in $drc_report."
-}
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-    utl::error FLW 711 "The router's DRC report $drc_report is not empty."
-}
-if {![design_is_routed -verbose]} {
-    utl::error FLW 712 "Nets are left unrouted."
-}
-set wires_after 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        incr wires_after
+# Judge and report
+set misses {}
+foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+        if {[dict get $after $corner $check failing] > 0} {
+            lappend misses "$check at $corner"
+        }
     }
 }
-puts "eco: router reports 0 violations, $wires_after nets have wires"
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        incr fillers
+foreach check {slew capacitance} {
+    if {[dict get $after $check] > 0} {
+        lappend misses "max $check"
     }
 }
-puts "eco: placed $fillers fillers"
-global_connect
+if {$route_violations != 0} {
+    set verdict "FAIL (router violations)"
+} elseif {[llength $misses] && $accept_miss != 1} {
+    set verdict "FAIL (timing miss: [join $misses {, }])"
+} elseif {[llength $misses]} {
+    set verdict "FAIL (timing miss: [join $misses {, }]), database written because ECO_ACCEPT_MISS is 1"
+} else {
+    set verdict PASS
+}
 
-# Write the patched block ahead of its extraction
+set channel [open $report_file w]
+puts $channel "Borax-TSE post-route timing ECO"
+puts $channel ""
+puts $channel "input $input"
+puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
+puts $channel "cells: $new_cells new ([llength $hold_buffers] of them hold buffers of our own), $resized_cells resized, $moved_cells moved"
+puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
+puts $channel "route sessions: $attempt, router violations: $route_violations"
+foreach entry $freed_nets {
+    lassign $entry net kind pin
+    puts $channel "freed on DRT-1231: $kind net $net ($pin)"
+}
+puts $channel "hold endpoints left unbuffered: [llength [lsort -unique $hold_skipped]] (5_4_eco_hold_skipped.rpt)"
+puts $channel [format "time: %.1f min repair, %.1f min in all" [expr {$repair_time / 60.0}] [expr {$total_time / 60.0}]]
+puts $channel ""
+puts $channel [format "%-8s %-6s %-10s %14s %14s %14s" corner check figure before repaired routed]
+foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+        foreach figure {wns tns failing} {
+            puts $channel [format "%-8s %-6s %-10s %14.3f %14.3f %14.3f" $corner $check $figure \
+                               [dict get $before $corner $check $figure] [dict get $repaired $corner $check $figure] \
+                               [dict get $after $corner $check $figure]]
+        }
+    }
+}
+foreach check {slew capacitance} {
+    puts $channel [format "%-8s %-6s %-10s %14d %14d %14d" all max $check \
+                       [dict get $before $check] [dict get $repaired $check] [dict get $after $check]]
+}
+puts $channel ""
+puts $channel "eco: $verdict"
+close $channel
+puts [exec cat $report_file]
+
+if {[string match FAIL* $verdict] && !($accept_miss == 1 && $route_violations == 0)} {
+    utl::error FLW 713 "ECO $verdict, see $report_file."
+}
+
+# Write the patched block
 # The constraints are written from this session rather than copied, because the final stage reads
 # them without ::clock_tree_built and would time the ports from an ideal clock.
-write_db $output
+file copy -force $routed_db $output
 write_sdc -no_timestamp [file rootname $output].sdc
 puts "eco: wrote $output"
-
-# Time the patched block
-set spef $::env(RESULTS_DIR)/5_eco_after.spef
-puts "eco: extracting parasitics into $spef"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-set after [timing_figures after]
-puts [format "%-26s %12s %12s" figure before after]
-foreach {key label} {setup_wns "setup WNS slow (ps)" setup_tns "setup TNS slow (ps)" setup_failing "setup failing endpoints"
-                     hold_wns "hold WNS fast (ps)" hold_tns "hold TNS fast (ps)" hold_failing "hold failing endpoints"} {
-    puts [format "%-26s %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key]]
-}
-if {[dict get $after setup_failing] || [dict get $after hold_failing]} {
-    utl::warn FLW 713 "Timing still fails after the ECO."
+if {$verdict ne "PASS"} {
+    puts "eco: timing miss accepted by ECO_ACCEPT_MISS, the stage passes"
 }
