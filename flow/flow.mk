@@ -26,6 +26,7 @@ FLOW_PLACE_INPUTS = flow/config.mk flow/scan/scan_stitch.tcl flow/scan/scan_comm
 FLOW_PLACE_TIMING_INPUTS = flow/config.mk flow/hooks/report_place.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/macro_clock.tcl flow/hooks/gate_balance.tcl \
 	flow/scan/scan_reorder.tcl flow/scan/scan_common.tcl
+FLOW_GRT_INPUTS = flow/config.mk
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl flow/eco/eco_common.tcl flow/eco/eco_route.tcl flow/eco/eco_extract.tcl \
 	build/flow/stamps/eco_settings.txt
@@ -40,7 +41,8 @@ FLOW_FLOORPLAN_COMMAND = openroad -python -no_init -exit flow/floorplan.py --odb
 FLOW_PLACE_COMMAND = $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_PLACE_TIMING_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 FLOW_CTS_COMMAND = $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
-FLOW_ROUTE_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route do-route \
+FLOW_GRT_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route do-5_1_grt
+FLOW_ROUTE_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	&& cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb \
 	&& cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_base.sdc
 FLOW_ECO_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
@@ -62,7 +64,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: platform synth floorplan place place-timing cts route eco final platform-refuses-stock check-floorplan
+.PHONY: platform synth floorplan place place-timing cts grt route eco final platform-refuses-stock check-floorplan
 
 platform:
 	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_PLATFORM_COMMAND))
@@ -83,8 +85,12 @@ place-timing: place
 cts: place
 	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_CTS_COMMAND))
 
-route: cts
-	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_COMMAND))
+# Global routing with its repair, saved apart so that detailed routing can start again from it
+grt: cts
+	$(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),$(FLOW_GRT_COMMAND))
+
+route: grt
+	$(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_COMMAND))
 
 # Timing ECO on the routed block, from 5_route_base.odb back into 5_route.odb
 # Settings given on the command line change the result without touching a file, so they are
