@@ -243,19 +243,26 @@ here are the self-test cases of ``scripts/check_layout.py``.
        scan flops and the ten gates of run 09 are x1 cells, including the
        code slot that launches the worst select path into three buffers.
      - serious
-     - Both are kept out of synthesis only. Later stages may size ``SDFH``
-       flops and ``ICG`` gates. ``SDFL`` stays out, because the scan scripts
-       expect ``SDFH``.
-     - open
+     - Both stay out of synthesis and placement, and the repair after the
+       tree frees ``SDFH`` flops and ``ICG`` gates for sizing, as do the routing
+       and ECO stages. Sizing them during global placement stalled it, because
+       the scan enable net is not yet buffered there. ``SDFL`` stays out,
+       because the scan scripts expect ``SDFH``.
+     - run 10: setup met its 15 ps margin after the tree and after global
+       routing
    * - R09-2
      - No stage keeps a setup margin, and the flow's wire RC is the kit's
        setRC.tcl, fitted for the full stack. Setup met with +0.056 ps on
        the global routes and lost 36 ps once the routed wires were extracted
        (-36.4 ps on 160 endpoints).
      - serious
-     - A setup margin for each stage, derived from the measured gap between
-       estimated and extracted slack.
-     - open
+     - Setup and hold margins of 15 ps and a slew margin of 15% after the
+       tree and after global routing, derived in the specification (Estimates
+       and margins). Most of the gap was the clock, so the built tree is now
+       timed with M7's wire values and the gated branches are balanced to
+       extraction (``gate_balance.tcl``). The data wires keep the kit's values.
+     - run 10 (correlation probes on run 09, and the margins met after the
+       tree and global routing)
    * - R09-3
      - The ECO stage can neither converge nor be repeated. On DRT-1231 it
        destroys the whole scan enable net at the pin and reroutes in the same
@@ -265,8 +272,13 @@ here are the self-test cases of ``scripts/check_layout.py``.
        ``ECO_REPAIR`` is not part of the stage digest. Run 09b stalled at
        6,004 violations.
      - serious
-     - The ECO stage is being rewritten.
-     - open (run 09b shows the fault)
+     - Rewritten. Repair is the default, every setting is in the stage's
+       digest, the stage starts from the saved routed database, times changed
+       nets on global-route estimates under the extracted SPEF, locks every
+       other cell with padding and a bounded displacement, routes in fresh
+       sessions (freeing only a net that DRT-1231 names), and fails on a
+       router violation or a timing miss unless ``ECO_ACCEPT_MISS=1``.
+     - run 10 (see its record); run 09b shows the fault
    * - R09-4
      - ``scan_en`` is never timed in sign-off, since ``func`` holds it at 0
        and ``shift`` held it at 1. The flow's ten-cycle multicycle on it
@@ -280,7 +292,8 @@ here are the self-test cases of ``scripts/check_layout.py``.
        keep the multicycle for the flow only. The specification states that
        capture runs at the 10 ns test clock and that ``scan_en`` changes only
        with it.
-     - open
+     - the SDC check of sign-off's early run on the placed block (CI), and
+       the shift mode of the next sign-off run
    * - R09-5
      - The crossing exceptions ran from clock to clock, so any path between
        ``clk`` and ``ring_clk``, intended or not, was bounded at one core
@@ -289,8 +302,10 @@ here are the self-test cases of ``scripts/check_layout.py``.
      - Scoped to the registers that launch across: ``cfg_req``,
        ``cfg_hold`` and ``status_ack`` from ``ring_clk`` to ``clk``, and
        ``cfg_ack``, ``status_req`` and ``status_hold`` from ``clk`` to
-       ``ring_clk``, with the four-phase handshake as the reason.
-     - open
+       ``ring_clk``, with the four-phase handshake as the reason. The
+       exceptions are set once the registers are scan flops, because the scan
+       swap replaces the instances.
+     - the constrained and exceptions checks of sign-off's early run (CI)
    * - R09-6
      - The load bus toggles on every document beat. The ingress samples
        ``s_axis_tdata`` into ``load_data`` on every accepted beat, and the

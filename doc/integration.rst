@@ -87,37 +87,327 @@ held in reset after a core reset, because it waits for a configuration copy.
 Hand-off views
 ==============
 
-The Makefile builds the views from a clean checkout and the installed tools.
+The block goes to chip integration as a hard macro for one of the 32 tile
+slots. Every view is written from the routed database by ``make views``, in
+OpenROAD sessions that each hold exactly one corner, so that no view mixes the
+delays of two corners. The figures in this section come from the views of
+run 09.
+
+Rebuilding the views
+--------------------
+
+``make views`` brings the flow up to date through ``final`` and then writes
+the views into ``build/handoff``. It runs its nine OpenROAD sessions three at
+a time on one thread each (``VIEWS_THREADS``), which took 5 minutes 20
+seconds for run 09. To build the views of another routed block, point ``VIEWS_RESULTS`` at its
+results folder, which must hold ``6_final.odb``, ``6_final.spef`` and
+``6_final.gds``. The flow is then not run::
+
+    make views VIEWS_RESULTS=/path/to/results VIEWS_OUT=$PWD/build/handoff_test
+
+``make views-update`` copies the small views (abstract, Liberty, SDC and the
+track table) into ``handoff/``, where they are committed. Sign-off compares
+the committed copies with the views that ``make views`` last built and fails
+where they differ, so you run ``make views-update`` after every routed change
+and commit the result. ``make check-views`` checks the views in ``build/handoff``, and
+``make check-views-selftest`` shows each of those checks failing on a bad
+input. The self-test needs no routed block and runs in ``make selftest``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The routed block on M1 to M7. The kit has no layout for the fakeram
-       macros, and they stand as empty cells of their LEF size.
-   * - LEF abstract
-     - Outline, signal pins, the M7 supply straps as ``VDD`` and ``VSS`` pins,
-       and obstructions on M1 to M7. The keep-out is free of obstruction on M1
-       to M5.
-   * - Liberty timing view
-     - The block's timing model at the slow and fast corners, from the routed
-       block with extracted parasitics. Arcs through a macro rest on the kit's
-       typical-only macro Liberty with a 10% derate and are estimates.
-   * - Netlist
-     - The final netlist with the scan chains stitched.
-   * - SPEF
-     - Parasitics extracted from the routed block, for flat timing of the
-       chip.
-   * - SDC
-     - One file for each mode, ``func`` and ``shift``.
-   * - Stack scripts
-     - Scripts that derive the reduced stack from the installed kit at build
-       time.
-   * - Track-use table
-     - Grid and signal use of the M5, M6 and M7 tracks, from the routed block.
+   * - ``borax_tse.gds``
+     - The routed block merged with the standard cells. The PDK has no layout
+       for the fakeram macros, so they stand as empty cells of their LEF size.
+       Nothing is drawn on M8, M9 or the vias above M7.
+   * - ``borax_tse.v``
+     - The netlist of the routed block with the eight scan chains stitched,
+       without fill, tap and decap cells.
+   * - ``borax_tse_ss.spef``, ``_tt``, ``_ff``
+     - The parasitics of the routed block (see Corners).
+   * - ``borax_tse.lef``
+     - The abstract.
+   * - ``borax_tse_ss.lib``, ``_tt``, ``_ff``
+     - The timing model at each corner.
+   * - ``borax_tse_func_ss.sdc`` and the other five
+     - The constraints of each mode (``func``, ``shift``) at each corner.
+   * - ``track_use.txt``
+     - Grid and signal use of the M5, M6 and M7 tracks in the routed block.
+   * - ``make_platform.py``, ``check_platform.py``
+     - The stack scripts, which derive the M1 to M7 stack from the installed
+       PDK and refuse a stack with M8 or M9.
+   * - ``manifest.txt``
+     - The size and SHA-256 of every file above.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 14 16 30
+
+   * - Corner
+     - Cell libraries
+     - Supply
+     - Temperature
+     - Parasitics
+   * - SS
+     - PDK NLDM, SS
+     - 0.63 V
+     - 100 C
+     - one extraction
+   * - TT
+     - PDK NLDM, TT
+     - 0.70 V
+     - 25 C
+     - one extraction
+   * - FF
+     - PDK NLDM, FF
+     - 0.77 V
+     - 0 C
+     - one extraction
+
+The PDK's extraction rules hold a single process corner, so OpenRCX gives one
+set of parasitics. The three SPEF files are that extraction under three names,
+and the manifest shows the same checksum for each. Sign-off reads the same
+rules at every corner, so the corners differ only in their cell libraries. The
+SRAM macros have a typical view only, and every arc through a macro is an
+estimate at each corner.
+
+Abstract
+--------
+
+The abstract is the block's outline of 320.004 x 267.03 um with its signal
+pins, its supply pins and obstructions. M1 to M7 are obstructed over the whole
+block, so your routes pass around it. The 35 x 35 um keep-out at the northeast
+corner (x 285.004 to 320.004, y 232.03 to 267.03) is left open on M1 to M5 and
+on the threshold-voltage layers, so the monitor and its wires can be placed
+there. M6 and M7 stay obstructed over it, because the block's straps cross it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Pins
+     - Edge
+     - Span in run 09 (um)
+   * - ``s_axis_*``
+     - west
+     - y 102.2 to 162.8
+   * - ``score_*``
+     - south
+     - x 154.8 to 161.1
+   * - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+     - north, west of the keep-out
+     - x 154.8 to 192.4
+
+The supply pins are the block's M7 straps, in bundles of four, each 0.544 um
+wide and running the height of the core. In run 09 the grid had one strap per
+net every 40 um. From run 10 on, each net has a bundle every 40 um, and you
+connect the chip's grid at the feed points that Grid connection gives.
+
+Timing model
+------------
+
+Each Liberty file is written by OpenSTA's ``write_timing_model`` from the
+routed block with that corner's libraries and the extracted parasitics. The
+constraints it is written from are the functional ones with ``scan_en`` left
+free, so that the scan ports get arcs too, and with no port delays, no driving
+cells and no derates. The clock ports have no driving cell because the tool
+counts a clock port's driver into every arc. Each model holds:
+
+* a setup and a hold check from every data input to its clock, and a setup
+  check (the one-period bound) from ``rst_n`` and ``ring_rst_n``,
+* a clock-to-output table against load for every output, taken from the
+  latest path,
+* the earliest and latest clock insertion to the registers on ``clk`` and
+  ``ring_clk``.
+
+The model carries no on-chip variation. You apply your own derates to its
+arcs, and the sign-off slack at the ports (below) is what the block meets with
+5% derates and the ``BUFx4_ASAP7_75t_R`` port drivers. Because each output has
+one clock-to-output value, the latest, you time hold at the outputs with the
+earliest value from the table below. ``VDD`` and ``VSS`` appear in the model as
+input pins without timing, and you tie them to the supplies.
+
+.. list-table:: Port timing as the views state it, run 09 (ps; outputs at 10 fF)
+   :header-rows: 1
+   :widths: 24 12 12 12 14 14 12
+
+   * - Interface
+     - Corner
+     - Setup
+     - Hold
+     - Clock to output, latest
+     - Clock to output, earliest
+     - Mean arrival
+   * - Ingress ``s_axis_*`` (``clk``)
+     - SS / TT / FF
+     - -37.5 / -69.3 / -68.1
+     - 350.4 / 281.5 / 244.5
+     - 667.2 / 502.8 / 411.7
+     - 635.2 / 483.3 / 394.8
+     - 430.2 / 334.2 / 280.5
+   * - Egress ``score_*`` (``clk``)
+     - SS / TT / FF
+     - -140.8 / -126.3 / -116.4
+     - 336.4 / 274.7 / 241.2
+     - 728.3 / 546.5 / 444.1
+     - 567.5 / 434.5 / 359.3
+     - 430.2 / 334.2 / 280.5
+   * - Ring ``ring_*`` (``ring_clk``)
+     - SS / TT / FF
+     - 305.1 / 200.3 / 141.7
+     - 5.9 / 7.6 / 12.6
+     - 191.3 / 135.9 / 104.6
+     - 164.8 / 120.4 / 95.1
+     - 54.1 / 42.5 / 36.1
+   * - Scan chains 0 to 6 (``clk``)
+     - SS / TT / FF
+     - -232.2 / -189.9 / -168.7
+     - 346.6 / 279.5 / 245.2
+     - 740.4 / 559.9 / 454.5
+     - 598.7 / 446.1 / 360.3
+     - 430.2 / 334.2 / 280.5
+   * - Scan chain 7 (``ring_clk``)
+     - SS / TT / FF
+     - 30.9 / 14.5 / 7.4
+     - -0.5 / 8.5 / 13.2
+     - 193.9 / 137.3 / 105.1
+     - 184.2 / 130.3 / 100.0
+     - 54.1 / 42.5 / 36.1
+
+Setup and hold are the largest of the interface's ports, and both clock-to-output
+columns are the worst of the interface in their direction. The clock insertion
+to the registers on ``clk`` spans 294.5 to 553.3 ps at SS, 231.6 to 421.2 ps at
+TT and 195.7 to 351.4 ps at FF. The mean arrival is the mean insertion to the
+registers with no driver on the clock port, and the budgets count from it.
+
+With the outside taking exactly its budget, the views leave the following
+slack at the worst port of each interface in ``func``. Sign-off's slack of
+the same port, with 5% derates and the port drivers, is given beside it.
+
+.. list-table:: Slack at the budgets in ``func``, run 09 (ps, views / sign-off)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface and check
+     - SS
+     - TT
+     - FF
+   * - Ingress setup
+     - 89.3 / -0.7
+     - 217.1 / 146.1
+     - 269.6 / 213.6
+   * - Ingress hold
+     - 71.8 / 25.7
+     - 44.7 / 7.7
+     - 28.0 / -4.7
+   * - Egress clock to output
+     - 133.9 / 131.6
+     - 219.7 / 216.7
+     - 268.4 / 264.8
+   * - Egress ``score_ready`` setup
+     - 142.6 / 54.2
+     - 224.1 / 161.6
+     - 267.9 / 218.5
+   * - Egress ``score_ready`` hold
+     - 85.8 / 32.8
+     - 51.5 / 10.4
+     - 31.3 / -3.3
+   * - Ring hold
+     - 40.2 / 34.6
+     - 26.8 / 21.9
+     - 15.5 / 11.0
+
+The views are up to 90 ps more optimistic than sign-off at a port, because
+they hold no derates and no port drivers. With the sign-off constraints, run
+09 misses at these ports, and the views do not show the misses:
+
+* setup of ``s_axis_tdata[75]`` at SS in ``func``, -0.7 ps,
+* hold of five ``s_axis_tuser`` bits and ``score_ready`` at FF, down to
+  -5.3 ps on ``s_axis_tuser[0]``, in both modes,
+* hold of ``scan_in[2]`` to ``scan_in[5]`` at FF in ``shift``, down to
+  -11.7 ps, and of ``scan_in[4]`` at TT, -0.5 ps.
+
+They fall under the open setup and hold items of run 09.
+
+Constraints
+-----------
+
+Each SDC is the project's constraints of one mode as sign-off reads them,
+with ``scan_en`` held at 0 in ``func`` and timed as an input in ``shift``. Sign-off counts
+the port budgets from the mean clock arrival at the registers of the routed
+block. The hand-off SDC states them as numbers against the clock port, so
+each input delay is its budget plus the mean arrival, and each output delay is
+its budget less the mean arrival. The mean arrival differs by corner, so there
+is one file for each mode and corner. These arrivals include the
+``BUFx4_ASAP7_75t_R`` driver on the clock ports, as the SDC sets it.
+
+.. list-table:: Mean clock arrival in the hand-off SDC, run 09 (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 451.9
+     - 346.6
+     - 288.7
+   * - ``ring_clk``
+     - 67.8
+     - 51.1
+     - 42.0
+
+The SDC times the block alone, on the netlist and SPEF. Every exception keeps
+its reason as a comment above it. With the Liberty views you take only the
+clocks and the budgets from it, since its exceptions name the block's inner
+cells.
+
+Checks of the views
+-------------------
+
+``make check-views`` runs ``scripts/check_views.py`` on ``build/handoff`` and
+the stack check of ``scripts/check_layout.py`` on the hand-off GDS. Every check
+fails when a file or a report line is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Pass condition
+   * - ports
+     - Every port bit of the RTL (read by Yosys) has its pin in the LEF with the
+       same direction, and in each Liberty its pin with a setup and a hold arc
+       to its clock (setup only for the resets), its clock-to-output arc, or
+       its clock tree paths.
+   * - lef
+     - Pins lie on their edges, no layer above M7 is named, M1 to M7 are
+       obstructed, the keep-out is open on M1 to M5 and obstructed on M6 and
+       M7, and every feed point of the sign-off configuration lies on a
+       supply pin of its net on M7.
+   * - timing
+     - At each corner, each Liberty check agrees with the routed block's own
+       figure within 0.5 ps, and each clock-to-output within 5 ps at 10 fF,
+       with the same constraints as the model. The 5 ps cover the output wire,
+       whose resistance the model drops (3.2 ps on ``score_valid`` in run 09).
+       The Liberty must leave no negative slack at any budget.
+   * - sdc
+     - No command of the sign-off tool or of the flow is left, every exception
+       has a comment above it, every port delay is a number with its clock,
+       the delay less the mean arrival equals the budget within 0.06 ps, and
+       OpenSTA reads each file on the hand-off netlist without a warning.
+   * - stack
+     - The GDS has no shape on M8, M9, V7, V8 or V9.
+
+The checks do not compare the SPEF with sign-off's own extraction, and they
+do not time the Liberty views in a chip netlist.
 
 Grid connection
 ===============

@@ -120,3 +120,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 6,004 (router, stopped)
      -
      -
+   * - 10 grid of M7 bundles, balanced gated branches, margins
+     - ``c5cbbdc``
+     - global route; detailed route stopped with the session
+     - -8.70 (estimated wires)
+     - -17.0
+     - +3.07 (estimated wires)
+     - 0
+     -
+     - 84,877 (global route)
+     - 43,764 (global route)

@@ -32,6 +32,10 @@ layout() {
     openroad -python -no_splash -exit scripts/check_layout.py "$@"
 }
 
+# hand-off views first, since sign-off compares the committed ones with this rebuild
+check views make --no-print-directory views
+check check-views make --no-print-directory check-views
+
 # the sign-off command on every check
 check signoff signoff run signoff/borax_tse.toml -j "$threads" ${SIGNOFF_ARGS:-}
 
