@@ -225,3 +225,15 @@ Not checked
 - The project's own checks on run 10's routed block.
 - Hold at FF and the clock checks after extraction, which decide whether the
   4,171 + 1,649 hold buffers and the branch balance closed run 09's misses.
+
+The sign-off command's ir check was also tried on run 10's globally routed
+database (``build/probe10``), as a measure of the drop before detailed
+routing. It needs extracted wires and stopped:
+
+.. code-block:: text
+
+   ERROR ir           0 of 1 items passed, 370 s
+           error run: extraction found no routed net
+
+So the drop of run 10's grid is known only from the probe on run 09's routed
+block with the grid rebuilt.

@@ -20,8 +20,9 @@ clock tree, repair margins and the rewritten ECO stage (flow of `1f61a73`, ECO
 stage of `2c2162d`). It is placed, its tree is built and it is routed
 globally. Its detailed routing had not ended when the session stopped, and
 the ECO, the final stage and a full `make signoff` of run 10 have not been run
-yet. The sign-off command's ir check was run on its globally routed database
-(<<PROBE_STATUS>>). Figures below name their run; run 10 is recorded in
+yet. The sign-off command's ir check needs extracted wires and stopped on the
+globally routed database ("extraction found no routed net"), so run 10's grid
+was measured on run 09's routed block with the grid rebuilt. Figures below name their run; run 10 is recorded in
 `runs/r10_closure.rst`, run 09 in `runs/r09_routed.rst` and
 `runs/signoff.csv`.
 
@@ -53,7 +54,7 @@ shows it passing):
   grid (four-strap M7 bundles at each feed column, M5 every 2.7 um, M6 every
   5.4 um) measured 1.62% and 1.85% on run 09's routed block with the grid
   rebuilt, at run 09's 150.3 mW (sign-off's ir check, probe recorded in run
-  10). <<IR_GRT>>
+  10). Not yet measured on run 10's own routed block.
 - Setup at SS: -36.4 ps on 160 select paths in run 09's sign-off. Run 10
   repairs with a 15 ps margin on a clock tree balanced to extraction, and
   reached -8.70 ps on two endpoints on the global routes (estimate).
@@ -104,7 +105,7 @@ for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 | Keep-out, pin sides, macro orientation | as the floorplan states | pass | CI, `scripts/check_floorplan.py`; own check on the GDS |
 | Scan | 8 chains, 0 to 6 on `clk`, 7 on `ring_clk` | 7 x 1,806 to 1,807 flops and 44, shifted through every chain in simulation of the routed netlist | run 09, own checks |
 | Routing | no overflow, no violation | 0 overflow, 0 violations after 14 iterations (run 09); run 10 global route without overflow, detailed route not finished | runs 09 and 10 |
-| Static IR drop | at most 3% per rail | 7.9% VDD, 5.3% VSS (run 09); run 10's grid 1.62% VDD, 1.85% VSS on run 09's block at 150.3 mW<<IR_ROW>> | run 09, sign-off; run 10, sign-off's ir check |
+| Static IR drop | at most 3% per rail | 7.9% VDD, 5.3% VSS (run 09); run 10's grid 1.62% VDD, 1.85% VSS on run 09's block at 150.3 mW | run 09, sign-off; run 10, sign-off's ir check |
 | Stack | nothing above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | run 09, own check |
 | DRC, LVS | kit deck, no marker | DRC pass (179 of 891 windows drawn), LVS pass | run 09, sign-off |
 
