@@ -218,13 +218,8 @@ without an error in its log and without a record of the cause, so the routed
 result, its extraction and its timing are not known. The ECO is not yet shown
 to converge.
 
-Not checked
------------
-
-- Detailed routing, the ECO, the final stage and the full sign-off of run 10.
-- The project's own checks on run 10's routed block.
-- Hold at FF and the clock checks after extraction, which decide whether the
-  4,171 + 1,649 hold buffers and the branch balance closed run 09's misses.
+Drop before detailed routing
+----------------------------
 
 The sign-off command's ir check was also tried on run 10's globally routed
 database (``build/probe10``), as a measure of the drop before detailed
@@ -237,3 +232,11 @@ routing. It needs extracted wires and stopped:
 
 So the drop of run 10's grid is known only from the probe on run 09's routed
 block with the grid rebuilt.
+
+Not checked
+-----------
+
+- Detailed routing, the ECO, the final stage and the full sign-off of run 10.
+- The project's own checks on run 10's routed block.
+- Hold at FF and the clock checks after extraction, which decide whether the
+  4,171 + 1,649 hold buffers and the branch balance closed run 09's misses.
