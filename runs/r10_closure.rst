@@ -163,14 +163,57 @@ from there.
 Detailed routing
 ----------------
 
-Detailed routing started at 01:33 at 14 threads. Its first pass ended with
-58,656 violations after 25 minutes, against 46,943 after 13 minutes at 12
-threads in run 09, so the whole route takes about twice run 09's 72 minutes.
-It had not ended when the session stopped, and it stops with the session. The
-route stage is now split into ``grt`` and ``route``, and the ``grt`` stamp
-was written for run 10's global route (``make grt FLOW_GRT_COMMAND=true``,
-same inputs), so ``make route`` starts again from the saved
-``5_1_grt.odb``.
+Detailed routing started at 01:30 at 14 threads from the global route.
+
+.. list-table:: Router violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Run 09 (12 threads)
+     - 46,943
+     - 21,239
+     - 21,811
+     - 2,446
+     - 650
+     - 147
+     - 67
+     - 43
+     - 41
+     - 41
+     - 27
+   * - Run 10 (14 threads)
+     - 58,656
+     - 30,024
+     - 29,019
+     - 5,476
+     - 1,846
+     - 735
+     - 397
+     - 221
+     - 168
+     - 133
+     - 103
+
+Run 09 reached 0 in its 13th pass after 72 minutes. Run 10's first pass took
+25 minutes against 13, and after 80 minutes it stood at 103 violations in its
+11th pass, with passes of 4 to 7 minutes. It had not ended when the session
+stopped, and it stops with the session. Most violations of the first passes
+were end-of-line keep-out, spacing and shorts on M2 and M3, at the pins, as in
+run 09, with few on M5 to M7. The route stage is now split into ``grt`` and
+``route``, and the ``grt`` stamp was written for run 10's global route
+(``make grt FLOW_GRT_COMMAND=true``, same inputs), so ``make route`` starts
+again from the saved ``5_1_grt.odb``.
 
 ECO stage on run 09's database
 ------------------------------
