@@ -43,7 +43,7 @@ What is closed:
   parasitics, every endpoint is constrained and every exception matches real
   paths with a written reason (run 09). The crossing exceptions are now scoped
   to the handshake registers and `scan_en` is timed in the shift and capture
-  mode (sign-off's early run in CI, run 10's placed block).
+  mode (sign-off's early run on the placed block in CI).
 - The project's own checks on run 09's routed block, and the starting
   utilization (50.3%, within the 50 +/- 1% target) and feed points of run 10.
 
@@ -59,8 +59,9 @@ shows it passing):
   repairs with a 15 ps margin on a clock tree balanced to extraction, and
   reached -8.70 ps on two endpoints on the global routes (estimate).
 - Hold at FF: -13.4 ps on 32 endpoints in `func` and 36 in `shift`, -0.5 ps
-  at TT (run 09). Run 10 met its 15 ps hold margin after the tree and after
-  global routing with 5,820 hold buffers (estimate).
+  at TT (run 09). Run 10 repaired hold to its 15 ps margin after the tree and
+  after global routing with 5,820 hold buffers, and read +3.07 ps after the
+  last incremental reroute (estimate).
 - Clocks: 6 of 1,101 port registers 47.5 ps from the mean arrival against
   45.5 ps, and one clock pin at 67.6 ps against 60 ps at TT (run 09). Run 10
   balances the lane branches that held those registers and bounds the leaf
