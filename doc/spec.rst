@@ -715,8 +715,11 @@ At 170 mW the chosen grid scales to about 1.8% and 2.1%. Wider M6 straps drop
 less (1.49% and 1.61% at 0.416 um) but the kit's via rule then gives arrays of
 small cuts in place of one V5 bar of the strap's width, which run 09 has not
 shown to pass the design rules. The grid takes about a tenth of the metal on
-each of M5, M6 and M7, and the long signal routes keep the rest. The measured
-drop of the final block and the track table are given in the README.
+each of M5, M6 and M7, and the long signal routes keep the rest. The global
+route of run 10 used 23% of the M5, 21% of the M6 and 7% of the M7 routing
+resource left by the grid, without overflow. The drop and the track table of
+the routed block are measured by the sign-off run and the own checks of
+``make signoff``.
 
 Power in run 09
 ---------------
