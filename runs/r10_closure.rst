@@ -206,8 +206,9 @@ Detailed routing started at 01:30 at 14 threads from the global route.
      - 103
 
 Run 09 reached 0 in its 13th pass after 72 minutes. Run 10's first pass took
-25 minutes against 13, and after 80 minutes it stood at 103 violations in its
-11th pass, with passes of 4 to 7 minutes. It had not ended when the session
+25 minutes against 13. After 80 minutes it stood at 103 violations, and the
+later passes gave 85, 48, 36, 29, 26, 26, 26, 14, 14, 13 and 13, after about
+95 minutes in all. It had not ended when the session
 stopped, and it stops with the session. Most violations of the first passes
 were end-of-line keep-out, spacing and shorts on M2 and M3, at the pins, as in
 run 09, with few on M5 to M7. The route stage is now split into ``grt`` and

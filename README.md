@@ -70,9 +70,9 @@ shows it passing):
   outputs whose x1 scan flops repair could not size. Run 10 sizes them and
   keeps a 15% slew margin; not yet measured after extraction.
 - Run 10's detailed routing, ECO, final stage and full sign-off. Detailed
-  routing on the denser grid stood at 103 violations in its 11th pass after 80
-  minutes at 14 threads (run 09 reached 0 in its 13th pass after 72 minutes)
-  and was stopped with the session; `make route` starts it again from the
+  routing on the denser grid stood at 13 violations after 22 passes and about
+  95 minutes at 14 threads (run 09 reached 0 in its 13th pass after 72
+  minutes) and was stopped with the session; `make route` starts it again from the
   saved global route.
 - The ECO stage is rewritten (design review R09-3) but not yet shown to
   converge: on run 09's block it repaired setup to +10.1 ps and hold to
@@ -107,7 +107,7 @@ for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 | Outline | 1.2:1, long side east-west | 320.0 x 267.0 um die | run 09, floorplan |
 | Keep-out, pin sides, macro orientation | as the floorplan states | pass | CI, `scripts/check_floorplan.py`; own check on the GDS |
 | Scan | 8 chains, 0 to 6 on `clk`, 7 on `ring_clk` | 7 x 1,806 to 1,807 flops and 44, shifted through every chain in simulation of the routed netlist | run 09, own checks |
-| Routing | no overflow, no violation | 0 overflow, 0 violations after 14 iterations (run 09); run 10 global route without overflow, detailed route at 103 violations in its 11th pass when stopped | runs 09 and 10 |
+| Routing | no overflow, no violation | 0 overflow, 0 violations after 14 iterations (run 09); run 10 global route without overflow, detailed route at 13 violations after 22 passes when stopped | runs 09 and 10 |
 | Static IR drop | at most 3% per rail | 7.9% VDD, 5.3% VSS (run 09); run 10's grid 1.62% VDD, 1.85% VSS on run 09's block at 150.3 mW | run 09, sign-off; run 10, sign-off's ir check |
 | Stack | nothing above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | run 09, own check |
 | DRC, LVS | kit deck, no marker | DRC pass (179 of 891 windows drawn), LVS pass | run 09, sign-off |
