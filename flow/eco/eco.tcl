@@ -263,8 +263,36 @@ puts "eco: [llength $free] cells to legalize, [llength $locked] locked"
 foreach name $free {
     dpl::set_padding_inst [$block findInst $name] $cell_padding $cell_padding
 }
-if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
-    utl::error FLW 714 "Legalization of the new and changed cells failed: $message"
+# A cell that finds no legal site within the displacement loses its padding, and if it still finds
+# none the displacement doubles once. Each attempt and the cells it names go to the log.
+set placement_log $::env(OBJECTS_DIR)/5_4_eco_placement.log
+set unpadded {}
+set displacement $max_displacement
+for {set attempt 1} {1} {incr attempt} {
+    file delete $placement_log
+    if {![catch {tee -file $placement_log [list detailed_placement -max_displacement $displacement]} message]} {
+        break
+    }
+    set channel [open $placement_log]
+    set failed [regexp -all -inline {DPL-0035\]\s+(\S+)} [read $channel]]
+    close $channel
+    set failed [lmap {-> name} $failed {set name}]
+    if {$attempt >= 3 || ![llength $failed]} {
+        utl::error FLW 714 "Legalization of the new and changed cells failed: $message ([join $failed {, }])"
+    }
+    set repeated 0
+    foreach name $failed {
+        if {$name in $unpadded} {
+            set repeated 1
+        }
+        dpl::set_padding_inst [$block findInst $name] 0 0
+        lappend unpadded $name
+    }
+    if {$repeated} {
+        set displacement [expr {2 * $max_displacement}]
+    }
+    puts "eco: legalization attempt $attempt left [join $failed {, }]; padding removed,\
+          displacement $displacement um"
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -429,6 +457,7 @@ puts $channel ""
 puts $channel "input $input"
 puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
 puts $channel "cells: $new_cells new ([llength $hold_buffers] of them hold buffers of our own), $resized_cells resized, $moved_cells moved"
+puts $channel "legalization: [llength $unpadded] cells placed without padding, displacement $displacement um"
 puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
 puts $channel "route sessions: $attempt, router violations: $route_violations"
 foreach entry $freed_nets {
