@@ -206,81 +206,113 @@ Detailed routing started at 01:30 at 14 threads from the global route.
      - 103
 
 Run 09 reached 0 in its 13th pass after 72 minutes. Run 10's first pass took
-25 minutes against 13. After 80 minutes it stood at 103 violations, and the
-later passes gave 85, 48, 36, 29, 26, 26, 26, 14, 14, 13 and 13, after about
-95 minutes in all. It had not ended when the session
-stopped, and it stops with the session. Most violations of the first passes
-were end-of-line keep-out, spacing and shorts on M2 and M3, at the pins, as in
-run 09, with few on M5 to M7. The route stage is now split into ``grt`` and
-``route``, and the ``grt`` stamp was written for run 10's global route
-(``make grt FLOW_GRT_COMMAND=true``, same inputs), so ``make route`` starts
-again from the saved ``5_1_grt.odb``.
+25 minutes against 13, and the first start stood at 13 violations after 22
+passes (about 95 minutes) when the session stopped. Most violations of the
+first passes were end-of-line keep-out, spacing and shorts on M2 and M3, at
+the pins, as in run 09, with few on M5 to M7. The route stage is now split
+into ``grt`` and ``route``, and the ``grt`` stamp was written for run 10's
+global route (``make grt FLOW_GRT_COMMAND=true``, same inputs).
 
-ECO stage on run 09's database
-------------------------------
+The second start (``make route FLOW_THREADS=14`` from the saved
+``5_1_grt.odb``) gave 67,551 / 30,549 / 29,307 / 5,494 / 1,846 / 735 violations
+after passes 0 to 5, the same trail as the first start from pass 4 on, and
+reached 0 after 33 passes in 95 minutes (``5_2_route``: 6,120 s, peak
+17.2 GB). Wire length 1,038,117 um (M2 127,668, M3 304,048, M4 155,386, M5
+211,888, M6 174,482, M7 64,643) and 1,079,440 vias.
 
-The rewritten ECO stage was run on run 09's routed database in
-``build/eco_dev`` at 6 threads, with the constraints of ``0c052e3``.
+ECO stage
+---------
 
-.. code-block:: text
-
-   eco: repaired: setup at slow: WNS 10.1 ps, TNS 0.0 ps, 0 failing endpoints
-   eco: repaired: hold at fast: WNS 3.2 ps, TNS 0.0 ps, 0 failing endpoints
-   eco: repaired: 0 max slew and 0 max capacitance violations
-   eco: 383 cells to legalize, 69978 locked
-   [ERROR DRT-1231] Pin gen_engine\[3\].u_engine.top_nodes\[0\]\[78\]$_DFF_P_/SE does not have access point
-   [ERROR DRT-1231] Pin gen_engine\[5\].u_engine.u_top.wdata_q\[193\]$_DFF_P_/SE does not have access point
-   eco: freed 2 nets, saved 5_4_eco_retry_1.odb for the next route session
-       Completing 100% with 10667 violations.
-       Completing 100% with 1809 violations.
-       Completing 100% with 1285 violations.
-
-.. list-table:: ECO on run 09's routed block
-   :header-rows: 1
-
-   * - Figure
-     - Before (extracted)
-     - After repair (changed nets estimated)
-   * - Setup at SS
-     - -36.4 ps, 159 endpoints, -1,779 ps
-     - +10.1 ps
-   * - Hold at FF
-     - -21.0 ps, 94 endpoints, -449.7 ps
-     - +3.2 ps
-   * - Slew violations
-     - 9
-     - 0
-
-The repair resized 178 cells, swapped pins on 16, moved 35 scan flops that
-launch failing paths to the SLVT flavour of the same size, and added 7 slew
-and 67 hold buffers. DRT-1231 stopped the first route session on the same two
-scan enable pins as in run 09, although the new cells were other ones and
-padded, so the cause lies in the base database. The stage freed those two leaf
-nets only and routed again in a fresh session, which went from 10,667 to
-1,285 violations in three passes. The session then ended in its fourth pass
-without an error in its log and without a record of the cause, so the routed
-result, its extraction and its timing are not known. The ECO is not yet shown
-to converge.
-
-Drop before detailed routing
-----------------------------
-
-The sign-off command's ir check was also tried on run 10's globally routed
-database (``build/probe10``), as a measure of the drop before detailed
-routing. It needs extracted wires and stopped:
+``make eco FLOW_THREADS=14 ECO_ACCEPT_MISS=1`` on the routed block (flow of
+``46cdf5b``; report ``5_4_eco.rpt``):
 
 .. code-block:: text
 
-   ERROR ir           0 of 1 items passed, 370 s
-           error run: extraction found no routed net
+   cells: 13 new (0 of them hold buffers of our own), 685 resized, 472 moved
+   legalization: 1 cells placed without padding, displacement 10 um
+   nets: 330 renamed, 838 changed, 1202 routed again
+   route sessions: 3, router violations: 0
+   freed on DRT-1231: scan enable net net28782 (gen_engine\[2\].u_engine.u_subtree.wdata_q\[75\]$_DFF_P_/SE)
+   freed on DRT-1231: signal net _000532_ (u_score_sum.gen_level\[1\].partial\[1\]\[11\]$_DFF_P_/D)
+   time: 7.0 min repair, 62.4 min in all
 
-So the drop of run 10's grid is known only from the probe on run 09's routed
-block with the grid rebuilt.
+   corner   check  figure             before       repaired         routed
+   slow     setup  wns               -75.181         -7.255        -54.672
+   slow     setup  tns             -9750.653        -62.155      -1707.225
+   slow     setup  failing           392.000         21.000        150.000
+   slow     hold   wns                12.629         12.629         12.610
+   fast     setup  wns               151.805        173.396        178.619
+   fast     hold   wns                 1.579          8.276          8.300
+   all      max    slew                    1              0              0
+
+   eco: FAIL (timing miss: setup at slow), database written because ECO_ACCEPT_MISS is 1
+
+The stage converged for the first time on a full block: three route sessions,
+each freeing the one net that DRT-1231 named, and 0 router violations
+(session 3: 3,158 / 520 / 403 / 14 / 6 / 6 ... 0). Its first attempt stopped
+in legalization: one hold buffer of 524 new and changed cells found no site
+within 10 um with its two-site padding (DPL-0036). The stage now takes the
+padding off the cells that the placer names and tries again (``46cdf5b``);
+the second attempt placed all.
+
+Setup after detailed routing. Extraction of the routed block read -75.2 ps on
+392 endpoints at SS, against -8.70 ps on 2 endpoints estimated on the global
+routes. None of them is a select path. All start at an input port: 128 into
+``u_egress.tag_queue``, 65 each into ``u_ingress.load_data`` and
+``beat0_data``, 72 into ``u_lane1.feature_queue``, 40 into the egress score
+registers. The worst, ``s_axis_tdata[239]`` into
+``u_lane1.feature_queue[14][15]``, runs through 13 hold buffers (about 420 ps
+at SS), placed after the tree and after global routing, and keeps 102.9 ps of
+hold slack at FF after extraction; ``s_axis_tdata[206]`` into
+``u_ingress.beat0_data[206]`` keeps 133.1 ps. The hold repair in the flow thus
+worked from clock arrivals that extraction does not confirm: at FF the lane 1
+register reads 382 ps against 302 ps at the reference pin of the port budget
+(``gen_engine[0]...wdata_q[104]``), and in the flow the reference was
+``gen_engine[2].u_engine.write_pending``. The egress paths from
+``s_axis_tvalid`` (eight cells, no hold buffer) miss because the egress
+registers sit on the free tree, clocked about 130 ps before the reference at
+SS once the early and late derates are counted.
+
+Removal of surplus hold buffers. A step that removes a hold buffer on a
+failing setup path while the hold slack through it stays 15 ps above the hold
+margin took 447 buffers out on the extracted block and moved the estimate from
+-75.2 ps on 392 endpoints to -46.3 ps on 184 (hold at FF -3.1 ps, left to the
+hold repair). It did not land: ``remove_buffers`` inside the incremental
+global route stops with GRT-0013 (the router cannot merge nets it has not
+loaded); before it, the merged nets keep their old guides and the estimate
+stops with RSZ-0074; with their guides cleared, EST-0005; a netlist edit in
+odb leaves the estimator inconsistent (EST-0104). The ECO therefore ran with
+sizing and pin swaps only, which reached -7.3 ps on the estimates of the
+changed nets and -54.7 ps on 150 endpoints after routing and extraction.
+
+Final stage and sign-off
+------------------------
+
+``make final FLOW_THREADS=14 ECO_ACCEPT_MISS=1`` wrote the GDS from the ECO's
+database. The full sign-off run on it (``signoff run signoff/borax_tse.toml
+-j 10 --record``) ended and renewed ``runs/signoff.csv``, but its report and
+logs were on a machine that was shut down before they were read, so only the
+figures of the record are known:
+
+.. code-block:: text
+
+   borax_tse,setup_slack_ns,-0.036137
+   borax_tse,hold_slack_ns,0.0083
+   borax_tse,power_mw,150.999
+   borax_tse,cell_area_um2,11063.7
+   borax_tse,wire_length_um,1.04009e+06
+   borax_tse,timed_endpoints,72183
+
+Setup at SS is -36.1 ps in sign-off's extraction against -54.7 ps in the
+ECO's. Hold is met by 8.3 ps. Before the machine stopped, the run's log showed
+lock, size, placement, structure, design, bench, coverage, grid, crossings,
+equiv, macros and gatesim passing; the verdicts of ir, slack, clocks,
+electrical, drc and the rest were not read. The block is rebuilt from the same
+commits in run 11.
 
 Not checked
 -----------
 
-- Detailed routing, the ECO, the final stage and the full sign-off of run 10.
-- The project's own checks on run 10's routed block.
-- Hold at FF and the clock checks after extraction, which decide whether the
-  4,171 + 1,649 hold buffers and the branch balance closed run 09's misses.
+- The sign-off verdicts of ir, clocks, electrical and drc on run 10's GDS,
+  whose report was lost with the machine.
+- The project's own checks and the hand-off views on run 10's routed block.
