@@ -96,7 +96,8 @@ route: grt
 # Settings given on the command line change the result without touching a file, so they are
 # written to a file that the stage hashes. Empty ones come from flow/config.mk or the script.
 FLOW_ECO_VARIABLES = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_PADDING ECO_MAX_DISPLACEMENT \
-	ECO_ACCEPT_MISS ECO_FREE_SCAN_ENABLE_PINS ECO_INPUT ECO_OUTPUT
+	ECO_ACCEPT_MISS ECO_FREE_SCAN_ENABLE_PINS ECO_INPUT ECO_OUTPUT \
+	ECO_SWAP_HOLD_ROOM ECO_SLVT_LIMIT
 eco: route
 	@mkdir -p $(FLOW_STAMPS)
 	@printf '%s\n' threads=$(FLOW_THREADS) $(foreach name,$(FLOW_ECO_VARIABLES),$(name)=$($(name))) \

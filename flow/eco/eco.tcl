@@ -111,30 +111,124 @@ foreach net [$block getNets] {
     }
 }
 
-# Swap the flavour of held flops that launch failing paths
-# A flavour swap keeps the cell's shapes, so its wires stay valid. It is made ahead of the incremental
-# global route, which would take the flop's nets for changed and drop their wires.
-set swapped 0
-foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
-                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
-    if {$start eq "NULL" || ![dict exists $scan_enable_cells [[$start getInst] getName]]} {
-        continue
+# Swap cells on failing setup paths to a faster flavour of the same shape
+# A flavour swap keeps the cell's shapes, so its wires stay valid and it is timed on the extracted
+# parasitics. It is made ahead of the incremental global route, which would take a resized cell's
+# nets for changed and drop their wires. The main targets are the hold buffers that the flow put
+# on the input ports' paths: after extraction they keep up to 130 ps of hold slack at FF and cost
+# their paths about 420 ps at SS (run 10). A cell is swapped one step (RVT to LVT, LVT to SLVT)
+# while the hold slack through its output keeps swap_hold_room above the hold margin and the SLVT
+# share stays under slvt_limit; a swap that lies on a path that then misses the hold margin is undone.
+set swap_hold_room [eco_setting ECO_SWAP_HOLD_ROOM 10]
+set slvt_limit [eco_setting ECO_SLVT_LIMIT 22]
+set flavour_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        incr flavour_cells
+        if {$flavour eq "SL"} {
+            incr slvt_cells
+        }
     }
-    set inst [$start getInst]
-    set master [$inst getMaster]
-    if {![regexp {^(.*)_(L|R)$} [$master getName] -> stem flavour]} {
-        continue
-    }
-    set faster [[ord::get_db] findMaster ${stem}_SL]
-    if {$faster eq "NULL" || [eco_master_shape $faster] ne [dict get $shapes [$master getName]]} {
-        continue
-    }
-    puts "eco: [$inst getName] from [$master getName] to [$faster getName]"
-    $inst swapMaster $faster
-    incr swapped
 }
-puts "eco: $swapped held flops swapped to the fast flavour"
+# {instance name: sta output pin} of the cells whose outputs lie on a path
+proc eco_path_outputs {path_end} {
+    set outputs [dict create]
+    foreach point [get_property $path_end points] {
+        set sta_pin [get_property $point pin]
+        set pin [sta::sta_to_db_pin $sta_pin]
+        if {$pin eq "NULL" || [[$pin getMTerm] getIoType] ne "OUTPUT"} {
+            continue
+        }
+        dict set outputs [[$pin getInst] getName] $sta_pin
+    }
+    return $outputs
+}
+set swaps [dict create]
+set swap_count {R 0 L 0}
+set undone 0
+for {set round 1} {$round <= 4} {incr round} {
+    # Gather the cells first: a swap invalidates the path ends that find_timing_paths returned
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set candidates [dict merge $candidates [eco_path_outputs $path_end]]
+    }
+    # Slacks are read only once the path ends are no longer used, since reading them can start a
+    # search that frees the path ends
+    dict for {name sta_pin} $candidates {
+        dict set candidates $name [get_property $sta_pin slack_min]
+    }
+    puts "eco: swap round $round: [dict size $candidates] cells on paths within the setup margin"
+    set round_swaps [dict create]
+    dict for {name room} $candidates {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_(L|R)$} [$master getName] -> stem flavour]} {
+            continue
+        }
+        set faster [[ord::get_db] findMaster ${stem}_[dict get {R L L SL} $flavour]]
+        if {$faster eq "NULL" || [eco_master_shape $faster] ne [dict get $shapes [$master getName]]} {
+            continue
+        }
+        if {$flavour eq "L" && 100.0 * ($slvt_cells + 1) / $flavour_cells > $slvt_limit} {
+            continue
+        }
+        if {$room eq "" || $room eq "INF" || $room > 1e6 || $room < $hold_margin + $swap_hold_room} {
+            continue
+        }
+        if {![dict exists $shapes [$faster getName]]} {
+            dict set shapes [$faster getName] [eco_master_shape $faster]
+        }
+        $inst swapMaster $faster
+        dict set round_swaps $name [$master getName]
+        if {$flavour eq "L"} {
+            incr slvt_cells
+        }
+    }
+    if {![dict size $round_swaps]} {
+        break
+    }
+    # Undo the swaps of this round that lie on a path that now misses the hold margin
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        set reverted 0
+        set names {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend names {*}[dict keys [eco_path_outputs $path_end]]
+        }
+        foreach name [lsort -unique $names] {
+            if {![dict exists $round_swaps $name]} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {[string match *_SL [[$inst getMaster] getName]]} {
+                incr slvt_cells -1
+            }
+            $inst swapMaster [[ord::get_db] findMaster [dict get $round_swaps $name]]
+            dict unset round_swaps $name
+            incr reverted
+        }
+        incr undone $reverted
+        if {$reverted == 0} {
+            break
+        }
+    }
+    dict for {name old} $round_swaps {
+        regexp {_(L|R)$} $old -> flavour
+        dict incr swap_count $flavour
+        if {![dict exists $swaps $name]} {
+            dict set swaps $name $old
+        }
+    }
+    puts [format "eco: swap round %d: %d cells to a faster flavour; setup at slow %.1f ps; SLVT %.1f%%" $round \
+              [dict size $round_swaps] [worst_slack -max -corner slow] [expr {100.0 * $slvt_cells / $flavour_cells}]]
+}
+set swapped [dict size $swaps]
+puts "eco: $swapped cells swapped to a faster flavour ([dict get $swap_count R] RVT to LVT,\
+      [dict get $swap_count L] LVT to SLVT), $undone swaps undone for hold"
+set swapped_report [list $swapped [dict get $swap_count R] [dict get $swap_count L] $undone \
+                        [expr {100.0 * $slvt_cells / $flavour_cells}]]
 
 # Give repair no cell of the scan enable tree
 set_dont_touch $scan_enable_sta_nets
@@ -457,6 +551,7 @@ puts $channel ""
 puts $channel "input $input"
 puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
 puts $channel "cells: $new_cells new ([llength $hold_buffers] of them hold buffers of our own), $resized_cells resized, $moved_cells moved"
+puts $channel [format "flavour swaps: %d cells (%d RVT to LVT, %d LVT to SLVT), %d undone for hold, SLVT share %.1f%%" {*}$swapped_report]
 puts $channel "legalization: [llength $unpadded] cells placed without padding, displacement $displacement um"
 puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
 puts $channel "route sessions: $attempt, router violations: $route_violations"
