@@ -130,3 +130,23 @@ without fill, taps included. Area is the design area that the flow reports
      -
      - 84,877 (global route)
      - 43,764 (global route)
+   * - 11 run 10 rebuilt, full sign-off
+     - ``c5cbbdc``
+     - sign-off
+     - -36.1
+     -
+     - +8.3
+     - 0
+     - 0
+     -
+     - 11,063.7
+   * - 12 ECO with flavour swaps
+     - ``c5cbbdc``
+     - sign-off groups slack, clocks, electrical, ir
+     - +2.8
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     -
+     -
