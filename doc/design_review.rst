@@ -357,3 +357,53 @@ here are the self-test cases of ``scripts/check_layout.py``.
        in the keep-out fail, and M6 to M7 grid vias pass. Run 09's GDS
        passes.
      - cases ``keepout_vias``, ``keepout_via_low`` and ``keepout_wire``
+
+Review of runs 10 and 11
+========================
+
+Run 10's routed block and its rebuild in run 11 were read against their
+sign-off reports, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R10-1
+     - The flow's hold repair over-buffers the input ports' paths: after
+       extraction ``s_axis_tdata[239]`` into ``u_lane1.feature_queue[14]``
+       runs through 13 hold buffers (about 420 ps at SS) and keeps 102.9 ps of
+       hold slack at FF, and every setup miss of run 11's sign-off (-36.1 ps,
+       23 endpoints) starts at an input port.
+     - serious
+     - The ECO swaps cells on failing setup paths to a faster flavour where
+       the hold slack through them leaves room (``c422bad``); sign-off then
+       reads +2.8 ps. The cause in the flow, hold repair against estimated
+       clock arrivals that extraction does not confirm, is not changed.
+     - run 12, sign-off slack group
+   * - R10-2
+     - The egress tag queue registers sit on the free tree, which leads the
+       mean arrival that the engines' delayed branches set: 58 of 1,101 port
+       registers are up to 48.6 ps from the mean at SS against 45.45 ps.
+     - serious
+     - Open. The tree needs the egress registers delayed toward the mean, or
+       the engines' branch target lowered, before routing.
+     - runs 11 and 12, sign-off clocks group
+   * - R10-3
+     - Two clock pins of a lane 1 leaf (``u_lane1.u_coarse.wdata_q[82]``)
+       see 152.9 ps of slew at TT against 60 ps.
+     - serious
+     - Open; the leaf's driver and wire were not read.
+     - runs 11 and 12, sign-off clocks group
+   * - R10-4
+     - The ECO's own extraction and sign-off's disagree on the port paths by
+       about 18 ps (-54.7 against -36.1 ps in run 11, -15.8 against +2.8 ps in
+       run 12), so the ECO's verdict is a miss where sign-off passes and
+       ``make final`` needs ``ECO_ACCEPT_MISS=1``.
+     - minor
+     - Open; the two extractions were not compared net by net.
+     - runs 11 and 12
