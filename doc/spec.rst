@@ -426,6 +426,26 @@ run 09 (5 to 25 ps). The engine branches lag by 20 ps more, as useful skew for
 the select paths from the code slots, because the engines' own outputs into the
 adder tree kept more than 80 ps of setup slack in run 09.
 
+The port registers sit on the free tree, which leads the mean arrival that
+the engines' lagging branches set, while sign-off holds each of them within
+5% of the period (45.45 ps) of the mean at every corner. After the gate
+balance the flow delays the port registers of each leaf that runs more than
+10 ps ahead of the mean in the estimate by a buffer of their own, placed at
+their centre (the port balance). The estimate times clock wires on M7, and the
+balance's short nets route on the low layers, so extraction reads some
+balanced leaves up to 35 ps later than the estimate: in run 13 the ingress
+registers behind eight balance buffers stood 49.0 ps behind the mean at SS and
+46.7 ps at FF. The post-route ECO therefore trims the balance on the extracted
+block before its timing repair. It takes out the balance buffer of each leaf
+whose port registers lie more than 40 ps behind the mean at the slow or the
+fast corner, where the buffer's own delay, measured at each corner, brings
+them back within 40 ps; it routes the joined nets and extracts the block
+again, so that the repair times the new clock. A leaf still more than 40 ps
+from the mean has its driver stepped by one threshold-voltage flavour, which
+keeps the wires. The target of 40 ps leaves 5.45 ps of the bar for the typical
+corner, which the ECO does not time and which lay between the other two in
+runs 12 and 13.
+
 Configuration ring
 ------------------
 

@@ -30,6 +30,7 @@ FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl 
 FLOW_GRT_INPUTS = flow/config.mk
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl flow/eco/eco_common.tcl flow/eco/eco_route.tcl flow/eco/eco_extract.tcl \
+	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/hooks/port_registers.tcl \
 	build/flow/stamps/eco_settings.txt
 FLOW_FINAL_INPUTS = flow/config.mk
 
@@ -98,7 +99,7 @@ route: grt
 # written to a file that the stage hashes. Empty ones come from flow/config.mk or the script.
 FLOW_ECO_VARIABLES = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CELL_PADDING ECO_MAX_DISPLACEMENT \
 	ECO_ACCEPT_MISS ECO_FREE_SCAN_ENABLE_PINS ECO_INPUT ECO_OUTPUT \
-	ECO_SWAP_HOLD_ROOM ECO_SLVT_LIMIT
+	ECO_SWAP_HOLD_ROOM ECO_SLVT_LIMIT ECO_PORT_TRIM ECO_PORT_TARGET
 eco: route
 	@mkdir -p $(FLOW_STAMPS)
 	@printf '%s\n' threads=$(FLOW_THREADS) $(foreach name,$(FLOW_ECO_VARIABLES),$(name)=$($(name))) \

@@ -7,6 +7,41 @@ if {[lsort $::env(CORNERS)] ne {fast slow}} {
     utl::error FLW 707 "The ECO needs the corners slow and fast, not $::env(CORNERS)."
 }
 
+# Route a placed database in sessions of their own, and return the number of sessions
+# A detailed route that stops on DRT-1231 leaves its session unfit for a second route, so the
+# route session frees the nets that it names, saves, and the next attempt starts from that save.
+proc eco_route_sessions {input output figures stem threads eco_dir} {
+    set ::env(ECO_ROUTE_FIGURES) $figures
+    set ::env(ECO_ROUTE_OUTPUT) $output
+    set route_input $input
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set ::env(ECO_ROUTE_INPUT) $route_input
+        set ::env(ECO_ROUTE_RETRY) $::env(OBJECTS_DIR)/${stem}_retry_$attempt.odb
+        puts "eco: route session $attempt from [file tail $route_input]"
+        set status 0
+        if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads \
+                        $eco_dir/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
+            set code [dict get $options -errorcode]
+            if {[lindex $code 0] ne "CHILDSTATUS"} {
+                utl::error FLW 720 "Route session $attempt did not run: $message"
+            }
+            set status [lindex $code 2]
+        }
+        if {$status == 3} {
+            set route_input $::env(ECO_ROUTE_RETRY)
+            continue
+        }
+        if {$status != 0} {
+            utl::error FLW 721 "Route session $attempt failed with status $status."
+        }
+        if {![file exists $figures]} {
+            utl::error FLW 722 "The route session wrote no figures to $figures."
+        }
+        return $attempt
+    }
+    utl::error FLW 704 "Detailed routing still stops on DRT-1231 after three sessions."
+}
+
 # Settings
 set setup_margin [eco_setting ECO_SETUP_MARGIN 10]
 set hold_margin [eco_setting ECO_HOLD_MARGIN 8]
@@ -33,25 +68,45 @@ set freed_file $::env(OBJECTS_DIR)/5_4_eco_freed.txt
 file delete $output [file rootname $output].sdc $routed_db $after_file $report_file $freed_file
 set start_time [clock seconds]
 
+# Take the balance buffers out of late port register leaves, in sessions of their own
+# (port_trim.tcl): the joined nets are routed, and the ECO starts from that routed block.
+set port_trim_on [eco_setting ECO_PORT_TRIM 1]
+set port_target [eco_setting ECO_PORT_TARGET 40]
+set ports_report $::env(REPORTS_DIR)/5_4_eco_ports.rpt
+set ports_placed $::env(OBJECTS_DIR)/5_4_ports_placed.odb
+set ports_routed $::env(OBJECTS_DIR)/5_4_ports_routed.odb
+set ports_figures $::env(OBJECTS_DIR)/5_4_ports_after.tcl
+file delete $ports_report $ports_placed $ports_routed $ports_figures
+set ports_removed 0
+if {$port_trim_on == 1} {
+    set ::env(ECO_PORTS_INPUT) $input
+    set ::env(ECO_PORTS_OUTPUT) $ports_placed
+    set ::env(ECO_PORTS_REPORT) $ports_report
+    set ::env(ECO_PORT_TARGET) $port_target
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_ports.tcl >@ stdout 2>@ stderr
+    if {![file exists $ports_report]} {
+        utl::error FLW 727 "The port session wrote no report to $ports_report."
+    }
+    regexp {buffers taken out: (\d+)} [exec cat $ports_report] -> ports_removed
+    if {$ports_removed > 0} {
+        if {![file exists $ports_placed]} {
+            utl::error FLW 728 "The port session took out $ports_removed buffers and wrote no database."
+        }
+        set ports_sessions [eco_route_sessions $ports_placed $ports_routed $ports_figures 5_4_ports $threads $eco_dir]
+        source $ports_figures
+        if {$route_violations != 0} {
+            utl::error FLW 729 "Routing the joined port leaves left $route_violations violations."
+        }
+        puts "eco: $ports_removed balance buffers taken out and their nets routed in $ports_sessions sessions"
+        set input $ports_routed
+    }
+}
+
 eco_load $input
 set block [ord::get_db_block]
 
 # Rename nets that carry an instance's name
-# A net named like an instance (the scan hop buffers and their nets) breaks the netlist, where
-# both share one scope, and the SPEF, whose reader takes NET:NODE for an instance pin.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        set new_name "${name}_net"
-        if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-            utl::error FLW 715 "Net $name carries an instance's name, and $new_name is taken."
-        }
-        $net rename $new_name
-        incr renamed
-    }
-}
-puts "eco: renamed $renamed nets that carried an instance's name"
+set renamed [eco_rename_nets]
 write_db $renamed_db
 
 # Extract the routed block in a session of its own
@@ -109,6 +164,17 @@ foreach net [$block getNets] {
     if {[eco_signal_net $net]} {
         dict set pins_before [$net getName] [lsort [lmap pin [$net getITerms] {$pin getId}]]
     }
+}
+
+# Step the drivers of port register leaves still beyond the target by a flavour (port_trim.tcl)
+set port_swaps {}
+set port_spread {}
+if {$port_trim_on == 1} {
+    source [file join $eco_dir .. hooks port_registers.tcl]
+    source [file join $eco_dir port_trim.tcl]
+    set port_registers [port_registers::find]
+    set port_swaps [port_trim::flavour $port_registers $port_target]
+    set port_spread [port_trim::spread [dict get [port_trim::leaves $port_registers] leaves]]
 }
 
 # Swap cells on failing setup paths to a faster flavour of the same shape
@@ -477,38 +543,7 @@ write_db $placed_db
 set repair_time [expr {[clock seconds] - $start_time}]
 
 # Route in sessions of their own
-# A detailed route that stops on DRT-1231 leaves its session unfit for a second route, so the
-# route session frees the nets that it names, saves, and the next attempt starts from that save.
-set ::env(ECO_ROUTE_FIGURES) $after_file
-set ::env(ECO_ROUTE_OUTPUT) $routed_db
-set route_input $placed_db
-set route_status ""
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set ::env(ECO_ROUTE_INPUT) $route_input
-    set ::env(ECO_ROUTE_RETRY) $::env(OBJECTS_DIR)/5_4_eco_retry_$attempt.odb
-    puts "eco: route session $attempt from [file tail $route_input]"
-    set status 0
-    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_route.tcl \
-                    >@ stdout 2>@ stderr} message options]} {
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] ne "CHILDSTATUS"} {
-            utl::error FLW 720 "Route session $attempt did not run: $message"
-        }
-        set status [lindex $code 2]
-    }
-    if {$status == 3} {
-        set route_input $::env(ECO_ROUTE_RETRY)
-        continue
-    }
-    if {$status != 0} {
-        utl::error FLW 721 "Route session $attempt failed with status $status."
-    }
-    set route_status done
-    break
-}
-if {$route_status ne "done"} {
-    utl::error FLW 704 "Detailed routing still stops on DRT-1231 after three sessions."
-}
+set attempt [eco_route_sessions $placed_db $routed_db $after_file 5_4_eco $threads $eco_dir]
 if {![file exists $after_file]} {
     utl::error FLW 722 "The route session wrote no figures to $after_file."
 }
@@ -552,6 +587,13 @@ puts $channel "input $input"
 puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
 puts $channel "cells: $new_cells new ([llength $hold_buffers] of them hold buffers of our own), $resized_cells resized, $moved_cells moved"
 puts $channel [format "flavour swaps: %d cells (%d RVT to LVT, %d LVT to SLVT), %d undone for hold, SLVT share %.1f%%" {*}$swapped_report]
+if {$port_trim_on == 1} {
+    puts $channel "port balance: $ports_removed buffers taken out (5_4_eco_ports.rpt), [dict size $port_swaps] leaf drivers stepped a flavour, target $port_target ps"
+    puts $channel "port registers before repair: [port_trim::format_spread $port_spread] from the mean"
+    puts $channel "port registers routed: [port_trim::format_spread $port_spread_routed] from the mean"
+} else {
+    puts $channel "port balance: not trimmed (ECO_PORT_TRIM is $port_trim_on)"
+}
 puts $channel "legalization: [llength $unpadded] cells placed without padding, displacement $displacement um"
 puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
 puts $channel "route sessions: $attempt, router violations: $route_violations"

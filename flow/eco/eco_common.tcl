@@ -42,6 +42,27 @@ proc eco_read_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# Rename nets that carry an instance's name, and return their count
+# A net named like an instance (the scan hop buffers and their nets) breaks the netlist, where
+# both share one scope, and the SPEF, whose reader takes NET:NODE for an instance pin.
+proc eco_rename_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            set new_name "${name}_net"
+            if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+                utl::error FLW 715 "Net $name carries an instance's name, and $new_name is taken."
+            }
+            $net rename $new_name
+            incr renamed
+        }
+    }
+    puts "eco: renamed $renamed nets that carried an instance's name"
+    return $renamed
+}
+
 proc eco_signal_net {net} {
     return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }

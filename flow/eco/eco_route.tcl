@@ -131,7 +131,17 @@ foreach corner $::env(CORNERS) {
         > $::env(REPORTS_DIR)/5_4_eco_hold_$corner.rpt
 }
 
+# The port registers' offsets from the mean clock arrival (port_trim.tcl)
+set port_spread {}
+if {[eco_setting ECO_PORT_TRIM 1] == 1} {
+    source [file join [file dirname [info script]] .. hooks port_registers.tcl]
+    source [file join [file dirname [info script]] port_trim.tcl]
+    set port_spread [port_trim::spread [dict get [port_trim::leaves [port_registers::find]] leaves]]
+    puts "eco: routed: port registers [port_trim::format_spread $port_spread] from the mean"
+}
+
 set channel [open $::env(ECO_ROUTE_FIGURES) w]
 puts $channel [list set after $after]
+puts $channel [list set port_spread_routed $port_spread]
 puts $channel [list set route_violations $violations]
 close $channel
