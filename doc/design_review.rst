@@ -315,8 +315,10 @@ here are the self-test cases of ``scripts/check_layout.py``.
        buffers they take 4.9 mW, of which about 1.9 mW comes from the
        toggling.
      - minor
-     - None in this round. The fix is an RTL change after the freeze, and it
-       has not been decided.
+     - Not made. It is an RTL change after the freeze, which would need the
+       bench, the mutants and a full route again, and the drop it serves
+       passes with room (1.54% VDD and 1.84% VSS against 3% in run 13). Left
+       for a release after 1.0.
      - open
    * - R09-7
      - The feed points were typed into the sign-off configuration. A new grid
@@ -396,9 +398,18 @@ and 13 are entered in each row.
        The egress registers then pass, but extraction reads the balanced
        leaves about 30 ps later than the estimate, and the ingress registers
        behind the new buffers trail the mean by up to 49.0 ps at SS, 47.6 ps
-       at TT and 46.7 ps at FF. Open: the balance needs its nets estimated on
-       the layers that they take, or a target from the extracted gap.
-     - runs 11 to 13, sign-off clocks group; ``make clock-arrivals``
+       at TT and 46.7 ps at FF. The ECO now trims the balance on the
+       extracted block (``port_trim.tcl``, ``30a810b``): it takes out the
+       balance buffer of each leaf more than 40 ps behind the mean at slow or
+       fast where the buffer's own delay brings it back inside, routes the
+       joined nets and extracts again, and steps a flavour where a leaf is
+       still outside. On run 13's route it took out 8 buffers (96 ingress
+       and lane registers), and the port registers then lay from -25.6 to
+       +38.1 ps at slow and -14.9 to +36.4 ps at FF in the ECO's extraction
+       (run 14). The estimate of the balance's own nets is not corrected,
+       so the tree still needs the trim.
+     - runs 11 to 15, sign-off clocks group; ``make clock-arrivals``;
+       ``5_4_eco_ports.rpt``
    * - R10-3
      - Two clock pins of a lane 1 leaf (``u_lane1.u_coarse.wdata_q[82]``)
        see 152.9 ps of slew at TT against 60 ps.
