@@ -406,8 +406,10 @@ and 13 are entered in each row.
        still outside. On run 13's route it took out 8 buffers (96 ingress
        and lane registers), and the port registers then lay from -25.6 to
        +38.1 ps at slow and -14.9 to +36.4 ps at FF in the ECO's extraction
-       (run 14). The estimate of the balance's own nets is not corrected,
-       so the tree still needs the trim.
+       (run 14). Sign-off of run 15 (the same block rebuilt from a clean
+       checkout): 38.0 ps at SS, 36.8 ps at TT and 36.2 ps at FF, passed;
+       closed. The estimate of the balance's own nets is not corrected, so
+       the tree still needs the trim.
      - runs 11 to 15, sign-off clocks group; ``make clock-arrivals``;
        ``5_4_eco_ports.rpt``
    * - R10-3

@@ -65,6 +65,15 @@ chip's clock to it. ``ring_clk`` runs at 100 MHz and is asynchronous to
 ``clk``. No port is on a divided or generated clock. In ``shift`` both clocks
 run at 100 MHz.
 
+As measured on run 15's extracted block, the mean insertion delay from the
+``clk`` port to the block's 12,654 registers (macros left out) is 486.5 ps at
+SS, 371.7 ps at TT and 307.5 ps at FF, with the port's ``BUFx4_ASAP7_75t_R``
+driver. The 1,101 registers on the stream and score port paths lie within
+38.0 ps of that mean at SS, 36.8 ps at TT and 36.2 ps at FF, against the
+specification's 5% of the period (45.45 ps); sign-off's clocks group judges
+this at every corner. For ``ring_clk`` the 23 ring port registers lie within
+1.0 ps of a mean of 67.6 ps at SS.
+
 Reset sequencing
 ================
 
@@ -91,7 +100,7 @@ The block goes to chip integration as a hard macro for one of the 32 tile
 slots. Every view is written from the routed database by ``make views``, in
 OpenROAD sessions that each hold exactly one corner, so that no view mixes the
 delays of two corners. The figures in this section come from the views of
-run 13 unless a figure names another run.
+run 15 unless a figure names another run.
 
 Rebuilding the views
 --------------------
@@ -193,7 +202,7 @@ there. M6 and M7 stay obstructed over it, because the block's straps cross it.
 
    * - Pins
      - Edge
-     - Span in run 13 (um)
+     - Span in run 15 (um)
    * - ``s_axis_*``
      - west
      - y 102.3 to 163.0
@@ -233,7 +242,7 @@ one clock-to-output value, the latest, you time hold at the outputs with the
 earliest value from the table below. ``VDD`` and ``VSS`` appear in the model as
 input pins without timing, and you tie them to the supplies.
 
-.. list-table:: Port timing as the views state it, run 13 (ps; outputs at 10 fF)
+.. list-table:: Port timing as the views state it, run 15 (ps; outputs at 10 fF)
    :header-rows: 1
    :widths: 24 12 12 12 14 14 12
 
@@ -246,43 +255,43 @@ input pins without timing, and you tie them to the supplies.
      - Mean arrival
    * - Ingress ``s_axis_*`` (``clk``)
      - SS / TT / FF
-     - -85.9 / -104.9 / -96.7
-     - 352.4 / 279.2 / 239.6
-     - 764.7 / 572.3 / 462.8
-     - 721.4 / 540.0 / 434.7
-     - 464.9 / 359.6 / 299.6
+     - -84.4 / -104.8 / -96.3
+     - 352.0 / 278.8 / 239.2
+     - 764.3 / 571.9 / 462.3
+     - 721.0 / 539.6 / 434.3
+     - 464.4 / 359.2 / 299.2
    * - Egress ``score_*`` (``clk``)
      - SS / TT / FF
-     - -147.5 / -137.9 / -127.6
-     - 332.2 / 269.6 / 235.0
-     - 741.1 / 571.5 / 474.2
-     - 579.2 / 439.1 / 359.5
-     - 464.9 / 359.6 / 299.6
+     - -147.2 / -137.5 / -127.2
+     - 331.9 / 269.4 / 234.7
+     - 740.7 / 571.1 / 473.8
+     - 579.1 / 439.0 / 359.3
+     - 464.4 / 359.2 / 299.2
    * - Ring ``ring_*`` (``ring_clk``)
      - SS / TT / FF
-     - 306.4 / 201.5 / 143.1
-     - 4.0 / 6.6 / 10.7
-     - 187.3 / 133.3 / 102.9
-     - 158.5 / 113.1 / 86.6
-     - 53.9 / 42.2 / 35.8
+     - 306.5 / 201.5 / 143.2
+     - 3.9 / 6.5 / 10.6
+     - 187.3 / 133.2 / 102.8
+     - 158.4 / 113.1 / 86.6
+     - 53.8 / 42.2 / 35.8
    * - Scan chains 0 to 6 (``clk``)
      - SS / TT / FF
-     - -210.1 / -181.1 / -151.9
-     - 330.7 / 266.1 / 230.3
-     - 780.2 / 579.8 / 465.4
-     - 665.9 / 495.9 / 398.9
-     - 464.9 / 359.6 / 299.6
+     - -210.1 / -183.0 / -153.7
+     - 330.3 / 265.7 / 229.9
+     - 780.0 / 579.8 / 465.4
+     - 665.0 / 495.1 / 398.1
+     - 464.4 / 359.2 / 299.2
    * - Scan chain 7 (``ring_clk``)
      - SS / TT / FF
-     - 60.9 / 35.3 / 21.3
-     - -33.1 / -11.5 / -1.7
-     - 188.9 / 134.0 / 103.1
-     - 171.0 / 118.9 / 89.8
-     - 53.9 / 42.2 / 35.8
+     - 61.0 / 35.4 / 21.4
+     - -33.2 / -11.6 / -1.7
+     - 188.9 / 133.9 / 103.1
+     - 171.0 / 118.9 / 89.7
+     - 53.8 / 42.2 / 35.8
 
 The figures are the routed block's port timing under the model's constraints
 (``build/handoff/timing/model_*.txt``), which the Liberty views match within
-0.5 ps on checks and 5 ps on clock to output (``make check-views`` on run 13).
+0.5 ps on checks and 5 ps on clock to output (``make check-views`` on run 15).
 
 Setup and hold are the largest of the interface's ports, and both clock-to-output
 columns are the worst of the interface in their direction. The mean arrival is the mean insertion to the
@@ -292,7 +301,7 @@ With the outside taking exactly its budget, the views leave the following
 slack at the worst port of each interface in ``func``. Sign-off's slack of
 the same port, with 5% derates and the port drivers, is given beside it.
 
-.. list-table:: Slack at the budgets in ``func``, run 13 (ps, views / sign-off)
+.. list-table:: Slack at the budgets in ``func``, run 15 (ps, views / sign-off)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -301,34 +310,34 @@ the same port, with 5% derates and the port drivers, is given beside it.
      - TT
      - FF
    * - Ingress setup
-     - 102.9 / 16.9
-     - 227.3 / 157.6
-     - 279.1 / 215.4
+     - 102.0 / 16.0
+     - 227.7 / 159.0
+     - 279.1 / 214.6
    * - Ingress hold
-     - 104.6 / 67.1
-     - 72.4 / 37.3
-     - 52.0 / 21.6
+     - 104.5 / 67.0
+     - 72.4 / 38.1
+     - 52.0 / 20.9
    * - Egress clock to output
-     - 155.8 / 147.5
-     - 219.9 / 215.4
-     - 257.3 / 253.4
+     - 155.7 / 147.3
+     - 219.9 / 214.5
+     - 257.3 / 254.3
    * - Egress ``score_ready`` setup
-     - 114.6 / 29.0
-     - 210.3 / 146.6
-     - 260.0 / 209.7
+     - 114.8 / 29.3
+     - 210.4 / 147.6
+     - 260.0 / 208.9
    * - Egress ``score_ready`` hold
-     - 124.8 / 73.5
-     - 82.0 / 39.0
-     - 56.7 / 20.3
+     - 124.5 / 73.3
+     - 81.8 / 39.6
+     - 56.5 / 19.4
    * - Ring hold
      - 41.9 / 37.3
      - 27.7 / 23.3
-     - 17.2 / 13.1
+     - 17.2 / 13.2
 
 The views are up to 90 ps more optimistic than sign-off at a port, because
-they hold no derates and no port drivers. In run 13 every port meets its
+they hold no derates and no port drivers. In run 15 every port meets its
 budget in both modes at every corner, in the views and in sign-off's timing of
-the same ports; the closest is ingress setup at SS, +16.9 ps in sign-off.
+the same ports; the closest is ingress setup at SS, +16.0 ps in sign-off.
 
 Constraints
 -----------
@@ -342,7 +351,7 @@ its budget less the mean arrival. The mean arrival differs by corner, so there
 is one file for each mode and corner. These arrivals include the
 ``BUFx4_ASAP7_75t_R`` driver on the clock ports, as the SDC sets it.
 
-.. list-table:: Mean clock arrival in the hand-off SDC, run 13 (ps)
+.. list-table:: Mean clock arrival in the hand-off SDC, run 15 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -351,12 +360,12 @@ is one file for each mode and corner. These arrivals include the
      - TT
      - FF
    * - ``clk``
-     - 487.0
-     - 372.1
-     - 307.9
+     - 486.5
+     - 371.7
+     - 307.5
    * - ``ring_clk``
-     - 67.7
-     - 50.9
+     - 67.6
+     - 50.8
      - 41.8
 
 The SDC times the block alone, on the netlist and SPEF. Every exception keeps

@@ -160,3 +160,23 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 71,884
      - 10,967.4
+   * - 14 ECO port trim on run 13's route
+     - ``c5cbbdc``
+     - ECO, final; sign-off clocks group
+     - +9.6 (ECO)
+     - 0
+     - +2.6 (ECO)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - 15 clean rebuild, release 1.0
+     - ``c5cbbdc``
+     - sign-off, SIGNOFF PASS
+     - +9.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 71,874
+     - 10,965.9

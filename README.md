@@ -8,27 +8,38 @@ score with the document's tag. It takes one document every 16 cycles of its
 
 ![Borax-TSE after routing](doc/layout.png)
 
-The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/base/6_final.odb`, run 13 after routing and its ECO, with the grid of four-strap M7 bundles at each feed column) shows the standard cells and fill in green, the SRAM columns in black, the M6 wires and straps in red, the M7 wires and straps in yellow, and the monitor keep-out at the north-east corner.
+The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/base/6_final.odb`, run 15 after routing and its ECO, with the grid of four-strap M7 bundles at each feed column) shows the standard cells and fill in green, the SRAM columns in black, the M6 wires and straps in red, the M7 wires and straps in yellow, and the monitor keep-out at the north-east corner.
 
 ## Status
 
-The block is **not signed off**. Figures below are from run 13, built on commit
-`5ea61b4` from the frozen RTL (`c5cbbdc`) (records `runs/r13_clock_repeat_port_balance.rst`,
-`runs/index.rst` and `runs/signoff.csv`).
+**Release 1.0** (`doc/release.rst`). The block is **signed off**: `make
+signoff` from a clean checkout with an empty `build/` ended with `SIGNOFF
+PASS` (28 checks passed; lock, frozen, antenna, levels, faults and record not
+applicable) with an empty `signoff/pending`, and every own check passed.
+The release run (`signoff run signoff/borax_tse.toml --release`) in the same
+checkout ended with `SIGNOFF PASS` (29 passed), its record check comparing
+the figures with `runs/signoff.csv`.
 
-- Run 13 rebuilt the block with two clock tree hooks after the tree:
-  repeaters on tree nets whose loads see more than 60 ps of slew, and a
-  balance that delays the leaves of port registers that run ahead of the mean
-  arrival. Its full sign-off (`make signoff THREADS=8 FLOW_THREADS=12
-  ECO_ACCEPT_MISS=1 SIGNOFF_ARGS=--record`) ended `SIGNOFF FAIL` with 27
-  checks passed and only the clocks group failing, on the port skew.
-- The thread counts are part of the result: stages through the clock tree at
-  10 threads (`make cts FLOW_THREADS=10`), global and detailed routing at 14,
-  the ECO and the final stage at 12. The ECO's own routed figures equal
-  sign-off's in run 13, so its verdict passed; `ECO_ACCEPT_MISS=1` is part of
-  the ECO's settings digest and is given to rebuild the same block.
+Figures below are from run 15, a rebuild of the whole block from a clean
+checkout with an empty `build/` (record `runs/r15_clean_release.rst`),
+built on commits `2028fb3` (through detailed routing) and `db07b16` (the ECO
+on, and sign-off), from the frozen RTL (`c5cbbdc`); `runs/signoff.csv` holds
+its sign-off figures.
 
-What is closed (run 13's full sign-off unless named):
+- Run 15 rebuilt run 13's databases bit for bit through detailed routing at
+  the same thread counts (10 through the clock tree, 14 for routing). Its ECO
+  (14 threads) first trims the port register balance on the extracted block:
+  it took out 8 balance buffers whose ingress and lane registers trailed the
+  mean clock arrival by up to 48.8 ps, and routed the joined nets, before the
+  setup and hold repair (record `runs/r14_eco_port_trim.rst`, design review
+  R10-2). It wrote the same block as run 14's ECO at 4 threads.
+- Its full sign-off (`make signoff THREADS=10 FLOW_THREADS=14
+  ECO_ACCEPT_MISS=1 SIGNOFF_ARGS=--record`, 37 minutes with the views and the
+  own checks beside it) ended `SIGNOFF PASS`; the ECO passed its own verdict,
+  so `ECO_ACCEPT_MISS=1` was given but not used (it is in the ECO's settings
+  digest).
+
+What is closed (run 15's sign-off unless named):
 
 - Function at the ports: the testbench's runs on the RTL, the synthesized
   netlist and the routed netlist, 100% line and branch coverage, and the
@@ -36,35 +47,30 @@ What is closed (run 13's full sign-off unless named):
 - Logic: equivalence of the routed netlist, crossings, structure.
 - Layout: placement, macros, grid connectivity, routing, LVS, and the kit's
   DRC deck on the windows that the sign-off command draws.
-- Timing: setup at SS +10.0 ps, hold at FF +2.7 ps (TT +18.4 ps), electrical
-  slew worst 287 ps against 320 ps, clock pin slew 55.0 ps against 60 ps at
-  TT (design review R10-3 closed).
-- Static IR drop: 1.54% VDD and 1.84% VSS against 3%, at 151.1 mW.
-- The own checks on run 13's routed block: SLVT share (13.6%), utilization,
+- Timing: setup at SS +9.8 ps, hold at FF +2.6 ps (TT +18.0 ps), in
+  `func` and `shift`; electrical slew worst 287 ps against 320 ps.
+- Clocks: port skew on `clk` 38.0 ps at SS, 36.8 ps at TT and 36.2 ps at FF (design
+  review R10-2 closed) against 45.45 ps; clock pin slew 55.0 ps
+  against 60 ps at TT.
+- Static IR drop: 1.54% VDD and 1.83% VSS at 151.1 mW against 3%.
+- Hand-off views: built by `make views`, checked by `make check-views`, and
+  equal to the committed ones (`[[rebuilt]]`, 11 of 11, comparing the views
+  committed from run 14 with run 15's rebuild).
+- The own checks on run 15's routed block: SLVT share, utilization,
   keep-out, feed points, stack, track use, scan chains, scan shift and
-  four-state simulation; and `make check-views` on its hand-off views, which
-  are committed under `handoff/` and named under `[[rebuilt]]` in
-  `signoff/borax_tse.toml`.
+  four-state simulation.
 
-What is open (in `signoff/pending`):
+What is open:
 
-- Port skew on `clk`, in `func` at every corner: 72 of 1,101 port registers
-  up to 49.0 ps from the mean arrival at SS, 47.6 ps at TT and 46.7 ps at FF,
-  against 45.45 ps (run 13). The registers are the ingress registers behind
-  the new balance buffers, which extraction reads about 30 ps later than the
-  flow's estimate. The attempts so far: the branch balance of runs 10 to 12
-  (48.6 ps at SS, the egress registers ahead of the mean) and the port balance
-  of run 13. The next step is to estimate the balance's own nets on the
-  layers that they take, which needs a new tree and route.
-- The `[[rebuilt]]` check has compared the committed views only with the
-  build they were copied from (`signoff run --only rebuilt`, 11 of 11); a
-  clean `make signoff` has not yet rebuilt them.
-- Release 1.0 is not made.
+- Nothing in `signoff/pending`.
+- Design review R09-6 (the load bus toggles on every document beat, about
+  1.9 mW) needs an RTL change after the freeze and is not made in 1.0.
+- The lock check had nothing to compare in run 15's checkout, which lay
+  outside the project's folder; it passed on the working tree
+  (`signoff run --only lock`).
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
-Design review R09-6 (the load bus toggles on every document beat, about
-1.9 mW) is such a change and is not made.
 
 ## Targets and results
 
@@ -74,24 +80,24 @@ for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 0.909 ns | +10.0 ps at SS | run 13, sign-off |
-| Hold | no violation at FF | +2.7 ps at FF, +18.4 ps at TT | run 13, sign-off |
+| Core clock, setup | 0.909 ns | +9.8 ps at SS | run 15, sign-off |
+| Hold | no violation at FF | +2.6 ps at FF, +18.0 ps at TT | run 15, sign-off |
 | Document interval | at most 16 cycles | 16.0 cycles | bench `workload`, sign-off goals |
 | Latency, beat 0 to score | at most 56 cycles | 51 cycles | bench `workload`, sign-off goals |
-| Cells | about 50,000 placed | 70,154 standard cells and 12,001 taps after routing, over the estimate: the kit's scan flops give only QN (about 7,700 inverters) and repair adds about 12,500 buffers | run 09, final report |
+| Cells | about 50,000 placed | 71,874 placed cells in sign-off's count, over the estimate: the kit's scan flops give only QN (about 7,700 inverters) and repair adds about 12,500 buffers (run 09's breakdown) | run 15, sign-off |
 | SRAMs | 20 | 20 | floorplan |
-| SLVT share | at most 25% of cells | 13.6% of 71,855 placed cells | run 13, own check |
-| Starting utilization | 50% | 50.3% (run 10: 50.31%, within 50 +/- 1%) | runs 09 and 10, own check |
+| SLVT share | at most 25% of cells | 13.6% of 71,845 placed standard cells | run 15, own check |
+| Starting utilization | 50% | 50.31%, within 50 +/- 1% | run 15, own check |
 | Die area | at most 86,000 um2 | 85,450.7 um2 | runs 09 and 10, floorplan |
 | Outline | 1.2:1, long side east-west | 320.0 x 267.0 um die | run 09, floorplan |
 | Keep-out, pin sides, macro orientation | as the floorplan states | pass | CI, `scripts/check_floorplan.py`; own check on the GDS |
 | Scan | 8 chains, 0 to 6 on `clk`, 7 on `ring_clk` | 7 x 1,806 to 1,807 flops and 44, shifted through every chain in simulation of the routed netlist | run 09, own checks |
-| Routing | no overflow, no violation | 0 overflow; 0 violations after 16 passes, 77 min at 14 threads; ECO 0 violations | run 13 |
-| Static IR drop | at most 3% per rail | 1.54% VDD, 1.84% VSS at 151.1 mW | run 13, sign-off |
+| Routing | no overflow, no violation | 0 overflow; 0 violations after 16 passes, 85 min at 14 threads; ECO 0 violations | run 15 (route equal to run 13's) |
+| Static IR drop | at most 3% per rail | 1.54% VDD, 1.83% VSS at 151.1 mW | run 15, sign-off |
 | Stack | nothing above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | run 09, own check |
-| DRC, LVS | kit deck, no marker | DRC pass, LVS pass | run 13, sign-off |
-| Clock pin slew | at most 60 ps at TT | 55.0 ps | run 13, sign-off |
-| Port skew | within 45.45 ps of the mean arrival | 49.0 ps at SS, 47.6 ps at TT, 46.7 ps at FF (open) | run 13, sign-off |
+| DRC, LVS | kit deck, no marker | DRC pass, LVS pass | run 15, sign-off |
+| Clock pin slew | at most 60 ps at TT | 55.0 ps | run 15, sign-off |
+| Port skew | within 45.45 ps of the mean arrival | 38.0 ps at SS, 36.8 ps at TT, 36.2 ps at FF | run 15, sign-off |
 
 ## Using the repository
 
@@ -118,17 +124,21 @@ track use on M5 to M7, scan chains). It runs outside CI. In run 09 the flow
 took about 2.5 hours at 12 threads (72 minutes of it in detailed routing) and
 the sign-off command 29 minutes at 13 threads. In run 10 the clock tree took
 23 minutes and global routing 58 minutes at 10 and 14 threads, and detailed
-routing takes about twice run 09's time. In run 13 the tree took 18 minutes,
-global routing 34 and detailed routing 77 at 10, 14 and 14 threads, the ECO 40
-and the final stage 8 at 12, and the views, the sign-off command (8 threads)
-and the own checks, which run beside them, 49 minutes. `make signoff
-SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+routing takes about twice run 09's time. In run 15 the tree took 18 minutes
+at 10 threads, global routing 31 and detailed routing 85 at 14, the ECO 62 and
+the final stage about 12 at 14, and the views, the sign-off command (10
+threads) and the own checks, which run beside them, 37 minutes. The
+thread counts are part of the result; the release note gives the commands
+that rebuild release 1.0. `make signoff SIGNOFF_ARGS=--record` also renews
+`runs/signoff.csv`.
 
 `make synth`, `floorplan`, `place`, `place-timing`, `cts`, `grt`, `route`,
 `eco` and `final` stop at a stage, and each stage reruns when the content of
 its inputs changes. The `eco` stage repairs slew, setup and hold on the
 extracted routed block, routes the changed nets in fresh sessions and writes
-`5_4_eco.rpt`. It fails on a router violation or a timing miss, so a block
+`5_4_eco.rpt`. Ahead of the repair it trims the port register balance:
+balance buffers of leaves more than 40 ps behind the mean clock arrival are
+taken out and their nets routed (`5_4_eco_ports.rpt`). It fails on a router violation or a timing miss, so a block
 that does not yet close is signed as it stands with `make signoff
 ECO_ACCEPT_MISS=1`, which still reports the miss.
 
@@ -160,5 +170,5 @@ time. No file of the PDK is kept here.
 | `flow/` | platform script, constraints, floorplan, power grid, scan and flow settings |
 | `scripts/` | the project's own checks, the picture and the CI steps |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release note |
 | `runs/` | the table of runs and a record of each run that decided something |
