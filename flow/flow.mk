@@ -50,6 +50,10 @@ FLOW_ROUTE_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route do-5_2_route do-5_3_fillcell
 FLOW_ECO_COMMAND = $(FLOW_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
 FLOW_FINAL_COMMAND = $(FLOW_ORFS) do-finish do-gds
 
+# Placement, the tree, routing and repair give other results at another thread count, so a stage
+# runs only with the count given on the command line or in the environment, and records it.
+FLOW_THREADS_PINNED = $(filter command line environment,$(origin FLOW_THREADS) $(origin THREADS))
+
 # Run a stage when the content of its inputs or of the stage before it has changed
 # $(1) stage, $(2) stage before it or nothing, $(3) inputs, $(4) command
 define flow_stage
@@ -58,11 +62,14 @@ define flow_stage
 	before=$$(cat $(if $(2),$(FLOW_STAMPS)/$(2).sha256,/dev/null)) || exit 1; \
 	digest=$$(printf '%s\n%s\n' "$$list" "$$before" | sha256sum | cut -c1-64); \
 	if [ -f $(FLOW_STAMPS)/$(1).sha256 ] && [ "$$(cat $(FLOW_STAMPS)/$(1).sha256)" = "$$digest" ]; then \
-	    echo "flow: $(1) is up to date"; \
+	    echo "flow: $(1) is up to date, threads $$(cat $(FLOW_STAMPS)/$(1).threads 2>/dev/null || echo unrecorded)"; \
+	elif [ -z "$(FLOW_THREADS_PINNED)" ]; then \
+	    echo "flow: $(1) must run, and refuses the default thread count: give FLOW_THREADS on the command line"; \
+	    exit 1; \
 	else \
-	    echo "flow: running $(1)"; \
-	    rm -f $(FLOW_STAMPS)/$(1).sha256; \
-	    $(4) && echo "$$digest" > $(FLOW_STAMPS)/$(1).sha256; \
+	    echo "flow: running $(1) at $(FLOW_THREADS) threads"; \
+	    rm -f $(FLOW_STAMPS)/$(1).sha256 $(FLOW_STAMPS)/$(1).threads; \
+	    $(4) && echo "$$digest" > $(FLOW_STAMPS)/$(1).sha256 && echo $(FLOW_THREADS) > $(FLOW_STAMPS)/$(1).threads; \
 	fi
 endef
 

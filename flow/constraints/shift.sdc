@@ -71,9 +71,11 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings
-# clk and ring_clk stay asynchronous in shift, and no chain crosses between them. The configuration and status words cross as four-phase handshakes:
-# each request and acknowledge level enters a two-flop synchronizer, and each held word stays stable
-# from before its request rises until its acknowledge falls. Only these registers launch across.
+# The tester runs clk and ring_clk in phase from one test clock, so paths between them are timed
+# as synchronous here, and no chain crosses between them. The configuration and status words still
+# cross as four-phase handshakes: each request and acknowledge level enters a two-flop synchronizer,
+# and each held word stays stable from before its request rises until its acknowledge falls. Only
+# these registers launch across, and they keep the functional mode's bounds.
 set ring_to_core [get_cells {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
 set core_to_ring [get_cells {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
 # Levels and held words need only settle within one core period, well inside the two synchronizer edges.
