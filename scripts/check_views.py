@@ -23,6 +23,8 @@ RESETS = {"rst_n", "ring_rst_n"}
 
 SUPPLIES = {"VDD", "VSS"}
 
+VIEW_KINDS = ("early", "late")
+
 # The Liberty checks are written to five decimals from the same paths, so they agree to well
 # under this. Clock to output is looked up in the model's load table, which lumps the block's
 # own output wire at its driver and drops that wire's resistance. On score_valid, with 4.4 fF
@@ -30,6 +32,13 @@ SUPPLIES = {"VDD", "VSS"}
 # by 100 ps or more.
 CHECK_TOLERANCE_PS = 0.5
 OUTPUT_TOLERANCE_PS = 5.0
+INSERTION_TOLERANCE_PS = 0.5
+# A model written without the port drivers misses their slew inside the block (a slower first
+# stage on data, a later tree on the clock), the RC of the port nets and the derate on the driver.
+# Timed flat on run 15's routed block with and without the drivers, these put exact views up to
+# 8.5 ps from sign-off at SS (s_axis_tuser[12] setup, ring outputs 7.3 ps) and 6.9 ps at FF.
+WRAPPER_TOLERANCE_PS = 10.0
+AREA_TOLERANCE_UM2 = 0.01
 # Generated constraints round each port delay to 0.1 ps
 SDC_TOLERANCE_PS = 0.06
 
@@ -68,77 +77,154 @@ def interface(name):
     return name
 
 
-# Liberty, as OpenSTA writes it
+# Liberty
 
-def read_liberty(path):
-    lines = []
+LIBERTY_GROUP = re.compile(r"^(\w+)\s*\(([^()]*)\)\s*\{$")
+LIBERTY_SIMPLE = re.compile(r'^(\w+)\s*:\s*("[^"]*"|[^";:]+?)\s*(;?)$')
+LIBERTY_COMPLEX = re.compile(r"^(\w+)\s*\((.*)\)\s*(;?)$")
+
+
+def liberty_statements(path):
+    """(line number, statement) of a Liberty file, without comments, continued lines joined."""
+    text = open(need(path)).read()
+    text = re.sub(r"/\*.*?\*/", lambda comment: "\n" * comment.group(0).count("\n"), text, flags=re.S)
     pending = ""
-    text = re.sub(r"/\*.*?\*/", "", open(need(path)).read(), flags=re.S)
-    for raw in text.splitlines():
+    start = 0
+    for number, raw in enumerate(text.splitlines(), 1):
         line = raw.strip()
+        if not pending:
+            start = number
         if line.endswith("\\"):
             pending += line[:-1]
             continue
-        lines.append(pending + line)
+        yield start, pending + line
         pending = ""
-    root = {"kind": "root", "args": [], "attrs": {}, "groups": []}
+    if pending:
+        raise Miss(f"{path}:{start}: a continued line runs past the end of the file")
+
+
+def table_numbers(path, group, key):
+    text = group["attrs"].get(key)
+    if text is None:
+        return []
+    rows = re.findall(r'"([^"]*)"', text)
+    if not rows:
+        raise Miss(f"{path}:{group['line']}: {key} of {group['kind']} has no quoted numbers")
+    numbers = []
+    for row in rows:
+        for word in row.split(","):
+            try:
+                numbers.append(float(word))
+            except ValueError:
+                raise Miss(f"{path}:{group['line']}: {key} of {group['kind']} holds '{word.strip()}'")
+    return numbers
+
+
+def read_liberty(path):
+    """Library name, cell name, area and pins of a one-cell Liberty file, read strictly."""
+    root = {"kind": "file", "args": [], "attrs": {}, "groups": [], "line": 0}
     stack = [root]
-    for number, line in enumerate(lines, 1):
+    for number, line in liberty_statements(path):
         if not line:
             continue
-        group = re.match(r"^(\w+)\s*\(([^)]*)\)\s*\{$", line)
+        group = LIBERTY_GROUP.match(line)
         if group:
             node = {"kind": group.group(1), "args": [a.strip().strip('"') for a in group.group(2).split(",") if a.strip()],
-                    "attrs": {}, "groups": []}
+                    "attrs": {}, "groups": [], "line": number}
             stack[-1]["groups"].append(node)
             stack.append(node)
             continue
         if line == "}":
             if len(stack) == 1:
-                raise Miss(f"{path}:{number}: unbalanced brace")
+                raise Miss(f"{path}:{number}: unbalanced brace, no group is open")
             stack.pop()
             continue
-        simple = re.match(r"^(\w+)\s*:\s*(.*?)\s*;?$", line)
-        if simple:
-            stack[-1]["attrs"][simple.group(1)] = simple.group(2).strip('"')
-            continue
-        complex_attr = re.match(r"^(\w+)\s*\((.*)\)\s*;?$", line)
-        if complex_attr:
-            stack[-1]["attrs"][complex_attr.group(1)] = complex_attr.group(2).strip()
-            continue
-        raise Miss(f"{path}:{number}: cannot read '{line}'")
+        simple = LIBERTY_SIMPLE.match(line)
+        attribute = simple or LIBERTY_COMPLEX.match(line)
+        if not attribute:
+            raise Miss(f"{path}:{number}: cannot read '{line}'")
+        if not attribute.group(3):
+            kind = "simple" if simple else "complex"
+            raise Miss(f"{path}:{number}: {kind} attribute without its semicolon ('{line}')")
+        value = attribute.group(2).strip()
+        stack[-1]["attrs"][attribute.group(1)] = value.strip('"') if simple else value
     if len(stack) != 1:
-        raise Miss(f"{path}: a group is not closed")
-    cells = [g for lib in root["groups"] for g in lib["groups"] if g["kind"] == "cell"]
+        raise Miss(f"{path}: unbalanced brace, group {stack[-1]['kind']} of line {stack[-1]['line']} is never closed")
+
+    # One library with one cell
+    if len(root["groups"]) != 1 or root["groups"][0]["kind"] != "library" or root["attrs"]:
+        raise Miss(f"{path} is not one library group")
+    library = root["groups"][0]
+    templates = {group["args"][0]: group["attrs"].get("variable_1", "") for group in library["groups"]
+                 if group["kind"].endswith("_template") and group["args"]}
+    cells = [group for group in library["groups"] if group["kind"] == "cell"]
     if len(cells) != 1:
         raise Miss(f"{path} holds {len(cells)} cells, one expected")
+    cell = cells[0]
+    area = cell["attrs"].get("area")
+    if area is not None:
+        try:
+            area = float(area)
+        except ValueError:
+            raise Miss(f"{path}:{cell['line']}: cell area '{area}' is not a number")
+
+    # Pins, bus members included, with their timing groups
+    types = {}
+    for group in library["groups"]:
+        if group["kind"] == "type" and group["args"]:
+            try:
+                types[group["args"][0]] = (int(group["attrs"]["bit_from"]), int(group["attrs"]["bit_to"]))
+            except (KeyError, ValueError):
+                raise Miss(f"{path}:{group['line']}: type {group['args'][0]} has no bit_from and bit_to")
     pins = {}
-    for group in cells[0]["groups"]:
-        members = group["groups"] if group["kind"] == "bus" else [group]
-        for pin in members:
-            if pin["kind"] != "pin":
-                continue
+    buses = {}
+    for group in cell["groups"]:
+        if group["kind"] == "bus":
+            bus_type = group["attrs"].get("bus_type", "")
+            if bus_type not in types:
+                raise Miss(f"{path}:{group['line']}: bus {group['args'][0]} has no type")
+            buses[group["args"][0]] = types[bus_type]
+            members = [(pin, group) for pin in group["groups"] if pin["kind"] == "pin"]
+        elif group["kind"] == "pin":
+            members = [(group, None)]
+        else:
+            continue
+        for pin, bus in members:
+            name = pin["args"][0] if pin["args"] else ""
+            if bus is not None and name.isdigit():
+                name = f"{bus['args'][0]}[{name}]"
+            direction = pin["attrs"].get("direction") or (bus["attrs"].get("direction", "") if bus else "")
             arcs = []
             for timing in pin["groups"]:
                 if timing["kind"] != "timing":
                     continue
-                values = {}
+                tables = {}
                 for table_group in timing["groups"]:
-                    numbers = [float(v) for v in re.findall(r"-?[\d.]+(?:e-?\d+)?",
-                                                            table_group["attrs"].get("values", ""))]
-                    index = [float(v) for v in re.findall(r"-?[\d.]+(?:e-?\d+)?",
-                                                          table_group["attrs"].get("index_1", ""))]
-                    values[table_group["kind"]] = (index, numbers)
+                    if "index_2" in table_group["attrs"]:
+                        raise Miss(f"{path}:{table_group['line']}: {table_group['kind']} is a two-dimensional table, "
+                                   "which this check does not read")
+                    template = table_group["args"][0] if table_group["args"] else "scalar"
+                    tables[table_group["kind"]] = {"variable": templates.get(template, ""),
+                                                   "index": table_numbers(path, table_group, "index_1"),
+                                                   "values": table_numbers(path, table_group, "values"),
+                                                   "line": table_group["line"]}
                 arcs.append({"related": timing["attrs"].get("related_pin", ""),
-                             "type": timing["attrs"].get("timing_type", ""), "values": values})
-            pins[pin["args"][0]] = {"direction": pin["attrs"].get("direction", ""),
-                                    "clock": pin["attrs"].get("clock", "") == "true", "arcs": arcs}
-    return pins
+                             "type": timing["attrs"].get("timing_type", "combinational"), "tables": tables})
+            pins[name] = {"direction": direction, "clock": pin["attrs"].get("clock", "") == "true", "arcs": arcs}
+    return {"library": library["args"][0] if library["args"] else "", "cell": cell["args"][0] if cell["args"] else "",
+            "area": area, "pins": pins, "buses": buses}
 
 
-def lookup(index, values, load):
-    if len(index) < 2:
+def lookup(path, table, load):
+    index, values = table["index"], table["values"]
+    if not index:
+        if len(values) != 1:
+            raise Miss(f"{path}:{table['line']}: table without index holds {len(values)} values")
         return values[0]
+    if len(values) != len(index) or len(index) < 2:
+        raise Miss(f"{path}:{table['line']}: {len(values)} values against an index of {len(index)}")
+    if table["variable"] != "total_output_net_capacitance":
+        raise Miss(f"{path}:{table['line']}: table against '{table['variable']}', not output load")
     if load <= index[0]:
         lower = 0
     elif load >= index[-1]:
@@ -149,18 +235,27 @@ def lookup(index, values, load):
     return values[lower] + (values[lower + 1] - values[lower]) * (load - x0) / (x1 - x0)
 
 
-def arc_value(pin, kind, clock, load=0.0):
-    """Largest value of the pin's arcs of one kind to one clock, or None."""
-    found = None
+def arc_value(view, name, kind, clock, load=0.0, pick=max, tables=None):
+    """Largest (or with pick=min, smallest) value of a pin's arcs of one kind to one clock, or None."""
+    pin = view["pins"].get(name)
+    if pin is None:
+        return None
+    found = []
     for arc in pin["arcs"]:
-        if arc["type"] != kind or arc["related"] != clock:
+        if arc["type"] != kind or (clock is not None and arc["related"] != clock):
             continue
-        for table_kind, (index, numbers) in arc["values"].items():
-            if table_kind.endswith("_transition") or not numbers:
+        for table_kind, table in arc["tables"].items():
+            if table_kind.endswith("_transition") or not table["values"] or (tables and table_kind not in tables):
                 continue
-            value = lookup(index, numbers, load)
-            found = value if found is None else max(found, value)
-    return found
+            found.append(lookup(view["path"], table, load))
+    return pick(found) if found else None
+
+
+def read_view(args, mode, corner, kind):
+    path = os.path.join(args.views, f"borax_tse_{mode}_{corner}_{kind}.lib")
+    view = read_liberty(path)
+    view["path"] = path
+    return view
 
 
 # LEF
@@ -206,6 +301,8 @@ def read_lef(path):
                 pins[pin]["rects"].append((layer, box))
             else:
                 obstructions.setdefault(layer, []).append(box)
+        elif head == "POLYGON" and section:
+            raise Miss(f"{path}:{number}: cannot read polygons, '{raw.strip()}'")
         elif head == "MACRO":
             continue
     if size is None:
@@ -231,7 +328,7 @@ def rtl_ports(args):
             need(library)
         if shutil.which("yosys") is None:
             raise Miss("yosys not found")
-        out = os.path.join(args.views, "work", "rtl_ports.json")
+        out = os.path.join(args.work or os.path.join(args.views, "work"), "rtl_ports.json")
         os.makedirs(os.path.dirname(out), exist_ok=True)
         files = " ".join(os.path.join(ROOT, f) for f in design["files"])
         script = (f"read_liberty -lib {' '.join(libraries)}; read_slang --top {design['top']} {files}; "
@@ -260,7 +357,8 @@ def check_ports(args):
     ports = rtl_ports(args)
     print(f"{len(ports)} port bits in the RTL")
     misses = []
-    _, pins, _, _ = read_lef(os.path.join(args.views, "borax_tse.lef"))
+    (width, height), pins, _, _ = read_lef(os.path.join(args.views, "borax_tse.lef"))
+    footprint = width * height
     for name, direction in ports.items():
         if name not in pins:
             misses.append(f"LEF has no pin {name}")
@@ -268,46 +366,72 @@ def check_ports(args):
             misses.append(f"LEF pin {name} is {pins[name]['direction']}, the RTL {direction}")
     extra = [name for name in pins if name not in ports and pins[name]["use"] not in ("POWER", "GROUND")]
     misses.extend(f"LEF pin {name} is not in the RTL" for name in extra)
+
+    # Each view's name, cell and area, then a pin and its arcs for every port
     rows = []
-    for corner in args.corners:
-        lib = read_liberty(os.path.join(args.views, f"borax_tse_{corner}.lib"))
-        counts = {"setup": 0, "hold": 0, "output": 0, "clock": 0}
-        for name, direction in ports.items():
-            pin = lib.get(name)
-            if pin is None:
-                misses.append(f"{corner} Liberty has no pin {name}")
-                continue
-            if pin["direction"].upper() != direction:
-                misses.append(f"{corner} Liberty pin {name} is {pin['direction']}")
-            clock = port_clock(name)
-            if name in CLOCKS:
-                kinds = {arc["type"] for arc in pin["arcs"]}
-                if not pin["clock"] or not {"min_clock_tree_path", "max_clock_tree_path"} <= kinds:
-                    misses.append(f"{corner} Liberty clock {name} lacks its clock tree paths")
-                counts["clock"] += 1
-            elif direction == "INPUT":
-                if arc_value(pin, "setup_rising", clock) is None:
-                    misses.append(f"{corner} Liberty has no setup arc from {name} to {clock}")
-                else:
-                    counts["setup"] += 1
-                # Resets keep no hold check, since their removal is made safe by the synchronizers
-                if name not in RESETS:
-                    if arc_value(pin, "hold_rising", clock) is None:
-                        misses.append(f"{corner} Liberty has no hold arc from {name} to {clock}")
+    for mode in args.modes:
+        for corner in args.corners:
+            for kind in VIEW_KINDS:
+                view = read_view(args, mode, corner, kind)
+                label = os.path.basename(view["path"])
+                if view["library"] != label[:-len(".lib")]:
+                    misses.append(f"{label} names its library {view['library']}, not after its file")
+                if view["cell"] != "borax_tse":
+                    misses.append(f"{label} holds cell {view['cell']}, not borax_tse")
+                if view["area"] is None:
+                    misses.append(f"{label} gives no cell area")
+                elif abs(view["area"] - footprint) > AREA_TOLERANCE_UM2:
+                    misses.append(f"{label} gives a cell area of {view['area']} um2, and the LEF footprint is "
+                                  f"{width} x {height} um = {footprint:.3f} um2")
+                counts = {"setup": 0, "hold": 0, "output": 0, "clock": 0}
+                for name, direction in ports.items():
+                    pin = view["pins"].get(name)
+                    if pin is None:
+                        misses.append(f"{label} has no pin {name}")
+                        continue
+                    if pin["direction"].upper() != direction:
+                        misses.append(f"{label} pin {name} is {pin['direction']}")
+
+                    # Sign-off holds scan_en at 0 in func and sets the other scan ports false there, so the
+                    # func views may leave the scan ports without arcs. The timing check holds them to the block.
+                    if mode == "func" and name.startswith("scan_"):
+                        continue
+                    if name in CLOCKS:
+                        kinds = {arc["type"] for arc in pin["arcs"]}
+                        if not pin["clock"] or not {"min_clock_tree_path", "max_clock_tree_path"} <= kinds:
+                            misses.append(f"{label} clock {name} lacks its clock tree paths")
+                        counts["clock"] += 1
+                    elif direction == "INPUT":
+                        # scan_en selects the scan flops of both clocks in shift
+                        clocks = sorted(CLOCKS) if name == "scan_en" else [port_clock(name)]
+                        for clock in clocks:
+                            if arc_value(view, name, "setup_rising", clock) is None:
+                                misses.append(f"{label} has no setup arc from {name} to {clock}")
+                            else:
+                                counts["setup"] += 1
+                            # Resets keep no hold check, since their removal is made safe by the synchronizers
+                            if name in RESETS:
+                                continue
+                            if arc_value(view, name, "hold_rising", clock) is None:
+                                misses.append(f"{label} has no hold arc from {name} to {clock}")
+                            else:
+                                counts["hold"] += 1
+                    elif arc_value(view, name, "rising_edge", port_clock(name)) is None:
+                        misses.append(f"{label} has no arc from {port_clock(name)} to {name}")
                     else:
-                        counts["hold"] += 1
-            else:
-                if arc_value(pin, "rising_edge", clock) is None:
-                    misses.append(f"{corner} Liberty has no arc from {clock} to {name}")
-                else:
-                    counts["output"] += 1
-        rows.append((corner, counts["clock"], counts["setup"], counts["hold"], counts["output"]))
-    table(["corner", "clocks", "setup arcs", "hold arcs", "output arcs"], rows)
+                        counts["output"] += 1
+                extra = [name for name in view["pins"] if name not in ports and name not in SUPPLIES]
+                misses.extend(f"{label} pin {name} is not in the RTL" for name in extra)
+                area = "-" if view["area"] is None else f"{view['area']:.3f}"
+                rows.append((mode, corner.upper(), kind, counts["clock"], counts["setup"], counts["hold"],
+                             counts["output"], area))
+    table(["mode", "corner", "view", "clocks", "setup arcs", "hold arcs", "output arcs", "area um2"], rows)
+    print(f"LEF footprint {width} x {height} um = {footprint:.3f} um2")
     if misses:
         for miss in misses[:20]:
             print(f"  {miss}")
-        raise Miss(f"{len(misses)} ports lack a pin or an arc")
-    print(f"Every port has its LEF pin and its arcs in the {', '.join(c.upper() for c in args.corners)} Liberty")
+        raise Miss(f"{len(misses)} problems with the views' names, areas, pins or arcs")
+    print("Every view is named after its file, has the LEF's area, and every port has its LEF pin and its arcs")
 
 
 # Abstract
@@ -340,6 +464,33 @@ def check_lef(args):
             if inside:
                 misses.append(f"{layer} obstruction reaches into the keep-out")
 
+    # Pins clear of the obstructions on their layer
+    # Every obstruction is wider than 0.033 um, and M4 to M7 ask 0.072 um from such metal to any shape.
+    clearance = 0.072
+    covered = []
+    crowded = []
+    for name, pin in pins.items():
+        for layer, box in pin["rects"]:
+            grown = (box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance)
+            for obstruction in obstructions.get(layer, []):
+                if overlaps(obstruction, box):
+                    covered.append(f"{name} on {layer} under {obstruction}")
+                elif overlaps(obstruction, grown):
+                    crowded.append(f"{name} on {layer} near {obstruction}")
+    if covered:
+        misses.append(f"{len(covered)} pin shapes lie under an obstruction of their layer, such as {covered[0]}")
+    if crowded:
+        misses.append(f"{len(crowded)} pin shapes have an obstruction within {clearance} um, such as {crowded[0]}")
+    shapes = sum(len(pin["rects"]) for pin in pins.values())
+    print(f"{shapes} pin shapes, {len(covered)} under an obstruction, {len(crowded)} within {clearance} um of one")
+
+    # Clock pins
+    for name in sorted(CLOCKS):
+        if name not in pins:
+            misses.append(f"no pin {name}")
+        elif pins[name]["use"] != "CLOCK":
+            misses.append(f"{name} is USE {pins[name]['use']}, expected CLOCK")
+
     # Signal pins on their edges
     rules = [
         ("s_axis_", "west edge", lambda b: b[0] == 0.0),
@@ -351,7 +502,7 @@ def check_lef(args):
     ]
     rows = []
     for prefix, side, rule in rules:
-        names = [name for name in pins if name.startswith(prefix) and pins[name]["use"] == "SIGNAL"]
+        names = [name for name in pins if name.startswith(prefix) and pins[name]["use"] in ("SIGNAL", "CLOCK")]
         wrong = []
         spans = []
         for name in names:
@@ -403,27 +554,51 @@ def check_lef(args):
         for miss in misses[:20]:
             print(f"  {miss}")
         raise Miss(f"{len(misses)} abstract problems")
-    print("Pins lie on their edges, nothing is above M7, and the keep-out is open on M1 to M5")
+    print("Pins lie on their edges clear of the obstructions, the clocks are USE CLOCK, nothing is above M7, "
+          "and the keep-out is open on M1 to M5")
 
 
 # Timing of the Liberty views
 
 def read_port_timing(path):
     arrivals = {}
+    trees = {}
     ports = {}
     for number, line in enumerate(open(need(path)), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "arrival" and len(words) == 3:
-            arrivals[words[1]] = float(words[2])
-        elif words[0] == "port" and len(words) == 5:
-            ports[words[1]] = {"direction": words[2], "max": float(words[3]), "min": float(words[4])}
-        else:
+        try:
+            if words[0] == "arrival" and len(words) == 3:
+                arrivals[words[1]] = float(words[2])
+            elif words[0] == "tree" and len(words) == 4:
+                trees[words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "reference" and len(words) == 5:
+                float(words[2]), float(words[3])
+            elif words[0] == "port" and len(words) == 5:
+                ports[words[1]] = {"direction": words[2], "max": float(words[3]), "min": float(words[4])}
+            else:
+                raise ValueError(line)
+        except ValueError:
             raise Miss(f"{path}:{number}: cannot read '{line.strip()}'")
     if not arrivals or not ports:
         raise Miss(f"{path} lacks arrivals or ports")
-    return arrivals, ports
+    return arrivals, ports, trees
+
+
+def read_references(path):
+    """Early and late derated clock arrival at each clock's reference register, from a sign-off timing report."""
+    references = {}
+    for number, line in enumerate(open(need(path)), 1):
+        words = line.split()
+        if words[:1] == ["reference"]:
+            try:
+                references[words[1]] = (float(words[2]), float(words[3]))
+            except (ValueError, IndexError):
+                raise Miss(f"{path}:{number}: cannot read '{line.strip()}'")
+    if not references:
+        raise Miss(f"{path} gives no reference arrival")
+    return references
 
 
 def read_limits(path):
@@ -441,6 +616,14 @@ def read_limits(path):
     return clocks, budgets
 
 
+def port_drive(path):
+    """Driving cell and load of every port, as the limits give them."""
+    for entry in tomllib.load(open(need(path), "rb")).get("timing", {}).get("port", []):
+        if entry["name"] in ("*", ["*"]) and "driver" in entry and "load_ff" in entry:
+            return entry["driver"], float(entry["load_ff"])
+    raise Miss(f"{path} gives no driver and load for every port")
+
+
 def budget(budgets, name, mode, direction):
     key = "input_ns" if direction == "input" else "output_ns"
     for entry in budgets:
@@ -451,87 +634,259 @@ def budget(budgets, name, mode, direction):
     return None
 
 
-def check_timing(args):
-    clocks, budgets = read_limits(args.limits)
-    load = args.load
-    misses = []
-    agreement = []
-    outside = []
-    signoff = {}
-    for corner in args.corners:
-        for mode in args.modes:
-            _, signoff[(corner, mode)] = read_port_timing(
-                os.path.join(args.views, "timing", f"signoff_{mode}_{corner}.txt"))
-        lib = read_liberty(os.path.join(args.views, f"borax_tse_{corner}.lib"))
-        arrivals, routed = read_port_timing(os.path.join(args.views, "timing", f"model_{corner}.txt"))
-        worst = {}
-        for name, port in routed.items():
-            pin = lib.get(name)
-            clock = port_clock(name)
-            # The resets are bounded by set_max_delay and scan_en by a multicycle path, which a
-            # check arc cannot state, so only their arcs' presence is checked (under ports)
-            if pin is None or name in RESETS | SUPPLIES or name == "scan_en":
-                continue
-            period, (hold_margin, setup_margin) = clocks[(clock, "func")]
-            if port["direction"] == "input":
-                pairs = [("setup", arc_value(pin, "setup_rising", clock), period - setup_margin - port["max"],
-                          CHECK_TOLERANCE_PS),
-                         ("hold", arc_value(pin, "hold_rising", clock), -port["min"] - hold_margin,
-                          CHECK_TOLERANCE_PS)]
-            else:
-                pairs = [("clock to output", arc_value(pin, "rising_edge", clock, load),
-                          period - setup_margin - port["max"], OUTPUT_TOLERANCE_PS)]
-            for kind, model, block, tolerance in pairs:
-                if model is None:
-                    misses.append(f"{corner} {name} has no {kind} arc")
-                    continue
-                difference = model - block
-                group = (interface(name), kind)
-                if group not in worst or abs(difference) > abs(worst[group][2]):
-                    worst[group] = (model, block, difference, name)
-                if abs(difference) > tolerance:
-                    misses.append(f"{corner} {name} {kind}: Liberty {model:.2f} ps, routed block {block:.2f} ps")
+def keep_worst(worst, key, view_figure, block_figure, name):
+    difference = view_figure - block_figure
+    if key not in worst or abs(difference) > abs(worst[key][2]):
+        worst[key] = (view_figure, block_figure, difference, name)
 
-                # The outside's share in each mode with a budget, from the Liberty alone
-                for mode in args.modes:
-                    limit = budget(budgets, name, mode, port["direction"])
-                    if limit is None:
-                        continue
-                    mode_period, (mode_hold, mode_setup) = clocks[(clock, mode)]
-                    mean = arrivals[clock]
-                    if kind == "setup":
-                        slack = mode_period - mode_setup - mean - limit[1] - model
-                    elif kind == "hold":
-                        slack = mean + limit[0] - model - mode_hold
-                    else:
-                        slack = mode_period + mean - limit[1] - model - mode_setup
-                    reference = signoff[(corner, mode)].get(name, {}).get("min" if kind == "hold" else "max")
-                    outside.append((corner, mode, interface(name), kind, slack, name, reference))
-        for (group, kind), (model, block, difference, name) in sorted(worst.items()):
-            agreement.append((corner.upper(), group, kind, f"{model:.2f}", f"{block:.2f}", f"{difference:+.2f}", name))
-    print("Liberty against the routed block at the same corner, without port drivers or derates")
-    table(["corner", "ports", "check", "Liberty ps", "routed ps", "difference", "worst port"], agreement)
-    print(f"Tolerance {CHECK_TOLERANCE_PS} ps on checks, {OUTPUT_TOLERANCE_PS} ps on clock to output at {load} fF")
+
+def show(value):
+    return f"{value:.2f}" if abs(value) != float("inf") else "INF"
+
+
+def views_against_block(args, clocks, mode, corner, views, misses, worst, insertion):
+    """Hold both views to the routed block's own port timing under the model's constraints."""
+    arrivals, routed, trees = read_port_timing(os.path.join(args.views, "timing", f"model_{mode}_{corner}.txt"))
+    where = f"{mode} {corner}"
+
+    # Clock insertion at the mean register arrival
+    for clock in sorted(CLOCKS):
+        if clock not in arrivals:
+            misses.append(f"model_{mode}_{corner}.txt gives no arrival of {clock}")
+            continue
+        figures = []
+        for kind in VIEW_KINDS:
+            for tree in ("min_clock_tree_path", "max_clock_tree_path"):
+                # Every register takes the rising edge, so only the rise table counts
+                value = arc_value(views[kind], clock, tree, None, tables=("cell_rise",))
+                if value is None:
+                    misses.append(f"{where} {kind} view: {clock} has no {tree}")
+                    figures.append("-")
+                    continue
+                figures.append(f"{value:.2f}")
+                if abs(value - arrivals[clock]) > INSERTION_TOLERANCE_PS:
+                    misses.append(f"{where} {kind} view: {clock} {tree} is {value:.2f} ps, "
+                                  f"the mean register arrival {arrivals[clock]:.2f} ps")
+        spread = " to ".join(f"{value:.1f}" for value in trees[clock]) if clock in trees else "-"
+        insertion.append((mode, corner.upper(), clock, f"{arrivals[clock]:.2f}", *figures, spread))
+
+    # Same checks in both views
+    checks = {}
+    for kind in VIEW_KINDS:
+        for name, pin in views[kind]["pins"].items():
+            for arc in pin["arcs"]:
+                if arc["type"].startswith(("setup_", "hold_", "recovery_", "removal_")):
+                    checks.setdefault((name, arc["type"], arc["related"]), {})[kind] = \
+                        arc_value(views[kind], name, arc["type"], arc["related"])
+    for (name, kind, clock), values in sorted(checks.items()):
+        if len(values) != len(VIEW_KINDS):
+            misses.append(f"{where}: only the {', '.join(values)} view has the {kind} arc from {name} to {clock}")
+        elif max(values.values()) - min(values.values()) > CHECK_TOLERANCE_PS:
+            misses.append(f"{where} {name} {kind} to {clock}: early view {values['early']:.2f} ps, "
+                          f"late view {values['late']:.2f} ps")
+
+    # Checks and clock to output against the routed block
+    for name, port in routed.items():
+        if name in RESETS | SUPPLIES or port["direction"] not in ("input", "output"):
+            continue
+        # scan_en is held at 0 in func. In shift both clocks have the same period, so either one sets the bound.
+        if name == "scan_en" and mode == "func":
+            continue
+        related = sorted(CLOCKS) if name == "scan_en" else [port_clock(name)]
+        period, (hold_margin, setup_margin) = clocks[(related[0], mode)]
+        if port["direction"] == "input":
+            pairs = [("setup", "late", "setup_rising", max, period - setup_margin - port["max"], CHECK_TOLERANCE_PS),
+                     ("hold", "early", "hold_rising", max, -port["min"] - hold_margin, CHECK_TOLERANCE_PS)]
+        else:
+            pairs = [("latest clock to output", "late", "rising_edge", max, period - setup_margin - port["max"],
+                      OUTPUT_TOLERANCE_PS),
+                     ("earliest clock to output", "early", "rising_edge", min, port["min"] + hold_margin,
+                      OUTPUT_TOLERANCE_PS)]
+        for check, kind, arc_kind, pick, block, tolerance in pairs:
+            values = [arc_value(views[kind], name, arc_kind, clock, args.load, pick) for clock in related]
+            values = [value for value in values if value is not None]
+            if abs(block) == float("inf"):
+                if values:
+                    misses.append(f"{where} {name} {check}: the {kind} view has an arc, the routed block times no path")
+                continue
+            if not values:
+                misses.append(f"{where} {kind} view: {name} has no {check} arc")
+                continue
+            figure = pick(values)
+            keep_worst(worst, (corner, interface(name), port["direction"], check), figure, block, f"{mode} {name}")
+            if abs(figure - block) > tolerance:
+                misses.append(f"{where} {name} {check}: {kind} view {figure:.2f} ps, routed block {block:.2f} ps")
+
+
+def wrapper_netlist(view, path):
+    """One instance of the model, every port wired through, as a chip would hold it."""
+    ports = {}
+    for name, pin in view["pins"].items():
+        match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", name)
+        if not match or pin["direction"] not in ("input", "output"):
+            raise Miss(f"{view['path']}: cannot wire pin {name} ({pin['direction']}) into a netlist")
+        if match.group(2) is not None and match.group(1) not in view["buses"]:
+            raise Miss(f"{view['path']}: pin {name} is not in a bus")
+        ports.setdefault(match.group(1), pin["direction"])
+    lines = ["// Wrapper of the borax_tse timing model", "// Generated by scripts/check_views.py. Do not edit.",
+             f"module borax_tse_top ({', '.join(ports)});"]
+
+    # Declare each bus in the model's own bit order, since it is wired by position
+    for name, direction in ports.items():
+        width = "[{}:{}] ".format(*view["buses"][name]) if name in view["buses"] else ""
+        lines.append(f"  {direction} {width}{name};")
+    lines.append(f"  borax_tse u_block ({', '.join(f'.{name}({name})' for name in ports)});")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+# The hand-off SDC's exceptions name the block's inner registers, which a model does not have
+WRAPPER_WARNINGS = re.compile(r"instance '.*' not found|no valid objects specified for")
+
+
+def time_in_wrapper(args, work):
+    """Time the early and late views of each mode and corner in a chip netlist with the hand-off SDC."""
+    if shutil.which("sta") is None:
+        raise Miss("sta not found")
+    os.makedirs(work, exist_ok=True)
+    jobs = []
+    for mode in args.modes:
+        for corner in args.corners:
+            stem = os.path.join(work, f"{mode}_{corner}")
+            views = {kind: need(os.path.join(args.views, f"borax_tse_{mode}_{corner}_{kind}.lib")) for kind in VIEW_KINDS}
+            sdc = need(os.path.join(args.views, f"borax_tse_{mode}_{corner}.sdc"))
+            wrapper_netlist(read_view(args, mode, corner, "late"), stem + ".v")
+            libraries = [] if args.no_libraries else corner_libraries(corner)
+            if args.driver_library:
+                libraries.append(need(args.driver_library))
+            lines = [f"read_liberty {library}" for library in libraries]
+
+            # OpenSTA links the instance to the first view and takes the other's timing groups by cell,
+            # pin and group name. It drops a group that it cannot match, with a warning.
+            lines += ['puts "wrapper: views"', f"read_liberty -min {views['early']}", f"read_liberty -max {views['late']}",
+                      f"read_verilog {stem}.v", "link_design borax_tse_top", f"read_sdc {sdc}"]
+
+            # Reset the SDC's derates to 1.0. In flat timing they derate the block's own cells, and the
+            # views already carry them, so the model's arcs must not be derated a second time.
+            lines += [f"set_timing_derate -{kind} -{side} 1.0" for kind in ("cell_delay", "net_delay")
+                      for side in ("early", "late")]
+
+            # Propagate the clocks, so that the clock ports' drivers count, as at sign-off
+            lines += ["set_propagated_clock [all_clocks]", f"set report [open {stem}.txt w]",
+                      "foreach port [get_ports *] {",
+                      "    puts $report [format \"port %s %s %s %s\" [get_full_name $port] [get_property $port direction] "
+                      "[get_property $port slack_max] [get_property $port slack_min]]",
+                      "}", "close $report", 'puts "wrapper: done"']
+            open(stem + ".tcl", "w").write("\n".join(lines) + "\n")
+            if os.path.exists(stem + ".txt"):
+                os.remove(stem + ".txt")
+            log = open(stem + ".log", "w")
+            command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", stem + ".tcl"]
+            jobs.append((mode, corner, stem, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)))
+            while sum(job[4].poll() is None for job in jobs) >= args.threads:
+                time.sleep(0.2)
+
+    # Read each session's port slacks
+    results = {}
+    misses = []
+    for mode, corner, stem, log, process in jobs:
+        process.wait(timeout=900)
+        log.close()
+        text = open(stem + ".log").read()
+        after = text.split("wrapper: views", 1)[1] if "wrapper: views" in text else ""
+        warnings = [line.strip() for line in after.splitlines()
+                    if re.match(r"^(\[?WARNING|\[?ERROR|Warning|Error)", line)]
+        inner = [line for line in warnings if WRAPPER_WARNINGS.search(line)]
+        if process.returncode != 0 or "wrapper: done" not in after or not os.path.isfile(stem + ".txt"):
+            raise Miss(f"OpenSTA could not time the {mode} {corner} views in the wrapper, see {stem}.log")
+        for line in [line for line in warnings if line not in inner][:3]:
+            misses.append(f"{mode} {corner} wrapper: {line}")
+        print(f"OpenSTA timed the {mode} {corner} views in the wrapper, with {len(inner)} warnings on the "
+              f"SDC's inner cells and {len(warnings) - len(inner)} others")
+        ports = {}
+        for number, line in enumerate(open(stem + ".txt"), 1):
+            words = line.split()
+            if len(words) != 5 or words[0] != "port":
+                raise Miss(f"{stem}.txt:{number}: cannot read '{line.strip()}'")
+            ports[words[1]] = {"direction": words[2], "max": float(words[3]), "min": float(words[4])}
+        results[(mode, corner)] = ports
+    return results, misses
+
+
+def check_timing(args):
+    clocks, _ = read_limits(args.limits)
+    misses = []
+    worst = {}
+    insertion = []
+    for mode in args.modes:
+        for corner in args.corners:
+            views = {kind: read_view(args, mode, corner, kind) for kind in VIEW_KINDS}
+            views_against_block(args, clocks, mode, corner, views, misses, worst, insertion)
+    print("Clock tree paths of the views against the mean register arrival of the routed block (ps)")
+    table(["mode", "corner", "clock", "mean arrival", "early min", "early max", "late min", "late max",
+           "registers"], insertion)
+    print()
+    rows = [(corner.upper(), group, direction, check, f"{view:.2f}", show(block), f"{difference:+.2f}", name)
+            for (corner, group, direction, check), (view, block, difference, name) in
+            sorted(worst.items(), key=lambda item: (CORNERS.index(item[0][0]), item[0][1:]))]
+    print("Views against the routed block at the same corner and mode, under the model's constraints")
+    table(["corner", "ports", "direction", "check", "view ps", "routed ps", "difference", "worst port"], rows)
+    print(f"Tolerance {CHECK_TOLERANCE_PS} ps on checks, {OUTPUT_TOLERANCE_PS} ps on clock to output at {args.load} fF, "
+          f"{INSERTION_TOLERANCE_PS} ps on insertion")
     print()
 
-    # Report the slack that the views leave at each budget
-    # A view that leaves the chip less than the budget is a miss of the view, whatever sign-off says
-    rows = []
-    keys = sorted({entry[:4] for entry in outside}, key=lambda key: (CORNERS.index(key[0]), key[1:]))
-    for key in keys:
-        slack, name, reference = min((entry[4], entry[5], entry[6]) for entry in outside if entry[:4] == key)
-        shown = "-" if reference is None or abs(reference) == float("inf") else f"{reference:.1f}"
-        rows.append((key[0].upper(), key[1], key[2], key[3], f"{slack:.1f}", shown, name))
-        if slack < 0:
-            misses.append(f"{key[0]} {key[1]} {name} {key[3]}: the Liberty leaves {slack:.1f} ps at the budget")
-    print("Slack at the budgets as the Liberty states it, from the mean clock arrival, beside sign-off's")
-    print("slack of the same port (with 5% derates and the BUFx4 port drivers)")
-    table(["corner", "mode", "ports", "check", "Liberty slack ps", "sign-off slack ps", "worst port"], rows)
+    # Time the views as the chip will, and hold their port slack to sign-off's
+    block_misses = len(misses)
+    results, wrapper_misses = time_in_wrapper(args, os.path.join(args.work or os.path.join(args.views, "work"), "wrapper"))
+    misses.extend(wrapper_misses)
+    worst = {}
+    resets = []
+    for (mode, corner), ports in results.items():
+        _, signoff, _ = read_port_timing(os.path.join(args.views, "timing", f"signoff_{mode}_{corner}.txt"))
+        for name, port in signoff.items():
+            if name in CLOCKS or port["direction"] not in ("input", "output"):
+                continue
+            if name not in ports:
+                misses.append(f"{mode} {corner} {name} is not a port of the wrapper")
+                continue
+            # The SDC bounds the resets by set_max_delay -ignore_clock_latency, which leaves out the clock's
+            # insertion. The model has it folded into the setup arc, so the chip reads their slack high by
+            # about the insertion. They are shown, not compared.
+            # Sign-off holds scan_en at 0 in func and reports 0 for it, which is no slack
+            if name == "scan_en" and mode == "func":
+                continue
+            if name in RESETS:
+                resets.append((mode, corner.upper(), name, show(ports[name]["max"]), show(port["max"])))
+                continue
+            for bound, check in (("max", "setup"), ("min", "hold")):
+                theirs, ours = port[bound], ports[name][bound]
+                if abs(theirs) == float("inf") and abs(ours) == float("inf"):
+                    continue
+                if abs(theirs) == float("inf") or abs(ours) == float("inf"):
+                    misses.append(f"{mode} {corner} {name} {check} slack: {show(ours)} ps with the views in a chip "
+                                  f"netlist, {show(theirs)} ps at sign-off")
+                    continue
+                keep_worst(worst, (mode, corner, interface(name), port["direction"], check), ours, theirs, name)
+                if abs(ours - theirs) > WRAPPER_TOLERANCE_PS:
+                    misses.append(f"{mode} {corner} {name} {check} slack: {ours:.2f} ps with the views in a chip "
+                                  f"netlist, {theirs:.2f} ps at sign-off")
+                if ours < 0:
+                    misses.append(f"{mode} {corner} {name} {check}: the views leave {ours:.2f} ps at the budget")
+    rows = [(mode, corner.upper(), group, direction, check, f"{ours:.2f}", f"{theirs:.2f}", f"{difference:+.2f}", name)
+            for (mode, corner, group, direction, check), (ours, theirs, difference, name) in
+            sorted(worst.items(), key=lambda item: (item[0][0], CORNERS.index(item[0][1]), item[0][2:]))]
+    print("Port slack of the views in a chip netlist with the hand-off SDC, against sign-off's")
+    table(["mode", "corner", "ports", "direction", "check", "views ps", "sign-off ps", "difference", "worst port"], rows)
+    print(f"Tolerance {WRAPPER_TOLERANCE_PS} ps, and no negative slack at a budget")
+    print()
+    print("Reset setup slack, shown and not compared")
+    table(["mode", "corner", "port", "views ps", "sign-off ps"], resets)
     if misses:
-        for miss in misses[:20]:
+        for miss in misses[:block_misses][:15] + misses[block_misses:][:15]:
             print(f"  {miss}")
-        raise Miss(f"{len(misses)} Liberty figures disagree with the routed block or miss a budget")
-    print("Every Liberty view agrees with the routed block at its corner and leaves every budget")
+        raise Miss(f"{block_misses} view figures disagree with the routed block, "
+                   f"{len(misses) - block_misses} with sign-off")
+    print("Both views of every mode and corner agree with the routed block, and in a chip netlist with sign-off")
 
 
 # Hand-off constraints
@@ -551,15 +906,26 @@ def sdc_ports(text_ports, variables):
 
 def check_sdc(args):
     _, budgets = read_limits(args.limits)
+    driver, load = port_drive(args.limits)
     misses = []
     rows = []
     for mode in args.modes:
         for corner in args.corners:
             path = os.path.join(args.views, f"borax_tse_{mode}_{corner}.sdc")
-            arrivals, _ = read_port_timing(os.path.join(args.views, "timing", f"signoff_{mode}_{corner}.txt"))
+            arrivals, _, _ = read_port_timing(os.path.join(args.views, "timing", f"signoff_{mode}_{corner}.txt"))
+            references = read_references(os.path.join(args.views, "timing", f"signoff_{mode}_{corner}.txt"))
             lines = open(need(path)).read().splitlines()
             if not lines or not lines[0].startswith("#") or "Generated by" not in "\n".join(lines[:3]):
                 misses.append(f"{path} does not say that it is generated")
+
+            # Port drivers and loads, which the chip's timing of the views relies on
+            drives = [line for line in lines if re.match(rf"^set_driving_cell -lib_cell {driver} -pin \w+ \[all_inputs\]$", line)]
+            loads = [line for line in lines if re.match(r"^set_load [\d.]+ \[all_outputs\]$", line)
+                     and abs(float(line.split()[1]) - load) < 1e-6]
+            if not drives:
+                misses.append(f"{os.path.basename(path)} does not drive every input with {driver}")
+            if not loads:
+                misses.append(f"{os.path.basename(path)} does not load every output with {load:g} fF")
             variables = {}
             checked = 0
             for number, line in enumerate(lines, 1):
@@ -591,7 +957,8 @@ def check_sdc(args):
                     misses.append(f"{where}: port delay is not one number ('{text}')")
                     continue
                 value = float(numbers[0])
-                bound = 1 if "-max" in words else 0
+                # A delay without -max or -min must hold for both
+                bounds = [1] if "-max" in words else [0] if "-min" in words else [0, 1]
                 direction = "input" if command == "set_input_delay" else "output"
                 patterns = sdc_ports(target, variables)
                 if not patterns:
@@ -601,12 +968,20 @@ def check_sdc(args):
                     limit = budget(budgets, name, mode, direction)
                     if limit is None:
                         continue
-                    mean = arrivals[clock]
-                    stated = value - mean if direction == "input" else value + mean
-                    checked += 1
-                    if abs(stated - limit[bound]) > SDC_TOLERANCE_PS:
-                        misses.append(f"{where}: {pattern} {'max' if bound else 'min'} {direction} delay is "
-                                      f"{stated:.2f} ps past the mean arrival, budget {limit[bound]:.1f}")
+                    if clock not in references:
+                        misses.append(f"{where}: no reference arrival for {clock}")
+                        continue
+                    early, late = references[clock]
+                    for bound in bounds:
+                        # Sign-off counts -max delays from the reference's late arrival and -min delays from its early one
+                        late_side = bound == 1
+                        reference = late if late_side else early
+                        stated = value - reference if direction == "input" else value + reference
+                        checked += 1
+                        if abs(stated - limit[bound]) > SDC_TOLERANCE_PS:
+                            misses.append(f"{where}: {pattern} {'max' if bound else 'min'} {direction} delay is "
+                                          f"{stated:.2f} ps past the {'late' if late_side else 'early'} reference "
+                                          f"arrival, budget {limit[bound]:.1f}")
             rows.append((mode, corner.upper(), checked, f"{arrivals.get('clk', 0):.1f}",
                          f"{arrivals.get('ring_clk', 0):.1f}"))
     table(["mode", "corner", "budgeted delays", "clk arrival ps", "ring_clk arrival ps"], rows)
@@ -628,10 +1003,13 @@ def corner_libraries(corner):
         raise Miss(f"the platform lists no {key}_NLDM_LIB_FILES_T")
     design = json.load(open(os.path.join(ROOT, "design.json")))
     folder = os.path.join(platform, "lib", "NLDM")
-    libraries = [need(os.path.join(folder, f"{name}.lib")) for name in design["macros"]]
+    libraries = []
     for template in match.group(1).split():
         for flavour in ("L", "R", "SL"):
             libraries.append(need(os.path.join(folder, os.path.basename(template).replace("PLACEHOLDER", flavour))))
+
+    # Put the SRAM views last. OpenSTA takes its units from the first library, and theirs are ns and pF.
+    libraries += [need(os.path.join(folder, f"{name}.lib")) for name in design["macros"]]
     return libraries
 
 
@@ -640,12 +1018,14 @@ def read_back(args):
     if shutil.which("sta") is None:
         raise Miss("sta not found")
     netlist = need(os.path.join(args.views, "borax_tse.v"))
-    work = os.path.join(args.views, "work", "read_back")
+    work = os.path.join(args.work or os.path.join(args.views, "work"), "read_back")
     os.makedirs(work, exist_ok=True)
     jobs = []
     for mode in args.modes:
         for corner in args.corners:
             libraries = [] if args.no_libraries else corner_libraries(corner)
+            if args.driver_library:
+                libraries.append(need(args.driver_library))
             script = os.path.join(work, f"{mode}_{corner}.tcl")
             with open(script, "w") as handle:
                 for library in libraries:
@@ -654,8 +1034,8 @@ def read_back(args):
                 handle.write(f"read_sdc {os.path.join(args.views, f'borax_tse_{mode}_{corner}.sdc')}\n")
                 handle.write("puts \"read_back: done\"\n")
             log = open(os.path.join(work, f"{mode}_{corner}.log"), "w")
-            jobs.append((mode, corner, log, subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", script],
-                                                             stdout=log, stderr=subprocess.STDOUT)))
+            command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", script]
+            jobs.append((mode, corner, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)))
             while sum(job[3].poll() is None for job in jobs) >= args.threads:
                 time.sleep(1)
     misses = []
@@ -683,15 +1063,16 @@ def selftest(args):
     os.makedirs(work)
 
     def case(name, edits):
-        """Copy the good views into work/name, then apply (file, old, new) text edits."""
+        """Copy the good views into work/name, then apply (file, old, new[, count]) text edits, count 0 for all."""
         folder = os.path.join(work, name)
         shutil.copytree(good_source, folder)
-        for file, old, new in edits:
+        for file, old, new, *count in edits:
             path = os.path.join(folder, file)
             text = open(path).read()
             if old not in text:
                 raise Miss(f"case {name}: '{old}' not found in {file}")
-            open(path, "w").write(text.replace(old, new, 1))
+            limit = count[0] if count else 1
+            open(path, "w").write(text.replace(old, new, limit or -1))
         return folder
 
     print(f"Building the cases in {work}")
@@ -705,46 +1086,101 @@ def selftest(args):
     lef_cases = {
         "pin_missing": ("borax_tse.lef", "  PIN score_valid\n", "  PIN score_valid_renamed\n"),
         "pin_on_east": ("borax_tse.lef", "RECT  0 120 0.084 120.024 ;", "RECT  319.92 120.0 320.004 120.024 ;"),
-        "above_m7": ("borax_tse.lef", "    LAYER M7 ;\n     RECT  0 0 320.004 267.03 ;",
-                     "    LAYER M7 ;\n     RECT  0 0 320.004 267.03 ;\n    LAYER M8 ;\n     RECT  0 0 320.004 267.03 ;"),
-        "keepout_blocked": ("borax_tse.lef", "    LAYER M3 ;\n     RECT  0 0 320.004 232.03 ;",
-                            "    LAYER M3 ;\n     RECT  0 0 320.004 267.03 ;"),
+        "above_m7": ("borax_tse.lef", "\n    LAYER M7 ;\n",
+                     "\n    LAYER M8 ;\n     RECT  0 0 320.004 267.03 ;\n    LAYER M7 ;\n"),
+        "keepout_blocked": ("borax_tse.lef",
+                            "\n    LAYER M3 ;\n     RECT  0 0 285.004 267.03 ;\n     RECT  285.004 0 320.004 232.03 ;",
+                            "\n    LAYER M3 ;\n     RECT  0 0 320.004 267.03 ;"),
         "feed_off_strap": ("borax_tse.lef", "RECT  40.808 1.071 41.352 265.959 ;", "RECT  42.808 1.071 43.352 265.959 ;"),
+        "pin_obstructed": ("borax_tse.lef", "\n    LAYER M5 ;\n",
+                           "\n    LAYER M5 ;\n     RECT  0 0 320.004 232.03 ;\n"),
+        "strap_crowded": ("borax_tse.lef", "\n    LAYER M7 ;\n",
+                          "\n    LAYER M7 ;\n     RECT  41.4 100 41.5 110 ;\n"),
+        "clock_as_signal": ("borax_tse.lef", "  PIN ring_clk\n    DIRECTION INPUT ;\n    USE CLOCK ;",
+                            "  PIN ring_clk\n    DIRECTION INPUT ;\n    USE SIGNAL ;"),
     }
     for name, edit in lef_cases.items():
         case(name, [edit])
-    case("arc_missing", [("borax_tse_ff.lib", "timing_type : setup_rising;", "timing_type : removed_check;")])
-    case("slow_in_fast", [("borax_tse_ff.lib", 'values("-12.50000");', 'values("31.20000");')])
-    case("sdc_tool", [("borax_tse_func_ss.sdc", "set_input_delay -clock clk -max 851.0 [get_ports s_axis_tvalid]",
-                       "source /opt/signoff/sdc.tcl\nset_input_delay -clock clk -max 851.0 [get_ports s_axis_tvalid]")])
+    # Liberty, timing and constraint cases
+    scan_ring_setup = ('      timing() {\n        related_pin : "ring_clk";\n        timing_type : setup_rising;\n'
+                       '        rise_constraint(scalar) {\n          values("3.50000");\n        }\n'
+                       '        fall_constraint(scalar) {\n          values("3.50000");\n        }\n      }\n')
+    tree = 'timing_type : max_clock_tree_path;\n        cell_rise(scalar) {\n          values("%s");'
+    case("arc_missing", [("borax_tse_func_ff_late.lib", "timing_type : setup_rising;", "timing_type : removed_check;")])
+    case("slow_in_fast", [("borax_tse_func_ff_late.lib", 'values("-12.50000");', 'values("-27.08000");', 2)])
+    case("early_is_late", [("borax_tse_func_ss_early.lib", "598.40000, 611.20000", "646.84000, 661.66000", 0)])
+    case("no_derates", [("borax_tse_func_ss_early.lib", 'values("-27.08000");', 'values("-113.08000");', 2),
+                        ("borax_tse_func_ss_late.lib", 'values("-27.08000");', 'values("-113.08000");', 2),
+                        ("timing/model_func_ss.txt", "port s_axis_tvalid input 909.080000",
+                         "port s_axis_tvalid input 995.080000")])
+    case("insertion_latest", [("borax_tse_func_ss_late.lib", tree % "426.00000", tree % "513.20000")])
+    case("scan_en_ring", [("borax_tse_shift_ss_early.lib", scan_ring_setup, ""),
+                          ("borax_tse_shift_ss_late.lib", scan_ring_setup, "")])
+    case("area_semicolon", [("borax_tse_func_ss_late.lib", "area : 85450.668;", "area : 85450.668")])
+    case("area_footprint", [("borax_tse_func_ff_early.lib", "area : 85450.668;", "area : 42661.164;")])
+    case("liberty_brace", [("borax_tse_shift_ff_late.lib", "area : 85450.668;", "area : 85450.668;\n    }\n  }\n}")])
+    case("liberty_unread", [("borax_tse_shift_ff_early.lib", "delay_model : table_lookup;", "delay_model table_lookup;")])
+    case("budget_missed", [("borax_tse_func_ff_early.lib", 'values("-12.50000");', 'values("237.50000");', 2),
+                           ("borax_tse_func_ff_late.lib", 'values("-12.50000");', 'values("237.50000");', 2),
+                           ("timing/model_func_ff.txt", "port s_axis_tvalid input 894.500000",
+                            "port s_axis_tvalid input 644.500000"),
+                           ("timing/signoff_func_ff.txt", "port s_axis_tvalid input 211.000000",
+                            "port s_axis_tvalid input -39.000000")])
+    case("timing_unread", [("timing/model_func_ss.txt", "arrival clk", "arrival of clk")])
+    case("sdc_tool", [("borax_tse_func_ss.sdc", "set_input_delay -clock clk -max 838.0 [get_ports s_axis_tvalid]",
+                       "source /opt/signoff/sdc.tcl\nset_input_delay -clock clk -max 838.0 [get_ports s_axis_tvalid]")])
     case("sdc_reason", [("borax_tse_func_ss.sdc", "# Its removal is made safe by the synchronizer, so it keeps no hold check.\n", "")])
     case("sdc_port_unknown", [("borax_tse_func_ss.sdc", "[get_ports score_ready]", "[get_ports score_ready_renamed]")])
-    case("sdc_budget", [("borax_tse_func_ss.sdc", "-max 851.0 [get_ports s_axis_tvalid]", "-max 831.0 [get_ports s_axis_tvalid]")])
-    case("timing_unread", [("timing/model_ss.txt", "arrival clk", "arrival of clk")])
-    case("budget_missed", [("timing/model_ff.txt", "arrival clk 270.000", "arrival clk 10.000")])
+    case("sdc_budget", [("borax_tse_func_ss.sdc", "-max 838.0 [get_ports s_axis_tvalid]", "-max 818.0 [get_ports s_axis_tvalid]")])
+    case("sdc_driver", [("borax_tse_shift_ff.sdc", "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]\n", "")])
+    # The SDC counts from the mean while sign-off's reference register arrives 30 ps early and late
+    case("sdc_mean", [("timing/signoff_func_ss.txt", "reference clk 438.000 438.000", "reference clk 408.000 468.000")])
 
     ports = os.path.join(cases, "ports.json")
     config = os.path.join(cases, "feedpoints.toml")
-    scope = ["--corners", "ss", "ff", "--modes", "func"]
+    scope = ["--corners", "ss", "ff", "--modes", "func", "shift"]
+    driver = ["--no-libraries", "--driver-library", os.path.join(good_source, "case_driver.lib")]
     runs = [
         (["ports", "--views", good, "--ports-json", ports], None),
         (["ports", "--views", os.path.join(work, "pin_missing"), "--ports-json", ports], "LEF has no pin score_valid"),
-        (["ports", "--views", os.path.join(work, "arc_missing"), "--ports-json", ports], "no setup arc"),
+        (["ports", "--views", os.path.join(work, "arc_missing"), "--ports-json", ports],
+         "has no setup arc from s_axis_tvalid to clk"),
+        (["ports", "--views", os.path.join(work, "scan_en_ring"), "--ports-json", ports],
+         "has no setup arc from scan_en to ring_clk"),
+        (["ports", "--views", os.path.join(work, "area_semicolon"), "--ports-json", ports],
+         "simple attribute without its semicolon ('area : 85450.668')"),
+        (["ports", "--views", os.path.join(work, "area_footprint"), "--ports-json", ports],
+         "gives a cell area of 42661.164 um2"),
+        (["ports", "--views", os.path.join(work, "liberty_brace"), "--ports-json", ports], "unbalanced brace"),
+        (["ports", "--views", os.path.join(work, "liberty_unread"), "--ports-json", ports],
+         "cannot read 'delay_model table_lookup;'"),
         (["lef", "--views", good, "--config", config], None),
         (["lef", "--views", os.path.join(work, "pin_on_east"), "--config", config], "off the west edge"),
         (["lef", "--views", os.path.join(work, "above_m7"), "--config", config], "shapes on M8"),
         (["lef", "--views", os.path.join(work, "keepout_blocked"), "--config", config], "reaches into the keep-out"),
         (["lef", "--views", os.path.join(work, "feed_off_strap"), "--config", config], "feed points off its pins"),
+        (["lef", "--views", os.path.join(work, "pin_obstructed"), "--config", config], "lie under an obstruction"),
+        (["lef", "--views", os.path.join(work, "strap_crowded"), "--config", config], "obstruction within 0.072 um"),
+        (["lef", "--views", os.path.join(work, "clock_as_signal"), "--config", config], "ring_clk is USE SIGNAL"),
         (["lef", "--views", os.path.join(work, "missing"), "--config", config], "not found"),
-        (["timing", "--views", good], None),
-        (["timing", "--views", os.path.join(work, "slow_in_fast")], "disagree with the routed block"),
-        (["timing", "--views", os.path.join(work, "timing_unread")], "cannot read"),
-        (["timing", "--views", os.path.join(work, "budget_missed")], "leaves -9.0 ps at the budget"),
-        (["sdc", "--views", good, "--no-libraries"], None),
-        (["sdc", "--views", os.path.join(work, "sdc_port_unknown"), "--no-libraries"], "in OpenSTA"),
-        (["sdc", "--views", os.path.join(work, "sdc_tool"), "--no-libraries"], "needs the sign-off tool"),
-        (["sdc", "--views", os.path.join(work, "sdc_reason"), "--no-libraries"], "exception without a reason"),
-        (["sdc", "--views", os.path.join(work, "sdc_budget"), "--no-libraries"], "budget 400.0"),
+        (["timing", "--views", good] + driver, None),
+        (["timing", "--views", os.path.join(work, "slow_in_fast")] + driver,
+         "s_axis_tvalid setup: late view -27.08 ps, routed block -12.50 ps"),
+        (["timing", "--views", os.path.join(work, "early_is_late")] + driver,
+         "s_axis_tready earliest clock to output: early view 657.75 ps, routed block 607.82 ps"),
+        (["timing", "--views", os.path.join(work, "no_derates")] + driver,
+         "s_axis_tvalid setup slack: 157.08 ps with the views in a chip netlist, 69.58 ps at sign-off"),
+        (["timing", "--views", os.path.join(work, "insertion_latest")] + driver,
+         "clk max_clock_tree_path is 513.20 ps, the mean register arrival 426.00 ps"),
+        (["timing", "--views", os.path.join(work, "timing_unread")] + driver, "cannot read"),
+        (["timing", "--views", os.path.join(work, "budget_missed")] + driver, "the views leave -37.50 ps at the budget"),
+        (["sdc", "--views", good] + driver, None),
+        (["sdc", "--views", os.path.join(work, "sdc_port_unknown")] + driver, "in OpenSTA"),
+        (["sdc", "--views", os.path.join(work, "sdc_tool")] + driver, "needs the sign-off tool"),
+        (["sdc", "--views", os.path.join(work, "sdc_reason")] + driver, "exception without a reason"),
+        (["sdc", "--views", os.path.join(work, "sdc_budget")] + driver, "budget 400.0"),
+        (["sdc", "--views", os.path.join(work, "sdc_driver")] + driver, "does not drive every input with BUFx4_ASAP7_75t_R"),
+        (["sdc", "--views", os.path.join(work, "sdc_mean")] + driver, "ps past the late reference arrival"),
     ]
     failures = 0
     for command, expected in runs:
@@ -780,6 +1216,8 @@ def main():
         command.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
         command.add_argument("--threads", type=int, default=3)
         command.add_argument("--no-libraries", action="store_true", help="read the SDC without the kit's Liberty")
+        command.add_argument("--driver-library", help="Liberty of the SDC's driving cell, with --no-libraries")
+        command.add_argument("--work", help="folder for the OpenSTA sessions (default: VIEWS/work)")
         command.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     command = commands.add_parser("selftest")
     command.add_argument("--work", default=os.path.join(ROOT, "build", "check_views_selftest"))

@@ -31,6 +31,7 @@ layout() {
 views_group() {
     check views make --no-print-directory views
     check check-views make --no-print-directory check-views
+    check check-abstract make --no-print-directory check-abstract
 }
 
 own_group() {
@@ -46,7 +47,7 @@ own_group() {
     check xprop scripts/xprop_sim.sh
 }
 
-names=(views check-views signoff slvt utilization-start utilization keepout feedpoints stack tracks chains scan-shift xprop)
+names=(views check-views check-abstract signoff feed-currents slvt utilization-start utilization keepout feedpoints stack tracks chains scan-shift xprop)
 for name in "${names[@]}"; do
     rm -f "build/own/$name.status"
 done
@@ -54,6 +55,7 @@ done
 own_group &
 views_group
 check signoff signoff run signoff/borax_tse.toml -j "$threads" ${SIGNOFF_ARGS:-}
+check feed-currents python3 scripts/feed_currents.py
 wait
 
 # A check without a verdict did not run to its end, and counts as failed

@@ -81,16 +81,52 @@ committed = "handoff/borax_tse.lef"
 built = "build/handoff/borax_tse.lef"
 
 [[rebuilt]]
-committed = "handoff/borax_tse_ss.lib"
-built = "build/handoff/borax_tse_ss.lib"
+committed = "handoff/borax_tse_func_ss_early.lib"
+built = "build/handoff/borax_tse_func_ss_early.lib"
 
 [[rebuilt]]
-committed = "handoff/borax_tse_tt.lib"
-built = "build/handoff/borax_tse_tt.lib"
+committed = "handoff/borax_tse_func_ss_late.lib"
+built = "build/handoff/borax_tse_func_ss_late.lib"
 
 [[rebuilt]]
-committed = "handoff/borax_tse_ff.lib"
-built = "build/handoff/borax_tse_ff.lib"
+committed = "handoff/borax_tse_func_tt_early.lib"
+built = "build/handoff/borax_tse_func_tt_early.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_func_tt_late.lib"
+built = "build/handoff/borax_tse_func_tt_late.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_func_ff_early.lib"
+built = "build/handoff/borax_tse_func_ff_early.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_func_ff_late.lib"
+built = "build/handoff/borax_tse_func_ff_late.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_shift_ss_early.lib"
+built = "build/handoff/borax_tse_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_shift_ss_late.lib"
+built = "build/handoff/borax_tse_shift_ss_late.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_shift_tt_early.lib"
+built = "build/handoff/borax_tse_shift_tt_early.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_shift_tt_late.lib"
+built = "build/handoff/borax_tse_shift_tt_late.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_shift_ff_early.lib"
+built = "build/handoff/borax_tse_shift_ff_early.lib"
+
+[[rebuilt]]
+committed = "handoff/borax_tse_shift_ff_late.lib"
+built = "build/handoff/borax_tse_shift_ff_late.lib"
 
 [[rebuilt]]
 committed = "handoff/borax_tse_func_ss.sdc"

@@ -18,22 +18,29 @@ class Refused(Exception):
 
 
 def read_arrivals(path):
-    """Read the 'arrival CLOCK PS' lines of a port timing report."""
+    """Read the 'arrival CLOCK PS' and 'reference CLOCK EARLY LATE PIN' lines of a port timing report."""
     arrivals = {}
+    references = {}
     for number, line in enumerate(open(path), 1):
         words = line.split()
-        if not words or words[0] != "arrival":
+        if not words or words[0] not in ("arrival", "reference"):
             continue
-        if len(words) != 3:
+        try:
+            if words[0] == "arrival" and len(words) == 3:
+                arrivals[words[1]] = float(words[2])
+            elif words[0] == "reference" and len(words) == 5:
+                references[words[1]] = (float(words[2]), float(words[3]))
+            else:
+                raise ValueError
+        except ValueError:
             raise Refused(f"{path}:{number}: cannot read '{line.strip()}'")
-        arrivals[words[1]] = float(words[2])
-    if not arrivals:
-        raise Refused(f"{path} holds no clock arrival")
-    return arrivals
+    if not arrivals or set(references) != set(arrivals):
+        raise Refused(f"{path} lacks a mean arrival or a reference arrival of some clock")
+    return arrivals, references
 
 
-def pick_branches(lines, signoff):
-    """Keep the body of each SIGNOFF_MODE branch that the chosen form takes, without its indent."""
+def pick_branches(lines):
+    """Keep the body of each SIGNOFF_MODE branch that sign-off takes, without its indent."""
     kept = []
     index = 0
     while index < len(lines):
@@ -42,7 +49,7 @@ def pick_branches(lines, signoff):
             kept.append(lines[index])
             index += 1
             continue
-        taken = (match.group(1) == "") == signoff
+        taken = match.group(1) == ""
         depth = 1
         index += 1
         body = []
@@ -76,8 +83,8 @@ def drop_orphan_comments(lines):
     return kept[:-1] if kept and not kept[-1].strip() else kept
 
 
-def convert(text, arrivals, signoff, zero_delays, drop_drivers):
-    lines = pick_branches(text.splitlines(), signoff)
+def convert(text, arrivals, references, zero_delays, drop_drivers):
+    lines = pick_branches(text.splitlines())
     sides = {}
     out = []
     for line in lines:
@@ -86,11 +93,11 @@ def convert(text, arrivals, signoff, zero_delays, drop_drivers):
         match = ARRIVAL_SET.match(line)
         if match:
             name, clock = match.groups()
-            if clock not in arrivals:
+            if not zero_delays and clock not in arrivals:
                 raise Refused(f"no mean arrival given for clock {clock}")
             sides[name] = clock
             continue
-        if drop_drivers and line.strip().startswith(("set_driving_cell", "set_timing_derate")):
+        if drop_drivers and line.strip().startswith("set_driving_cell"):
             continue
         match = PORT_DELAY.match(line)
         if match:
@@ -100,13 +107,14 @@ def convert(text, arrivals, signoff, zero_delays, drop_drivers):
             clock = sides[side]
             budget = float(value)
             if zero_delays:
-                number = 0.0
-            elif command == "set_input_delay":
-                number = budget + arrivals[clock]
-            else:
-                number = budget - arrivals[clock]
-            words = [command, "-clock", clock] + ([bound] if bound else []) + [f"{number:.1f}", rest]
-            out.append(indent + " ".join(words))
+                words = [command, "-clock", clock] + ([bound] if bound else []) + ["0.0", rest]
+                out.append(indent + " ".join(words))
+                continue
+            early, late = references[clock]
+            for each in ([bound] if bound else ["-max", "-min"]):
+                reference = late if each == "-max" else early
+                number = budget + reference if command == "set_input_delay" else budget - reference
+                out.append(indent + " ".join([command, "-clock", clock, each, f"{number:.1f}", rest]))
             continue
         out.append(line)
 
@@ -123,17 +131,19 @@ def convert(text, arrivals, signoff, zero_delays, drop_drivers):
 def main():
     parser = argparse.ArgumentParser(prog="handoff_sdc.py")
     parser.add_argument("--sdc", required=True, help="the project's constraints of one mode")
-    parser.add_argument("--arrivals", required=True, help="port timing report with the mean clock arrivals in ps")
+    parser.add_argument("--arrivals", help="port timing report with the mean clock arrivals in ps")
     parser.add_argument("--corner", required=True, choices=sorted(CORNER_NAMES))
     parser.add_argument("--out", required=True)
     parser.add_argument("--model", action="store_true",
-                        help="constraints for the timing model: flow exceptions, no drivers or derates, port delays at 0")
+                        help="constraints for the timing model: no driving cells, port delays at 0")
     args = parser.parse_args()
+    if not args.model and not args.arrivals:
+        parser.error("--arrivals is needed unless --model is given")
 
     try:
-        arrivals = read_arrivals(args.arrivals)
+        arrivals, references = read_arrivals(args.arrivals) if args.arrivals else ({}, {})
         text = open(args.sdc).read()
-        lines = convert(text, arrivals, signoff=not args.model, zero_delays=args.model, drop_drivers=args.model)
+        lines = convert(text, arrivals, references, zero_delays=args.model, drop_drivers=args.model)
     except (Refused, OSError) as error:
         print(f"handoff_sdc: FAIL {error}")
         sys.exit(1)
@@ -143,16 +153,20 @@ def main():
     source = os.path.relpath(os.path.abspath(args.sdc), ROOT)
     title = lines[0] if lines and lines[0].startswith("#") else "# Borax-TSE constraints"
     body = lines[1:] if lines and lines[0].startswith("#") else lines
-    clocks = ", ".join(f"{clock} {value:.1f} ps" for clock, value in sorted(arrivals.items()))
+    clocks = ", ".join(f"{clock} {references[clock][0]:.1f} and {references[clock][1]:.1f} ps"
+                       for clock in sorted(references))
     if args.model:
         header = [f"{title}, for the {corner} timing model",
                   f"# Generated by flow/handoff/handoff_sdc.py from {source}. Do not edit.",
-                  "# Port delays are 0, and no port has a driving cell or derate, because the timing model leaves them to the chip."]
+                  "# Port delays are 0 against the clock edge and no port has a driving cell, because the chip adds its own.",
+                  "# The derates stay, since the model's arcs are measured under them."]
     else:
         header = [f"{title}, {corner} corner",
                   f"# Generated by flow/handoff/handoff_sdc.py from {source} and the routed block. Do not edit.",
-                  f"# Port budgets count from the mean clock arrival at the registers at {corner} ({clocks}),",
-                  "# which is added to each input delay and taken from each output delay."]
+                  f"# Port budgets count from the clock arrival at the register nearest the mean at {corner},",
+                  f"# early and late under the derates ({clocks}).",
+                  "# Each -max delay counts from the late arrival and each -min delay from the early one,",
+                  "# added to input delays and taken from output delays."]
     with open(args.out, "w") as handle:
         handle.write("\n".join(header + body) + "\n")
     print(f"handoff_sdc: wrote {args.out}")

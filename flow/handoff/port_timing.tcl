@@ -25,6 +25,22 @@ puts $report "# port timing at sign-off, mode $mode, corner $corner, [file norma
 foreach clock {clk ring_clk} {
     puts $report [format "arrival %s %.3f" $clock [mean_clock_arrival $clock]]
 }
+
+# Write the derated clock arrival at each budget's reference register
+# Sign-off counts a budget from the register that at_mean_arrival chose while the constraints were
+# read, and the derates make that pin's arrival early for hold and late for setup, so the hand-off
+# SDC states both. The choice depends on the derates in force, so it is read back, not made again.
+foreach clock {clk ring_clk} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] != 1} {
+        error "port_timing: [llength $chosen] reference registers recorded for $clock, one expected"
+    }
+    set pin $::clock_arrival::chosen([lindex $chosen 0])
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    puts $report [format "reference %s %.3f %.3f %s" $clock $early $late [get_full_name $pin]]
+}
+
 foreach port [get_ports *] {
     if {[get_full_name $port] in {clk ring_clk}} {
         continue
