@@ -690,10 +690,11 @@ straps at each feed column, because the kit's width table stops an M7 strap at
 x = 25 + 40k um (k = 0 to 7), so both nets have a feed column within 25 um of
 the west edge, where the ingress and the lanes draw the densest current. The
 feed rows are at y = 13.515 + 40k um (k = 0 to 6) along each bundle, and each
-net is fed on a 40 x 40 um grid. The kit has no bump cell for ASAP7, and the
-chip's landing at a feed point spans the bundle, so sign-off takes one source
-on the centre line of each strap of the bundle at each feed row
-(``power.sources``). ``scripts/check_layout.py feedpoints --write`` prints them
+net is fed on a 40 x 40 um grid. The kit has no bump cell for ASAP7. The
+chip lands on each strap of the bundle at each feed row, with one landing no
+wider than the strap, because the block routes M7 signals in the 0.2 um gaps
+between the straps of a bundle. Sign-off takes one source on the centre line
+of each strap of the bundle at each feed row (``power.sources``). ``scripts/check_layout.py feedpoints --write`` prints them
 from the floorplan, and the same check fails when the sign-off configuration
 differs from the grid.
 
