@@ -433,3 +433,129 @@ and 13 are entered in each row.
        earlier gap was not traced; the ECO's verdict stays a check of its
        own.
      - runs 11 to 13
+
+Review of release 1.0
+=====================
+
+The hand-off views of release 1.0 (``handoff/``), their generators in
+``flow/handoff/`` and the integration notes were read as a chip integrator
+reads them. The block itself was not changed. The corrected views are
+release 1.0.1, and run 16 shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15-1
+     - The abstract has one obstruction over the whole block on every layer
+       from M1 to M7, so each of its 397 signal pins and 64 M7 supply
+       straps lies under an obstruction of its own layer and a chip router
+       has no legal access to it.
+     - serious
+     - ``abstract.py`` cuts every pin shape and strap out of the
+       obstruction on its layer with 0.072 um around it, the kit's spacing
+       to wide metal, and keeps the keep-out open on M1 to M5. OpenROAD's
+       router reached every pin of the old abstract with no violation,
+       because it accepts routes through an obstruction over a pin of the
+       same block, so the test top counts routed shapes inside an
+       obstruction: 436 on the release 1.0 abstract (fail), 0 on the new one
+       with 0 router violations (pass).
+     - ``make check-abstract``; ``check_views.py lef`` (pin under an
+       obstruction); run 16
+   * - R15-2
+     - Each output has one clock-to-output arc, the latest, so the chip
+       reads ``score_data`` changing up to 114 ps later than it does at FF
+       and passes hold that fails.
+     - serious
+     - Each mode and corner has an early and a late Liberty view with the
+       same checks. The early view carries the earliest clock to output and
+       the late view the latest, and the chip loads them as its min and max
+       libraries.
+     - ``check_views.py timing`` (both views against the routed block, and
+       in a chip netlist against sign-off); run 16
+   * - R15-3
+     - The model is written without derates: ingress setup reads +102.0 ps
+       at SS where sign-off reads +16.0 ps, and ``score_ready`` setup
+       +114.8 ps against +29.3 ps. A chip derate on the instance does not
+       reach the setup and hold values of the inside paths.
+     - serious
+     - The views are measured under the sign-off derates (5% on cells and
+       nets, 10% on the SRAMs), and the notes say that the block instance
+       takes no further derate. Timing the views in a chip netlist with the
+       hand-off SDC, drivers and loads reproduces sign-off's port slack
+       within 10 ps. The same check found a fault of the hand-off SDC of
+       release 1.0: it counted the budgets from the mean arrival, while
+       sign-off counts them from the reference register's derated arrival
+       (late for setup, early for hold), 32.5 ps apart at SS. The SDC now
+       states each bound from that arrival.
+     - ``check_views.py timing`` and ``sdc``; run 16
+   * - R15-4
+     - The clock tree path arcs give the earliest and latest register clock
+       paths (283.3 and 536.9 ps at SS), not the port registers' mean that
+       the budgets count from, so a chip tree balanced to them clocks the
+       port registers about 72 ps off.
+     - serious
+     - Both clock tree path arcs of each clock carry the port registers'
+       mean arrival without a driver, and the notes give it with the
+       earliest and latest register paths.
+     - ``check_views.py timing`` (insertion against the routed block within
+       0.5 ps); run 16
+   * - R15-5
+     - The notes give the keep-out as x 281.8 to 316.8, y 229.0 to 264.0 of
+       the core, where the die has it at x 285.004 to 320.004, y 232.03 to
+       267.03, a core of 316.8 x 264.0 um, about 52,000 cells, north pins at
+       x 153.5 to 190 (``clk`` is at 192.4) and plan estimates of track use.
+     - serious
+     - The notes give every place once, in die coordinates, in one table
+       taken from the abstract, the cell count from run 15 and the track
+       use from ``track_use.txt``.
+     - ``scripts/check_notes.py`` in ``make check-views``
+   * - R15-6
+     - The notes share the 3% drop between the chip's grid and the block's,
+       which the specification does not do, and give no current at the
+       feed points.
+     - minor
+     - The notes state 3% per rail as the block's limit from its feed
+       points, with 1.54% VDD and 1.83% VSS (run 15), and the current of
+       each feed column in the workload. The same reading showed that the
+       block routes M7 signals between the straps of a bundle, so the
+       chip lands on each strap, not across the bundle.
+     - ``scripts/feed_currents.py`` in ``make signoff``
+   * - R15-7
+     - The release recipe gives ``ECO_ACCEPT_MISS=1``, the README speaks of
+       one ``make signoff`` and of a bit-for-bit rebuild, and no stage's
+       digest holds the thread count.
+     - minor
+     - The recipe drops ``ECO_ACCEPT_MISS`` (run 16 reran the ECO without
+       it and wrote the same database), the README and release note say
+       what was run, and a flow stage that must run refuses to start
+       without a thread count on the command line and records the count
+       it ran at.
+     - run 16
+   * - R15-8
+     - No view checks ``scan_en`` against ``ring_clk``.
+     - minor
+     - The views are written for each mode. The shift views carry setup and
+       hold from ``scan_en`` to both clocks, and the functional views none,
+       since ``scan_en`` is held at 0 there.
+     - ``check_views.py ports``
+   * - R15-9
+     - The Liberty area is ``42661.164`` without its semicolon, half of the
+       85,450.7 um2 footprint.
+     - minor
+     - The area is the footprint, and a strict parser reads every view.
+     - ``check_views.py ports``
+   * - R15-10
+     - ``clk`` and ``ring_clk`` are ``USE SIGNAL`` in the LEF, and the shift
+       constraints say the clocks stay asynchronous, while the
+       specification runs them in phase from one test clock.
+     - minor
+     - The clock pins are ``USE CLOCK``. The specification is right, and the
+       comment of the shift constraints was wrong: the paths between the
+       clocks were already timed as synchronous, so no figure changes.
+     - ``check_views.py lef``

@@ -2,13 +2,13 @@
 Borax-TSE integration notes
 ===========================
 
-Borax-TSE is a hardened block of one flat level, ``borax_tse``, with a core of
-316.8 x 264.0 um (estimate until the first floorplan run), 20 SRAM macros and
-about 52,000 cells (estimate until the first synthesis). It uses M1 to M7 only.
-You place it as one of the 32 tiles of the chip, feed its grid on its M7
-straps, and leave a 35 x 35 um square in its northeast corner for the tile's
-process and thermal monitor. The behaviour at the ports is given in the
-Borax-TSE interface document.
+Borax-TSE is a hardened block of one flat level, ``borax_tse``. You place it
+as one of the 32 tiles of the chip, feed its grid on its M7 straps, and leave
+the monitor keep-out in its northeast corner free for the tile's process and
+thermal monitor. It uses M1 to M7 only. Its die, pins and keep-out are given
+once, in die coordinates, in the Abstract section. It holds 20 SRAM macros and
+71,874 placed cells (run 15, sign-off's count). The behaviour at the ports is
+given in the Borax-TSE interface document.
 
 Ports and budgets
 =================
@@ -18,33 +18,33 @@ Ports and budgets
    :widths: 18 28 14 12 28
 
    * - Interface
-     - Edge and span
+     - Edge
      - Clock
      - Outside budget
      - Inside the block
    * - Ingress ``s_axis_*``
-     - west, y 40 to 224
+     - west
      - ``clk``
      - 400 ps in and out
      - ``s_axis_tready`` from a register, inputs into registers near the edge
    * - Egress ``score_*``
-     - south, x 153.5 to 190
+     - south
      - ``clk``
      - 450 ps in and out
      - ``score_data`` and ``score_valid`` from registers, ``score_ready``
        through one gate to the load enables
    * - Ring ``ring_*``
-     - north, x 153.5 to 190
+     - north
      - ``ring_clk``
      - 4.0 ns in and out, both modes
      - ``ring_out`` and ``ring_out_frame`` from registers
    * - Scan ``scan_*``
-     - north, x 153.5 to 190
+     - north
      - both
      - 4.0 ns in ``shift``
      - chains stitched after placement
    * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
-     - north, x 153.5 to 190
+     - north
      -
      -
      - resets synchronized inside
@@ -59,20 +59,48 @@ Clocks
 
 ``clk`` runs at 1.1 GHz and is shared with the neighbouring tiles, and the
 stream and score ports are synchronous to them. The block's timing assumes
-27 ps of setup and 8 ps of hold uncertainty at the boundary. The Liberty view
-gives the clock insertion delay to the port registers, and you balance the
-chip's clock to it. ``ring_clk`` runs at 100 MHz and is asynchronous to
-``clk``. No port is on a divided or generated clock. In ``shift`` both clocks
-run at 100 MHz.
+27 ps of setup and 8 ps of hold uncertainty at the boundary. ``ring_clk`` runs
+at 100 MHz and is asynchronous to ``clk``. No port is on a divided or
+generated clock. In ``shift`` the tester drives both clocks in phase from one
+100 MHz test clock.
 
-As measured on run 15's extracted block, the mean insertion delay from the
-``clk`` port to the block's 12,654 registers (macros left out) is 486.5 ps at
-SS, 371.7 ps at TT and 307.5 ps at FF, with the port's ``BUFx4_ASAP7_75t_R``
-driver. The 1,101 registers on the stream and score port paths lie within
-38.0 ps of that mean at SS, 36.8 ps at TT and 36.2 ps at FF, against the
-specification's 5% of the period (45.45 ps); sign-off's clocks group judges
-this at every corner. For ``ring_clk`` the 23 ring port registers lie within
-1.0 ps of a mean of 67.6 ps at SS.
+You balance the chip's clock to the insertion delay of the block's port
+registers, the mean clock arrival at the registers of the port paths with no
+driver on the clock port. The Liberty views give it as both clock tree paths
+of each clock pin. The earliest and latest register clock paths are given
+for reference only, since the budgets count from the mean.
+
+.. list-table:: Clock insertion of the routed block, run 16 (ps, under the sign-off derates)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion (port registers' mean)
+     - 464.9
+     - 359.6
+     - 299.5
+   * - ``clk`` earliest and latest register
+     - 269.2 and 563.7
+     - 215.6 and 431.0
+     - 184.8 and 358.2
+   * - ``ring_clk`` insertion (port registers' mean)
+     - 53.9
+     - 42.2
+     - 35.8
+   * - ``ring_clk`` earliest and latest register
+     - 49.0 and 59.0
+     - 38.0 and 46.4
+     - 32.0 and 39.6
+
+The 1,101 registers on the stream and score port paths lie within 38.0 ps of
+the mean at SS, 36.8 ps at TT and 36.2 ps at FF, against the specification's
+5% of the period (45.45 ps), in sign-off's clocks group of run 15 (sign-off
+takes the mean with the port's ``BUFx4_ASAP7_75t_R`` driver: 486.5 ps at SS,
+371.7 ps at TT and 307.5 ps at FF). For ``ring_clk`` the 23 ring port
+registers lie within 1.0 ps of their mean at SS.
 
 Reset sequencing
 ================
@@ -100,17 +128,19 @@ The block goes to chip integration as a hard macro for one of the 32 tile
 slots. Every view is written from the routed database by ``make views``, in
 OpenROAD sessions that each hold exactly one corner, so that no view mixes the
 delays of two corners. The figures in this section come from the views of
-run 15 unless a figure names another run.
+run 16 (release 1.0.1, built from run 15's routed block) unless a figure
+names another run.
 
 Rebuilding the views
 --------------------
 
 ``make views`` brings the flow up to date through ``final`` and then writes
-the views into ``build/handoff``. It runs its nine OpenROAD sessions three at
-a time on one thread each (``VIEWS_THREADS``), which took 5 minutes 20
-seconds for run 09 and about 10 minutes for run 13 beside the own checks. To build the views of another routed block, point ``VIEWS_RESULTS`` at its
-results folder, which must hold ``6_final.odb``, ``6_final.spef`` and
-``6_final.gds``. The flow is then not run::
+the views into ``build/handoff``. It runs its 18 OpenROAD sessions (six port
+timing and twelve model sessions) on one thread each, ``VIEWS_THREADS`` at a
+time, which took 8 minutes at 8 in run 16. To build the views of another
+routed block, point ``VIEWS_RESULTS`` at its results folder, which must hold
+``6_final.odb``, ``6_final.spef`` and ``6_final.gds``. The flow is then not
+run::
 
     make views VIEWS_RESULTS=/path/to/results VIEWS_OUT=$PWD/build/handoff_test
 
@@ -118,9 +148,10 @@ results folder, which must hold ``6_final.odb``, ``6_final.spef`` and
 track table) into ``handoff/``, where they are committed. Sign-off compares
 the committed copies with the views that ``make views`` last built and fails
 where they differ, so you run ``make views-update`` after every routed change
-and commit the result. ``make check-views`` checks the views in ``build/handoff``, and
-``make check-views-selftest`` shows each of those checks failing on a bad
-input. The self-test needs no routed block and runs in ``make selftest``.
+and commit the result. ``make check-views`` and ``make check-abstract`` check
+the views in ``build/handoff``, and ``make check-views-selftest`` shows each
+check of ``make check-views`` failing on a bad input. The self-test needs no
+routed block and runs in ``make selftest``.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +170,12 @@ input. The self-test needs no routed block and runs in ``make selftest``.
      - The parasitics of the routed block (see Corners).
    * - ``borax_tse.lef``
      - The abstract.
-   * - ``borax_tse_ss.lib``, ``_tt``, ``_ff``
-     - The timing model at each corner.
+   * - ``borax_tse_func_ss_early.lib``, ``borax_tse_func_ss_late.lib`` and
+       the other ten
+     - The timing views of each mode (``func``, ``shift``) at each corner,
+       early and late.
    * - ``borax_tse_func_ss.sdc`` and the other five
-     - The constraints of each mode (``func``, ``shift``) at each corner.
+     - The constraints of each mode at each corner.
    * - ``track_use.txt``
      - Grid and signal use of the M5, M6 and M7 tracks in the routed block.
    * - ``make_platform.py``, ``check_platform.py``
@@ -189,34 +222,54 @@ estimate at each corner.
 Abstract
 --------
 
-The abstract is the block's outline of 320.004 x 267.03 um with its signal
-pins, its supply pins and obstructions. M1 to M7 are obstructed over the whole
-block, so your routes pass around it. The 35 x 35 um keep-out at the northeast
-corner (x 285.004 to 320.004, y 232.03 to 267.03) is left open on M1 to M5 and
-on the threshold-voltage layers, so the monitor and its wires can be placed
-there. M6 and M7 stay obstructed over it, because the block's straps cross it.
+The abstract is the block's outline with its signal pins, its supply pins and
+its obstructions on M1 to M7. Every signal pin is a 0.024 x 0.084 um shape on
+the block's edge: ``s_axis_*`` on M4, the others on M5. ``clk`` and
+``ring_clk`` are ``USE CLOCK``. Each pin shape is cut out of the obstruction on
+its layer with 0.072 um around it, the kit's spacing to wide metal on M4 to
+M7. Along each row of pins the cut-outs join into one opening 0.156 um deep,
+so you reach every pin straight from outside the block on its own layer.
+``VDD`` and ``VSS`` are the 64 M7 straps, each cut out of the M7 obstruction
+with the same 0.072 um. The obstruction stays between the straps of a bundle,
+because the block routes M7 signals in those gaps. M1 to M3 and M6 are
+obstructed over the whole block except the keep-out, so your routes pass
+around the block on those layers.
 
-.. list-table::
+.. list-table:: Block geometry (die coordinates in um, origin at the southwest corner)
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 44 56
 
-   * - Pins
-     - Edge
-     - Span in run 15 (um)
-   * - ``s_axis_*``
-     - west
-     - y 102.3 to 163.0
-   * - ``score_*``
-     - south
-     - x 154.8 to 161.1
-   * - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
-     - north, west of the keep-out
-     - x 154.8 to 192.4
+   * - Feature
+     - Place
+   * - Outline
+     - x 0 to 320.004, y 0 to 267.03 (85,450.7 um2)
+   * - Monitor keep-out
+     - x 285.004 to 320.004, y 232.03 to 267.03
+   * - Ingress pins ``s_axis_*``
+     - west edge, y 102.336 to 163.032
+   * - Egress pins ``score_*``
+     - south edge, x 154.848 to 161.112
+   * - North pins ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+     - north edge, west of the keep-out, x 154.848 to 192.408
 
-The supply pins are the block's M7 straps, in bundles of four, each 0.544 um
-wide and running the height of the core. In run 09 the grid had one strap per
-net every 40 um. From run 10 on, each net has a bundle every 40 um, and you
-connect the chip's grid at the feed points that Grid connection gives.
+The keep-out is open on M1 to M5 and on the threshold-voltage layers, so the
+monitor and its wires can be placed there. M6 and M7 stay obstructed over it,
+apart from the strap cut-outs on M7, because the block's straps cross it. The
+east edge has no pins, and no pin lies on the edges of the keep-out.
+``make check-views`` compares this table with the abstract and fails where
+they differ.
+
+``make check-abstract`` shows from the abstract alone that a chip router can
+reach every pin. It places the block as a fixed macro in a small test top,
+drives each of its 314 inputs from a tie cell and loads each of its 83
+outputs with a buffer placed outside the block, and routes the 397 nets with
+OpenROAD on M2 to M7. It fails on any violation of the detailed router, on a
+routed shape that overlaps an obstruction of the block, and on a net left
+open. The router itself accepts routes through an obstruction that covers a
+pin of the same block, so the check counts those shapes on its own. The
+release 1.0 abstract, whose obstructions covered every pin, gave 436 such
+shapes on 397 nets and failed. The corrected abstract routed with 0 violations
+and 0 such shapes in 28 seconds (record ``runs/r16_handoff_views.rst``).
 
 Timing model
 ------------
@@ -435,26 +488,84 @@ phase against the block's origin (its southwest corner):
      - x = 25 + 40k um, k = 0 to 7
      - y = 13.515 + 40k um, k = 0 to 6
 
-At each feed point the chip's landing must span all four straps of the bundle,
-which is how the block's drop was measured (one source on each strap). If the
-chip's feed grid has another phase, the bundles move with the grid script
-(``flow/pdn.tcl``) and the drop must be measured again.
+At each feed point you land on each of the four straps of the bundle, with
+one landing no wider than its strap (0.544 um). A single landing across the
+bundle would short the block's M7 signal wires, which run in the 0.2 um gaps
+between the straps of six bundles. Sign-off measured the drop with one source
+on each strap at each feed point. If the chip's feed grid has another phase,
+the bundles move with the grid script (``flow/pdn.tcl``) and the drop must be
+measured again.
 
-The grid is sized for 170 mW at SS. Sign-off measured the block's power in the
-sustained workload and its static drop from the feed points, and the README
-gives both figures with their run. The limit is 3% of 0.63 V, 18.9 mV a rail.
-In the chip the drops of the levels add: the chip's grid up to the feed points
-and this block's grid share the 3%, so the chip must hold its own drop to what
-the block's measured drop leaves.
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V, measured from the
+feed points, and it is the block's own limit. The drop of the chip's grid up
+to the feed points is not part of it. In the sustained workload at SS, run 15's
+sign-off measured 151.1 mW, a drop of 1.54% on VDD and 1.83% on VSS, and
+239.8 mA a rail. The chip's grid must deliver this current at the feed
+columns as follows (``scripts/feed_currents.py`` on run 15's drop analysis,
+which ``make signoff`` runs after the sign-off command):
+
+.. list-table:: Current of each feed column in the workload at SS, run 15 (mA)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - VDD column (x um)
+     - Current
+     - VSS column (x um)
+     - Current
+     - Largest feed point, VDD / VSS
+   * - 5
+     - 15.04
+     - 25
+     - 36.90
+     - 1.14 / 2.04
+   * - 45
+     - 40.41
+     - 65
+     - 36.99
+     - 1.85 / 1.53
+   * - 85
+     - 40.01
+     - 105
+     - 38.35
+     - 1.72 / 1.83
+   * - 125
+     - 38.70
+     - 145
+     - 33.35
+     - 1.74 / 1.43
+   * - 165
+     - 19.42
+     - 185
+     - 18.17
+     - 0.97 / 0.85
+   * - 205
+     - 31.97
+     - 225
+     - 38.56
+     - 1.54 / 1.78
+   * - 245
+     - 36.99
+     - 265
+     - 33.73
+     - 1.78 / 1.53
+   * - 285
+     - 17.30
+     - 305
+     - 3.77
+     - 1.07 / 0.23
+
+Each column has seven feed points of four straps each (28 sources), and the
+largest feed point is the sum of its four straps. The grid was sized for
+170 mW at SS, about 270 mA a rail.
 
 Keep-out for the monitor
 ========================
 
-The 35 x 35 um square at the northeast corner of the core (x 281.8 to 316.8,
-y 229.0 to 264.0) holds no cells of the block and no routing on M1 to M5. The
-block's M6 and M7 grid straps cross it. The monitor, its supply and its wires
-are the chip's. Its wires can leave the square on M1 to M5 across the north
-or east edge of the block, where the block has no pins.
+The monitor keep-out (Block geometry, in the Abstract section) holds no cells
+of the block and no routing on M1 to M5. The block's M6 and M7 grid straps
+cross it. The monitor, its supply and its wires are the chip's. Its wires can
+leave the square on M1 to M5 across the north or east edge of the block,
+where the block has no pins.
 
 Scan
 ====
@@ -480,6 +591,8 @@ The chip has no M8, M9 or vias above M7, and the block holds no geometry on
 them. The stack scripts derive the reduced stack from the installed kit at
 build time. They only remove layers, and the kit's rule decks still apply. The
 grid and the signals share M1 to M7, with M7 the top routing and supply layer.
-The grid takes about 3% of the M7 tracks and 12.5% of the M6 tracks
-(estimate), and the track-use table gives the routed figures. Because the
-abstract obstructs M1 to M7 over the block, chip routes pass around it.
+In the routed block the grid takes 12.9% of the M7 tracks, 14.0% of the M6
+tracks and 13.1% of the M5 tracks, and signal wires take 5.6%, 15.5% and
+14.0% of the tracks left free (``track_use.txt``, run 15). Chip routes pass
+around the block on M1 to M3 and M6, and reach its pins through the openings
+in the abstract.
