@@ -2,6 +2,8 @@
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
+# The own checks read it from the environment too
+export FLOW_HOME
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_THREADS ?= 8
 FLOW_BUILD = $(FLOW_ROOT)/build/flow
