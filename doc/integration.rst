@@ -274,164 +274,117 @@ and 0 such shapes in 28 seconds (record ``runs/r16_handoff_views.rst``).
 Timing model
 ------------
 
-Each Liberty file is written by OpenSTA's ``write_timing_model`` from the
-routed block with that corner's libraries and the extracted parasitics. The
-constraints it is written from are the functional ones with ``scan_en`` left
-free, so that the scan ports get arcs too, and with no port delays, no driving
-cells and no derates. The clock ports have no driving cell because the tool
-counts a clock port's driver into every arc. Each model holds:
+Each mode and corner has two Liberty views, an early and a late one, which
+you load as the min and max libraries of that corner (in OpenSTA,
+``read_liberty -min`` with the early view and ``read_liberty -max`` with the
+late one; in other timers, the early and late library sets of the corner). The
+views are measured on the routed block with the corner's libraries, the
+extracted parasitics and the sign-off derates (5% on cells and nets, 10% on
+the SRAM macros), so they already hold the block's on-chip variation. Set the
+derates of the block instance to 1.0, because a chip derate on the instance
+would count them twice and still not reach the setup and hold values of the
+paths inside. The views have no driver on any port, because your timer adds
+the delay of your own driver and load. Each view holds:
 
-* a setup and a hold check from every data input to its clock, and a setup
-  check (the one-period bound) from ``rst_n`` and ``ring_rst_n``,
-* a clock-to-output table against load for every output, taken from the
-  latest path,
-* the earliest and latest clock insertion to the registers on ``clk`` and
-  ``ring_clk``.
+* a setup and a hold check from every data input to its clock, the same in
+  both views, taken from the late data and early clock path for setup and the
+  early data and late clock path for hold, without clock uncertainty, which
+  you apply,
+* a clock-to-output table against load for every output, from the earliest
+  path in the early view and from the latest path in the late view,
+* the insertion of ``clk`` and ``ring_clk`` (Clocks) as both clock tree paths,
+* an area equal to the footprint, 85,450.7 um2.
 
-The model carries no on-chip variation. You apply your own derates to its
-arcs, and the sign-off slack at the ports (below) is what the block meets with
-5% derates and the ``BUFx4_ASAP7_75t_R`` port drivers. Because each output has
-one clock-to-output value, the latest, you time hold at the outputs with the
-earliest value from the table below. ``VDD`` and ``VSS`` appear in the model as
-input pins without timing, and you tie them to the supplies.
+The ``func`` views hold ``scan_en`` at 0, so they have no arcs from
+``scan_en`` and none on the scan chains, whose ports carry data only in
+shift. The ``shift`` views time ``scan_en`` against both ``clk`` and
+``ring_clk``, and every chain at the 10 ns test clock. ``rst_n`` and
+``ring_rst_n`` have a setup check that folds in the clock insertion, while
+the block bounds them with a one-period maximum delay that ignores it, so
+their setup arcs read about 450 ps more pessimistic at SS than sign-off and
+are not a budget. ``VDD`` and ``VSS`` appear as input pins without timing,
+and you tie them to the supplies.
 
-.. list-table:: Port timing as the views state it, run 15 (ps; outputs at 10 fF)
+With the outside taking exactly its budget, sign-off leaves the following
+slack at the worst port of each interface in ``func`` (run 15's block, in
+run 16's port timing). Timing the views in a chip netlist with the hand-off
+SDC reproduces every port's slack within 8.9 ps (``make check-views``,
+run 16).
+
+.. list-table:: Slack at the budgets in ``func``, sign-off (ps, SS / TT / FF)
    :header-rows: 1
-   :widths: 24 12 12 12 14 14 12
-
-   * - Interface
-     - Corner
-     - Setup
-     - Hold
-     - Clock to output, latest
-     - Clock to output, earliest
-     - Mean arrival
-   * - Ingress ``s_axis_*`` (``clk``)
-     - SS / TT / FF
-     - -84.4 / -104.8 / -96.3
-     - 352.0 / 278.8 / 239.2
-     - 764.3 / 571.9 / 462.3
-     - 721.0 / 539.6 / 434.3
-     - 464.4 / 359.2 / 299.2
-   * - Egress ``score_*`` (``clk``)
-     - SS / TT / FF
-     - -147.2 / -137.5 / -127.2
-     - 331.9 / 269.4 / 234.7
-     - 740.7 / 571.1 / 473.8
-     - 579.1 / 439.0 / 359.3
-     - 464.4 / 359.2 / 299.2
-   * - Ring ``ring_*`` (``ring_clk``)
-     - SS / TT / FF
-     - 306.5 / 201.5 / 143.2
-     - 3.9 / 6.5 / 10.6
-     - 187.3 / 133.2 / 102.8
-     - 158.4 / 113.1 / 86.6
-     - 53.8 / 42.2 / 35.8
-   * - Scan chains 0 to 6 (``clk``)
-     - SS / TT / FF
-     - -210.1 / -183.0 / -153.7
-     - 330.3 / 265.7 / 229.9
-     - 780.0 / 579.8 / 465.4
-     - 665.0 / 495.1 / 398.1
-     - 464.4 / 359.2 / 299.2
-   * - Scan chain 7 (``ring_clk``)
-     - SS / TT / FF
-     - 61.0 / 35.4 / 21.4
-     - -33.2 / -11.6 / -1.7
-     - 188.9 / 133.9 / 103.1
-     - 171.0 / 118.9 / 89.7
-     - 53.8 / 42.2 / 35.8
-
-The figures are the routed block's port timing under the model's constraints
-(``build/handoff/timing/model_*.txt``), which the Liberty views match within
-0.5 ps on checks and 5 ps on clock to output (``make check-views`` on run 15).
-
-Setup and hold are the largest of the interface's ports, and both clock-to-output
-columns are the worst of the interface in their direction. The mean arrival is the mean insertion to the
-registers with no driver on the clock port, and the budgets count from it.
-
-With the outside taking exactly its budget, the views leave the following
-slack at the worst port of each interface in ``func``. Sign-off's slack of
-the same port, with 5% derates and the port drivers, is given beside it.
-
-.. list-table:: Slack at the budgets in ``func``, run 15 (ps, views / sign-off)
-   :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 40 60
 
    * - Interface and check
-     - SS
-     - TT
-     - FF
+     - Slack
    * - Ingress setup
-     - 102.0 / 16.0
-     - 227.7 / 159.0
-     - 279.1 / 214.6
+     - 16.0 / 151.5 / 214.6
    * - Ingress hold
-     - 104.5 / 67.0
-     - 72.4 / 38.1
-     - 52.0 / 20.9
-   * - Egress clock to output
-     - 155.7 / 147.3
-     - 219.9 / 214.5
-     - 257.3 / 254.3
-   * - Egress ``score_ready`` setup
-     - 114.8 / 29.3
-     - 210.4 / 147.6
-     - 260.0 / 208.9
-   * - Egress ``score_ready`` hold
-     - 124.5 / 73.3
-     - 81.8 / 39.6
-     - 56.5 / 19.4
-   * - Ring hold
-     - 41.9 / 37.3
-     - 27.7 / 23.3
-     - 17.2 / 13.2
+     - 67.0 / 38.1 / 19.8
+   * - ``s_axis_tready`` setup and hold
+     - 174.2 / 265.4 / 317.2 and 252.6 / 179.3 / 135.8
+   * - Egress clock to output, setup
+     - 147.3 / 214.5 / 253.9
+   * - Egress clock to output, hold
+     - 139.1 / 103.3 / 79.5
+   * - ``score_ready`` setup
+     - 29.3 / 147.6 / 208.9
+   * - ``score_ready`` hold
+     - 73.3 / 39.6 / 19.4
+   * - Ring inputs, hold
+     - 37.3 / 23.3 / 13.2
+   * - Ring outputs, hold
+     - 101.7 / 69.2 / 50.4
 
-The views are up to 90 ps more optimistic than sign-off at a port, because
-they hold no derates and no port drivers. In run 15 every port meets its
-budget in both modes at every corner, in the views and in sign-off's timing of
-the same ports; the closest is ingress setup at SS, +16.0 ps in sign-off.
+In ``shift`` the scan inputs keep 64.3 / 36.0 / 18.7 ps of hold and the scan
+outputs 112.9 / 74.1 / 52.2 ps, and every setup has more than 4.6 ns.
 
 Constraints
 -----------
 
 Each SDC is the project's constraints of one mode as sign-off reads them,
-with ``scan_en`` held at 0 in ``func`` and timed as an input in ``shift``. Sign-off counts
-the port budgets from the mean clock arrival at the registers of the routed
-block. The hand-off SDC states them as numbers against the clock port, so
-each input delay is its budget plus the mean arrival, and each output delay is
-its budget less the mean arrival. The mean arrival differs by corner, so there
-is one file for each mode and corner. These arrivals include the
-``BUFx4_ASAP7_75t_R`` driver on the clock ports, as the SDC sets it.
+with ``scan_en`` held at 0 in ``func`` and timed as an input in ``shift``. It
+times the block alone, on the netlist and SPEF, and every exception keeps its
+reason as a comment above it. With the Liberty views you take only the clocks,
+drivers, loads and budgets from it, since its exceptions name the block's
+inner cells.
 
-.. list-table:: Mean clock arrival in the hand-off SDC, run 15 (ps)
+Sign-off counts the port budgets from the clock arrival at the register
+nearest the mean, and under the derates that register's clock arrives early
+on hold paths and late on setup paths. The hand-off SDC states the budgets as
+numbers against the clock port, so each ``-max`` delay counts from the late
+arrival and each ``-min`` delay from the early one, added to input delays and
+taken from output delays. These arrivals include the ``BUFx4_ASAP7_75t_R``
+driver on the clock ports, as the SDC sets it, and differ by corner, so there
+is one file for each mode and corner.
+
+.. list-table:: Reference arrivals in the hand-off SDC, run 16 (ps, early and late)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 24 24 24
 
    * - Clock
      - SS
      - TT
      - FF
    * - ``clk``
-     - 486.5
-     - 371.7
-     - 307.5
+     - 453.7 and 519.0
+     - 345.5 and 397.9
+     - 284.9 and 330.2
    * - ``ring_clk``
-     - 67.6
-     - 50.8
-     - 41.8
+     - 62.1 and 73.2
+     - 46.7 and 54.9
+     - 38.5 and 45.1
 
-The SDC times the block alone, on the netlist and SPEF. Every exception keeps
-its reason as a comment above it. With the Liberty views you take only the
-clocks and the budgets from it, since its exceptions name the block's inner
-cells.
+Release 1.0's SDC counted from the mean arrival (486.5 ps at SS), which read
+inputs about 32 ps better and outputs about 32 ps worse than sign-off.
 
 Checks of the views
 -------------------
 
-``make check-views`` runs ``scripts/check_views.py`` on ``build/handoff`` and
-the stack check of ``scripts/check_layout.py`` on the hand-off GDS. Every check
-fails when a file or a report line is missing or cannot be read.
+``make check-views`` runs ``scripts/check_views.py`` on ``build/handoff``, the
+stack check of ``scripts/check_layout.py`` on the hand-off GDS and
+``scripts/check_notes.py`` on these notes. Every check fails when a file or a
+report line is missing or cannot be read.
 
 .. list-table::
    :header-rows: 1
@@ -440,31 +393,40 @@ fails when a file or a report line is missing or cannot be read.
    * - Check
      - Pass condition
    * - ports
-     - Every port bit of the RTL (read by Yosys) has its pin in the LEF with the
-       same direction, and in each Liberty its pin with a setup and a hold arc
-       to its clock (setup only for the resets), its clock-to-output arc, or
-       its clock tree paths.
+     - Every port bit of the RTL (read by Yosys) has its pin in the LEF with
+       the same direction, and in each of the twelve Liberty views its pin
+       with its arcs. Each view is read by a strict parser, names its file,
+       has one cell whose area is the LEF's footprint, and the shift views
+       check ``scan_en`` against both clocks.
    * - lef
-     - Pins lie on their edges, no layer above M7 is named, M1 to M7 are
-       obstructed, the keep-out is open on M1 to M5 and obstructed on M6 and
-       M7, and every feed point of the sign-off configuration lies on a
-       supply pin of its net on M7.
+     - Pins lie on their edges, no pin shape lies under an obstruction or
+       within 0.072 um of one on its layer, the clocks are ``USE CLOCK``, no
+       layer above M7 is named, the keep-out is open on M1 to M5, and every
+       feed point of the sign-off configuration lies on a supply pin of its
+       net on M7.
    * - timing
-     - At each corner, each Liberty check agrees with the routed block's own
-       figure within 0.5 ps, and each clock-to-output within 5 ps at 10 fF,
-       with the same constraints as the model. The 5 ps cover the output wire,
-       whose resistance the model drops (3.2 ps on ``score_valid`` in run 09).
-       The Liberty must leave no negative slack at any budget.
+     - Both clock tree paths equal the port registers' mean arrival within
+       0.5 ps, each check of both views agrees with the routed block within
+       0.5 ps and each clock to output within 5 ps at 10 fF, and the views
+       timed in a one-instance netlist with the hand-off SDC give every
+       port's setup and hold slack within 10 ps of sign-off's. The 10 ps cover
+       the driver's slew and the port net's resistance, which a chip timer
+       computes outside the view (8.5 ps at most in a flat timing of the
+       block).
    * - sdc
-     - No command of the sign-off tool or of the flow is left, every exception
-       has a comment above it, every port delay is a number with its clock,
-       the delay less the mean arrival equals the budget within 0.06 ps, and
+     - No command of the sign-off tool or of the flow is left, every
+       exception has a comment above it, every input has the
+       ``BUFx4_ASAP7_75t_R`` driver and every output 10 fF, every port delay
+       less its reference arrival equals the budget within 0.06 ps, and
        OpenSTA reads each file on the hand-off netlist without a warning.
    * - stack
      - The GDS has no shape on M8, M9, V7, V8 or V9.
+   * - notes
+     - The Block geometry table of these notes equals the abstract's outline,
+       keep-out and pin spans.
 
-The checks do not compare the SPEF with sign-off's own extraction, and they
-do not time the Liberty views in a chip netlist.
+``make check-abstract`` routes a test top to every pin (Abstract). The checks
+do not compare the SPEF with sign-off's own extraction.
 
 Grid connection
 ===============

@@ -1,5 +1,127 @@
-Borax-TSE release 1.0
-=====================
+Borax-TSE releases
+==================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0's routed block with corrected hand-off views and
+integration notes. The layout, the scripts that build it and the RTL are
+those of release 1.0, and its figures stand (run 15). Run 16 rebuilt the views
+and signed the block off again (record ``runs/r16_handoff_views.rst``).
+
+What changed against 1.0:
+
+- The abstract cuts every pin and M7 strap out of its obstructions, and its
+  clock pins are ``USE CLOCK``. A test top routes every pin from it
+  (``make check-abstract``).
+- Each mode and corner has an early and a late timing view, measured under
+  the sign-off derates, with the port registers' mean arrival as the
+  insertion, the footprint as area, and ``scan_en`` checked against both
+  clocks in shift. They replace ``borax_tse_ss.lib``, ``_tt`` and ``_ff``.
+- The hand-off SDC counts each budget from the reference register's early or
+  late derated arrival, as sign-off does.
+- The integration notes give every place in die coordinates from the
+  abstract, the insertion to balance to, the drop limit as the block's own
+  with each feed column's current, and a landing on each strap.
+
+Commits: the views and generators at ``e3f9b1d`` and ``389bb50``, the notes
+at ``24f12c1``, on the flow and RTL of release 1.0. ``make signoff THREADS=10
+FLOW_THREADS=14 SIGNOFF_ARGS=--record`` at ``24f12c1`` in run 15's checkout
+(run 16) ended with ``SIGNOFF PASS`` (28 passed; lock, frozen, antenna,
+levels, faults and record not applicable), an empty ``signoff/pending``,
+``[[rebuilt]]`` 20 of 20, and every own check passed (15 of 15). Before it,
+the ECO ran again in that checkout without ``ECO_ACCEPT_MISS`` and wrote the
+same ``6_final.odb`` as runs 14 and 15. The block's figures are those of
+release 1.0 below, and ``runs/signoff.csv`` is unchanged.
+
+.. list-table:: Views of release 1.0.1 (run 16, ``build/handoff/manifest.txt``)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``borax_tse.gds``
+     - 153,396,158
+     - ``cc8047b16a6a2f81dd5fcb85d90db4de8bebc03668a22f4478d0e946cbd36746``
+   * - ``borax_tse.v``
+     - 10,316,442
+     - ``7ab9b61ed93f1e7116bb3d5c553552a68bcad531e53bd47702eb7a121194757b``
+   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff````
+     - 191,385,767
+     - ``c88b77549ae18f12088c73a54fd8d5563633e712eae4f0313350340226c2d4ae``
+   * - ``borax_tse.lef``
+     - 74,243
+     - ``1cfa6474b7239363f86520368d5125241a188827782f94674dd53eaaffae0084``
+   * - ``borax_tse_func_ff_early.lib``
+     - 259,475
+     - ``7fb12f9f9b268406c8c46eb0a0907c4d18befbbc56ee12fa338a137eecd5df15``
+   * - ``borax_tse_func_ff_late.lib``
+     - 259,512
+     - ``7f4f59b1bdf672ac82bf8b380c5636f55b552f29c79e95e0bec58b55b2198df9``
+   * - ``borax_tse_func_ss_early.lib``
+     - 259,601
+     - ``89ff929eccb0b9e072521adc1bd78a9668f6366e32f70d2304080cd653fc6112``
+   * - ``borax_tse_func_ss_late.lib``
+     - 259,598
+     - ``a6879a6ce24f1c2f8c9a3710834f4ee8295d9ab2482a7bf8f29e5d6c9fbb6382``
+   * - ``borax_tse_func_tt_early.lib``
+     - 259,646
+     - ``0ba28b5f920294cb33c08c42b5703f7c8226fcb4f612b81a1ca2028fa38202ca``
+   * - ``borax_tse_func_tt_late.lib``
+     - 259,642
+     - ``49fee97cf28f5b9b6d3342f1ac3f9fc27b405a7dfc41f33f735fc18f5de1acf5``
+   * - ``borax_tse_shift_ff_early.lib``
+     - 272,270
+     - ``3e3e78922c3d552ed3ef2827be4403a837f2378ea1f83a4b95aeb03f47ab7652``
+   * - ``borax_tse_shift_ff_late.lib``
+     - 272,311
+     - ``2bae843f8ff116630a4c54dc9ba00ec084f912e433c8713e0d4cb3780e96d297``
+   * - ``borax_tse_shift_ss_early.lib``
+     - 272,440
+     - ``d89d8d8d200a2fa7064b6d8f63c608ca3e7ed92d5dff676110f4ebba3034828f``
+   * - ``borax_tse_shift_ss_late.lib``
+     - 272,445
+     - ``0e23c550162bcc989e30b9e7b33a31defae453c5075125b00927da6d9519e5b6``
+   * - ``borax_tse_shift_tt_early.lib``
+     - 272,476
+     - ``67fa9a43906082c296ae19bfd97644c72ab6bd3b24b25537b11fe6f5e4f1f578``
+   * - ``borax_tse_shift_tt_late.lib``
+     - 272,472
+     - ``fc12fea2fe80ab4201fceeeb9192d6f95d1a11c3a3b4c842c5654799ac15a16a``
+   * - ``borax_tse_func_ff.sdc``
+     - 5,970
+     - ``83384653863c044cb3dff4b3e3b907ee3fbb592a25fa3f63c008f9c72cf20a8e``
+   * - ``borax_tse_func_ss.sdc``
+     - 5,974
+     - ``15dd5cfc93dc73a259fe8b6f16d3fde4e907df89e0d2748fd5e4690a2bd688d3``
+   * - ``borax_tse_func_tt.sdc``
+     - 5,967
+     - ``56041e1d38ed0f260bd92f61048133b642ecdf35ce88de10693b2a48bfc3ef9a``
+   * - ``borax_tse_shift_ff.sdc``
+     - 5,647
+     - ``95d15913f150d5ba23a29949e38d9bb4fdc4ceb5c44ae337d95ec1bcb0efffc6``
+   * - ``borax_tse_shift_ss.sdc``
+     - 5,649
+     - ``343b145d9871dba93575c32138ce95541ddf49abd2a7bc572bda970a98df6937``
+   * - ``borax_tse_shift_tt.sdc``
+     - 5,645
+     - ``e36c91519d3fb1a891b63bdd74f2232297dd3d81b67a561a1dbc53cf00a16587``
+   * - ``track_use.txt``
+     - 553
+     - ``9a216474d9fb61375cdc184951a03a3a90422456917fda08285e1f0c2b68f6d4``
+   * - ``make_platform.py``
+     - 6,518
+     - ``db930d74fe2da913ca9e9526ac7c20e4812c7ebe67b8e0c19b7d7cd59784855b``
+   * - ``check_platform.py``
+     - 3,510
+     - ``cdfa94f3dfc0a735735384edb5bda3cbc8de08f506519396917c0587688e2781``
+
+The GDS and the SPEF carry the date they were written, so their checksums
+differ from release 1.0's while the databases are equal.
+
+Release 1.0
+-----------
 
 Release 1.0 is the Borax-TSE tile as a hard macro for chip integration: the
 routed block on ASAP7 with the stack cut at M7, its hand-off views and the
@@ -8,7 +130,7 @@ run 15, a rebuild of the whole block from a clean checkout (record
 ``runs/r15_clean_release.rst``).
 
 Commits
--------
+~~~~~~~
 
 - RTL: frozen at ``c5cbbdc``.
 - Flow and constraints of the release block: ``30a810b`` (the ECO's port
@@ -18,7 +140,7 @@ Commits
 - The sign-off command: ``signoff 1.6d``.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` in run 15's clean checkout ended with ``SIGNOFF PASS`` for
 ``borax_tse`` (28 checks passed; lock, frozen, antenna, levels, faults and
@@ -63,7 +185,7 @@ same checkout ended with ``SIGNOFF PASS`` (29 passed, its record check among
 them: 19 of 19 figures equal to ``runs/signoff.csv`` within the bar).
 
 Views
------
+~~~~~
 
 ``make views`` builds every view into ``build/handoff/``; the small ones are
 committed under ``handoff/`` and sign-off compares them with each rebuild
@@ -128,7 +250,7 @@ netlist, LEF, Liberty and SDC views are equal between runs 14 and 15.
      - ``cdfa94f3dfc0a735735384edb5bda3cbc8de08f506519396917c0587688e2781``
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing stands in ``signoff/pending``. Open outside the sign-off:
 
@@ -143,15 +265,19 @@ Nothing stands in ``signoff/pending``. Open outside the sign-off:
   check was run on the working tree instead (2 of 2 passed).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a checkout of the release commit, with an empty ``build/``::
 
     make cts FLOW_THREADS=10
     make route FLOW_THREADS=14
-    make signoff THREADS=10 FLOW_THREADS=14 ECO_ACCEPT_MISS=1 SIGNOFF_ARGS=--record
+    make signoff THREADS=10 FLOW_THREADS=14 SIGNOFF_ARGS=--record
 
-The thread counts are part of the result: at these counts run 15 rebuilt
-run 13's databases bit for bit through detailed routing. The ECO's port trim,
-setup and hold repair gave the same block at 4 threads (run 14) and at 14
-(run 15).
+The thread counts are part of the result, and a stage that must run refuses
+to start without one on the command line. Run 15 ran these stages in a clean
+checkout at these counts (staged over three commits, with
+``ECO_ACCEPT_MISS=1`` given to the ECO, which passed and so did not use it),
+and every database through detailed routing had the same checksum as run
+13's except the global route database, whose detailed route was again equal.
+Run 16 ran the ECO again without ``ECO_ACCEPT_MISS`` and wrote the same
+``6_final.odb``. The ECO gave the same block at 4 threads (run 14) and at 14.

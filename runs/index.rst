@@ -180,3 +180,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 71,874
      - 10,965.9
+   * - 16 hand-off views, release 1.0.1
+     - ``c5cbbdc``
+     - sign-off, SIGNOFF PASS
+     - +9.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 71,874
+     - 10,965.9

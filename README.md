@@ -12,32 +12,31 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 
 ## Status
 
-**Release 1.0** (`doc/release.rst`). The block is **signed off**: `make
-signoff` from a clean checkout with an empty `build/` ended with `SIGNOFF
-PASS` (28 checks passed; lock, frozen, antenna, levels, faults and record not
-applicable) with an empty `signoff/pending`, and every own check passed.
-The release run (`signoff run signoff/borax_tse.toml --release`) in the same
-checkout ended with `SIGNOFF PASS` (29 passed), its record check comparing
-the figures with `runs/signoff.csv`.
+**Release 1.0.1** (`doc/release.rst`): release 1.0's routed block with
+corrected hand-off views and integration notes. The block is **signed off**:
+`make signoff THREADS=10 FLOW_THREADS=14 SIGNOFF_ARGS=--record` on release
+1.0.1's commit (`24f12c1`, run 16) ended with `SIGNOFF PASS` (28 checks
+passed; lock, frozen, antenna, levels, faults and record not applicable) with
+an empty `signoff/pending`, the 20 committed views equal to the rebuild, and
+every own check passed.
 
-Figures below are from run 15, a rebuild of the whole block from a clean
-checkout with an empty `build/` (record `runs/r15_clean_release.rst`),
-built on commits `2028fb3` (through detailed routing) and `db07b16` (the ECO
-on, and sign-off), from the frozen RTL (`c5cbbdc`); `runs/signoff.csv` holds
-its sign-off figures.
+The block's figures below are from run 15 (record `runs/r15_clean_release.rst`),
+which built it in a clean checkout with an empty `build/`, staged over three
+commits: `make cts FLOW_THREADS=10` and `make route FLOW_THREADS=14` at
+`2028fb3`, the ECO and final stage at `30a810b`, and `make signoff THREADS=10
+FLOW_THREADS=14 SIGNOFF_ARGS=--record` at `db07b16`, from the frozen RTL
+(`c5cbbdc`). Every database through detailed routing had the same checksum as
+run 13's, except the global route database, whose detailed route was again
+equal. Run 16 (record `runs/r16_handoff_views.rst`) ran the ECO again in the
+same checkout without `ECO_ACCEPT_MISS`, which wrote the same `6_final.odb`,
+and then built the views and signed off on release 1.0.1's commit.
+`runs/signoff.csv` holds the sign-off figures.
 
-- Run 15 rebuilt run 13's databases bit for bit through detailed routing at
-  the same thread counts (10 through the clock tree, 14 for routing). Its ECO
-  (14 threads) first trims the port register balance on the extracted block:
-  it took out 8 balance buffers whose ingress and lane registers trailed the
-  mean clock arrival by up to 48.8 ps, and routed the joined nets, before the
-  setup and hold repair (record `runs/r14_eco_port_trim.rst`, design review
-  R10-2). It wrote the same block as run 14's ECO at 4 threads.
-- Its full sign-off (`make signoff THREADS=10 FLOW_THREADS=14
-  ECO_ACCEPT_MISS=1 SIGNOFF_ARGS=--record`, 37 minutes with the views and the
-  own checks beside it) ended `SIGNOFF PASS`; the ECO passed its own verdict,
-  so `ECO_ACCEPT_MISS=1` was given but not used (it is in the ECO's settings
-  digest).
+- The ECO (14 threads) first trims the port register balance on the extracted
+  block: it takes out 8 balance buffers whose ingress and lane registers
+  trailed the mean clock arrival by up to 48.8 ps, and routes the joined
+  nets, before the setup and hold repair (record `runs/r14_eco_port_trim.rst`,
+  design review R10-2).
 
 What is closed (run 15's sign-off unless named):
 
@@ -53,9 +52,13 @@ What is closed (run 15's sign-off unless named):
   review R10-2 closed) against 45.45 ps; clock pin slew 55.0 ps
   against 60 ps at TT.
 - Static IR drop: 1.54% VDD and 1.83% VSS at 151.1 mW against 3%.
-- Hand-off views: built by `make views`, checked by `make check-views`, and
-  equal to the committed ones (`[[rebuilt]]`, 11 of 11, comparing the views
-  committed from run 14 with run 15's rebuild).
+- Hand-off views (release 1.0.1, run 16): abstract with every pin and strap
+  open to the chip router, shown by a routed test top (`make check-abstract`),
+  early and late timing views for each mode and corner under the sign-off
+  derates, which reproduce sign-off's slack at every port within 8.9 ps in a
+  chip netlist, and hand-off SDC counted as sign-off counts the budgets
+  (`make check-views`; design review R15-1 to R15-10). Sign-off compares the
+  20 committed views with the rebuild (`[[rebuilt]]`).
 - The own checks on run 15's routed block: SLVT share, utilization,
   keep-out, feed points, stack, track use, scan chains, scan shift and
   four-state simulation.
@@ -64,9 +67,10 @@ What is open:
 
 - Nothing in `signoff/pending`.
 - Design review R09-6 (the load bus toggles on every document beat, about
-  1.9 mW) needs an RTL change after the freeze and is not made in 1.0.
-- The lock check had nothing to compare in run 15's checkout, which lay
-  outside the project's folder; it passed on the working tree
+  1.9 mW) needs an RTL change after the freeze and is not made in 1.0 or
+  1.0.1. It is planned as ECO 1 (release 1.1), which is not started.
+- The lock check has nothing to compare in a checkout outside the project's
+  folder (runs 15 and 16); it passed on the working tree
   (`signoff run --only lock`).
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
@@ -114,23 +118,23 @@ nothing, unconstrained endpoints, macro legality, supply pins), runs
 `signoff run --early` on it, and holds it to its floorplan and scan targets.
 It ends with `N passed, N failed` and takes about 50 minutes on 8 threads.
 
-    make signoff
+    make signoff THREADS=10 FLOW_THREADS=14
 
 rebuilds the block from this checkout to GDS, builds and checks the hand-off
 views, and runs the sign-off command and the project's own checks on it (scan
 shift simulation, four-state reset simulation, SLVT share, utilization,
 keep-out, feed points against the sign-off configuration, layers above M7,
-track use on M5 to M7, scan chains). It runs outside CI. In run 09 the flow
+track use on M5 to M7, scan chains, the abstract's test top, and the current
+of each feed column). It runs outside CI. In run 09 the flow
 took about 2.5 hours at 12 threads (72 minutes of it in detailed routing) and
-the sign-off command 29 minutes at 13 threads. In run 10 the clock tree took
-23 minutes and global routing 58 minutes at 10 and 14 threads, and detailed
-routing takes about twice run 09's time. In run 15 the tree took 18 minutes
-at 10 threads, global routing 31 and detailed routing 85 at 14, the ECO 62 and
-the final stage about 12 at 14, and the views, the sign-off command (10
-threads) and the own checks, which run beside them, 37 minutes. The
-thread counts are part of the result; the release note gives the commands
-that rebuild release 1.0. `make signoff SIGNOFF_ARGS=--record` also renews
-`runs/signoff.csv`.
+the sign-off command 29 minutes at 13 threads. In run 15 the tree took 18
+minutes at 10 threads, global routing 31 and detailed routing 85 at 14, the
+ECO 62 and the final stage about 12 at 14, and the views, the sign-off
+command (10 threads) and the own checks, which run beside them, 37 minutes.
+The thread counts are part of the result: a stage that must run refuses to
+start unless `FLOW_THREADS` is on the command line, and records the count it
+ran at. The release note gives the commands that rebuild the release.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 `make synth`, `floorplan`, `place`, `place-timing`, `cts`, `grt`, `route`,
 `eco` and `final` stop at a stage, and each stage reruns when the content of
@@ -139,12 +143,14 @@ extracted routed block, routes the changed nets in fresh sessions and writes
 `5_4_eco.rpt`. Ahead of the repair it trims the port register balance:
 balance buffers of leaves more than 40 ps behind the mean clock arrival are
 taken out and their nets routed (`5_4_eco_ports.rpt`). It fails on a router violation or a timing miss, so a block
-that does not yet close is signed as it stands with `make signoff
-ECO_ACCEPT_MISS=1`, which still reports the miss.
+that does not yet close can be signed as it stands with `make signoff
+ECO_ACCEPT_MISS=1`, which still reports the miss and is never part of a
+release recipe.
 
-`make views` writes the hand-off views (GDS, LEF, Liberty and SDC for SS, TT
-and FF, netlist, SPEF, the stack scripts and the M5 to M7 track table) into
-`build/handoff/`, `make check-views` checks them, and `make views-update`
+`make views` writes the hand-off views (GDS, LEF, early and late Liberty for
+each mode at SS, TT and FF, SDC for each mode and corner, netlist, SPEF, the
+stack scripts and the M5 to M7 track table) into `build/handoff/`, `make
+check-views` and `make check-abstract` check them, and `make views-update`
 copies the small ones into `handoff/` for commit. The integration notes
 (`doc/integration.rst`) describe each view.
 
