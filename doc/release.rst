@@ -32,7 +32,9 @@ levels, faults and record not applicable), an empty ``signoff/pending``,
 ``[[rebuilt]]`` 20 of 20, and every own check passed (15 of 15). Before it,
 the ECO ran again in that checkout without ``ECO_ACCEPT_MISS`` and wrote the
 same ``6_final.odb`` as runs 14 and 15. The block's figures are those of
-release 1.0 below, and ``runs/signoff.csv`` is unchanged.
+release 1.0 below, and ``runs/signoff.csv`` is unchanged. The release run,
+``signoff run signoff/borax_tse.toml --release``, at ``1aa6f25`` in the same
+checkout ended with ``SIGNOFF PASS`` (29 passed, its record check 19 of 19).
 
 .. list-table:: Views of release 1.0.1 (run 16, ``build/handoff/manifest.txt``)
    :header-rows: 1

@@ -148,7 +148,11 @@ and ``feed-currents`` new). The figures equal run 15's and
 
 The lock check is not applicable in this checkout, which lies outside the
 project's folder; it passed on the working tree (``signoff run --only
-lock``). The release run is given in the release note.
+lock``). The release run, ``signoff run signoff/borax_tse.toml --release --out
+build/signoff/release -j 5`` at ``1aa6f25`` in the same checkout, ended with
+``SIGNOFF PASS borax_tse: 29 passed; not applicable: lock, frozen, antenna,
+levels, faults``, with ``PASS record 19 of 19``. CI (``.ci/run``) on a clean
+clone of ``1aa6f25``: 11 passed, 0 failed.
 
 What was not run
 ----------------
