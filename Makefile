@@ -11,6 +11,7 @@ REPORTS = build/flow/reports/asap7/borax_tse/base
 FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
 include flow/handoff/views.mk
+include flow/eco1/eco1.mk
 
 .PHONY: test ci model-test cases bench function engines xprop selftest early check-chains check-place signoff picture
 

@@ -1,0 +1,45 @@
+# Borax-TSE ECO 1 (release 1.1): the functional ECO on release 1.0's routed block
+#
+# eco1-rtl    a copy of rtl/ with eco/load_hold.patch applied, in build/eco1/rtl
+# eco1-synth  synthesis of the patched copy, the equivalence reference (flow variant eco1)
+# eco1        the ECO stage on release 1.0's 6_final.odb (flow/eco1/eco1.tcl), into eco1/5_route.odb
+# eco1-final  the final report and GDS of the patched block, eco1/6_final.odb and 6_final.gds
+# Each stage runs when the content of its inputs or of the stage before it has changed.
+
+ECO1_RESULTS = $(FLOW_BUILD)/results/asap7/borax_tse/eco1
+ECO1_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco1 DESIGN_CONFIG=$(FLOW_ROOT)/flow/eco1/config.mk
+ECO1_RTL_INPUTS = $(FLOW_RTL) eco/load_hold.patch
+ECO1_RTL_COMMAND = rm -rf build/eco1/rtl && mkdir -p build/eco1 && cp -r rtl build/eco1/rtl \
+	&& patch --quiet --no-backup-if-mismatch -d build/eco1 -p0 < eco/load_hold.patch
+ECO1_SYNTH_INPUTS = eco/design_eco1.json flow/config.mk flow/eco1/config.mk flow/constraints/func.sdc
+ECO1_SYNTH_COMMAND = $(ECO1_ORFS) do-yosys-canonicalize do-yosys
+# Settings given on the command line change the result without touching a file, so they are
+# written to a file that the stage hashes.
+ECO1_VARIABLES = ECO1_CELL ECO1_HOLD_MARGIN ECO1_SETUP_MARGIN ECO1_SLEW_MARGIN ECO1_MAX_DISPLACEMENT
+ECO1_INPUTS = flow/config.mk flow/eco1/config.mk flow/eco1/eco1.tcl flow/eco1/eco1_map.py flow/eco1/eco1_route.tcl \
+	flow/eco/eco_common.tcl flow/eco/eco_extract.tcl build/flow/stamps/eco1_settings.txt
+ECO1_COMMAND = $(FLOW_PYTHON) flow/eco1/eco1_map.py --before $(FLOW_RESULTS)/1_2_yosys.v --after $(ECO1_RESULTS)/1_2_yosys.v \
+	--out $(ECO1_RESULTS)/eco1_plan.tcl \
+	&& $(ECO1_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco1 ECO1_START=$(FLOW_RESULTS)/6_final.odb \
+	    ECO1_PLAN=$(ECO1_RESULTS)/eco1_plan.tcl run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco1/eco1.tcl
+ECO1_FINAL_INPUTS = flow/config.mk flow/eco1/config.mk
+ECO1_FINAL_COMMAND = $(ECO1_ORFS) do-finish do-gds
+
+.PHONY: eco1-rtl eco1-synth eco1 eco1-final
+
+eco1-rtl:
+	$(call flow_stage,eco1-rtl,,$(ECO1_RTL_INPUTS),$(ECO1_RTL_COMMAND))
+
+eco1-synth: eco1-rtl platform
+	$(call flow_stage,eco1-synth,eco1-rtl,$(ECO1_SYNTH_INPUTS),$(ECO1_SYNTH_COMMAND))
+
+# The ECO starts from release 1.0's routed block, so its digest takes in release 1.0's final stage
+eco1: final eco1-synth
+	@mkdir -p $(FLOW_STAMPS)
+	@printf '%s\n' threads=$(FLOW_THREADS) $(foreach name,$(ECO1_VARIABLES),$(name)=$($(name))) \
+	    > $(FLOW_STAMPS)/eco1_settings.txt
+	@cat $(FLOW_STAMPS)/final.sha256 $(FLOW_STAMPS)/eco1-synth.sha256 > $(FLOW_STAMPS)/eco1-before.sha256
+	$(call flow_stage,eco1,eco1-before,$(ECO1_INPUTS),$(ECO1_COMMAND))
+
+eco1-final: eco1
+	$(call flow_stage,eco1-final,eco1,$(ECO1_FINAL_INPUTS),$(ECO1_FINAL_COMMAND))
