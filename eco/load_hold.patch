@@ -38,6 +38,29 @@
    end
  
  endmodule
+--- rtl/sram_256x128.sv
++++ rtl/sram_256x128.sv
+@@ -7,6 +7,7 @@
+   input  logic              clk,
+   input  logic              srst,
+   input  logic              we,
++  input  logic              wdata_en,
+   input  logic [ADDR_W-1:0] addr,
+   input  logic [127:0]      wdata,
+   output logic [127:0]      rdata
+@@ -14,8 +15,11 @@
+ 
+   logic [127:0] wdata_q;
+ 
++  // The write data register takes its input only when wdata_en is high.
+   always_ff @(posedge clk) begin
+-    wdata_q <= wdata;
++    if (wdata_en) begin
++      wdata_q <= wdata;
++    end
+   end
+ 
+   if (DEPTH == 256) begin : gen_one_bank
 --- rtl/sram_256x256.sv
 +++ rtl/sram_256x256.sv
 @@ -4,6 +4,7 @@
@@ -90,7 +113,15 @@
      .clk   (gated_clk),
      .srst  (srst),
      .we    (top_hit),
-+    .wdata_en (1'b1),
++    .wdata_en (load_valid),
      .addr  (top_address),
      .wdata (load_data),
      .rdata (top_rdata)
+@@ -298,6 +299,7 @@
+     .clk   (gated_clk),
+     .srst  (srst),
+     .we    (subtree_hit),
++    .wdata_en (load_valid),
+     .addr  (subtree_address),
+     .wdata (load_data[127:0]),
+     .rdata (subtree_rdata)

@@ -64,6 +64,13 @@ foreach net [$block getNets] {
     }
 }
 
+# Start the incremental global route ahead of the edits
+# The untouched nets keep release 1.0's extracted parasitics, and new and changed nets are
+# estimated from their global routes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+eco_read_spef $before_spef
+
 # Find the plan's registers by their names without escapes
 set by_name [dict create]
 foreach inst [$block getInsts] {
@@ -84,13 +91,10 @@ proc eco1_pin {inst name} {
     return $pin
 }
 
-# Return the net that carries a register's true output, made from QN by an inverter
-set inverters 0
-proc eco1_true_output {inst} {
-    set inverted [[eco1_pin $inst QN] getNet]
-    foreach pin [$inverted getITerms] {
-        set master [[$pin getInst] getMaster]
-        if {[$pin isInputSignal] && [regexp {^INV} [$master getName]]} {
+# Return the net that an inverter drives from a net, or nothing
+proc eco1_inverted {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [regexp {^INV} [[[$pin getInst] getMaster] getName]]} {
             foreach output [[$pin getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     return [$output getNet]
@@ -98,33 +102,63 @@ proc eco1_true_output {inst} {
             }
         }
     }
+    return {}
+}
+
+# Return the input net of the inverter that drives a net, or nothing
+proc eco1_inverter_input {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [regexp {^INV} [[[$pin getInst] getMaster] getName]]} {
+            foreach input [[$pin getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [$input getNet]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Add an inverter beside an instance and return its output net
+set inverters 0
+proc eco1_add_inverter {net inst} {
     set block [ord::get_db_block]
     set name eco1_inv_$::inverters
     incr ::inverters
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$inverter findITerm A] connect $inverted
-    [$inverter findITerm Y] connect $net
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $output
     $inverter setLocation {*}[$inst getLocation]
     $inverter setPlacementStatus PLACED
-    return $net
+    return $output
 }
 
 # Put a hold cell ahead of each register: D = enable ? old D : own output
-set master [[ord::get_db] findMaster $hold_cell]
-if {$master eq "NULL"} {
-    utl::error FLW 753 "No cell $hold_cell."
+# AO22 takes the old D net and the register's true output where an inverter already makes it from
+# QN. Otherwise AOI22 takes QN and the input of the inverter that drives the old D net, and only
+# where neither inverter exists does a new one make the true output.
+set cells [dict create]
+foreach kind {positive inverting} cell_name [list $hold_cell [string map {AO22 AOI22} $hold_cell]] {
+    dict set cells $kind [[ord::get_db] findMaster $cell_name]
+    if {[dict get $cells $kind] eq "NULL"} {
+        utl::error FLW 753 "No cell $cell_name."
+    }
 }
 set enables [dict create]
 set added {}
+set kinds [dict create positive 0 inverting 0]
 set index 0
 foreach entry $eco1_plan {
     lassign $entry register_name enable_name active
     set register [eco1_inst $register_name]
     if {![dict exists $enables $enable_name]} {
         set enable [eco1_inst $enable_name]
-        set high [eco1_true_output $enable]
         set low [[eco1_pin $enable QN] getNet]
+        set high [eco1_inverted $low]
+        if {$high eq ""} {
+            set high [eco1_add_inverter $low $enable]
+        }
         if {$active eq "low"} {
             lassign [list $low $high] high low
         }
@@ -133,32 +167,39 @@ foreach entry $eco1_plan {
     lassign [dict get $enables $enable_name] take hold
     set data_pin [eco1_pin $register D]
     set data [$data_pin getNet]
-    set own [eco1_true_output $register]
+    set own_low [[eco1_pin $register QN] getNet]
+    set own [eco1_inverted $own_low]
+    set data_low [eco1_inverter_input $data]
+    if {$own ne ""} {
+        set kind positive
+        set inputs [list $take $data $hold $own]
+    } elseif {$data_low ne ""} {
+        set kind inverting
+        set inputs [list $take $data_low $hold $own_low]
+    } else {
+        set kind positive
+        set inputs [list $take $data $hold [eco1_add_inverter $own_low $register]]
+    }
     set name eco1_hold_$index
-    set cell [odb::dbInst_create $block $master $name]
+    set cell [odb::dbInst_create $block [dict get $cells $kind] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $data_pin disconnect
-    [$cell findITerm A1] connect $take
-    [$cell findITerm A2] connect $data
-    [$cell findITerm B1] connect $hold
-    [$cell findITerm B2] connect $own
+    foreach pin {A1 A2 B1 B2} input $inputs {
+        [$cell findITerm $pin] connect $input
+    }
     [$cell findITerm Y] connect $net
     $data_pin connect $net
     $cell setLocation {*}[$register getLocation]
     $cell setPlacementStatus PLACED
     lappend added $name
+    dict incr kinds $kind
     incr index
 }
 global_connect
-puts "eco1: [llength $added] hold cells ($hold_cell) and $inverters inverters added,\
-      enables from [join [dict keys $enables] {, }]"
+puts "eco1: [llength $added] hold cells ([dict get $kinds positive] $hold_cell,\
+      [dict get $kinds inverting] inverting) and $inverters inverters added, enables from [join [dict keys $enables] {, }]"
 
 # Repair the new nets and any path they break
-# The untouched nets keep release 1.0's extracted parasitics, and changed nets are estimated from
-# their global routes.
-global_route -start_incremental
-estimate_parasitics -global_routing
-eco_read_spef $before_spef
 puts "eco1: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
 puts "eco1: repairing setup, margin $setup_margin ps"
@@ -331,7 +372,7 @@ puts $channel ""
 puts $channel "start $::env(ECO1_START)"
 puts $channel "plan $::env(ECO1_PLAN): [llength $eco1_plan] registers, enables [join [dict keys $enables] {, }]"
 puts $channel "hold cell $hold_cell; margins setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
-puts $channel "cells: $new_cells new ([llength $added] hold cells, $inverters inverters, the rest repair buffers), $resized_cells resized, $moved_cells moved"
+puts $channel "cells: $new_cells new ([llength $added] hold cells, [dict get $kinds inverting] of them inverting, $inverters inverters, the rest repair buffers), $resized_cells resized, $moved_cells moved"
 puts $channel "fillers: [llength $fillers] removed, $fillers_kept put back, $fillers_new new"
 puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
 puts $channel "route sessions: $attempt, router violations: $route_violations"

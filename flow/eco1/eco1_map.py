@@ -64,7 +64,15 @@ def read_netlist(path):
         assigns[left.strip()] = right.strip()
     cells = {}
     for master, name, pins in re.findall(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", body, re.S):
-        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{index}]"] = bit
+            else:
+                connections[pin] = net
         cells[name.lstrip("\\").strip()] = (master, connections)
     if not cells:
         fail(f"no cells in {path}")
@@ -101,6 +109,38 @@ class Netlist:
                     self.drivers[self.normal(net)] = (name, master, pin)
         self.values = {}
         self.cone_leaves = {}
+
+    # Macro and register pins that a register drives through inverters and buffers
+    def sinks(self, register):
+        loads = {}
+        for name, (master, connections) in self.cells.items():
+            for pin, net in connections.items():
+                if pin not in OUTPUT_PINS:
+                    loads.setdefault(self.normal(net), []).append((name, master, pin))
+        self.sinks = lambda register, loads=loads: self.sinks_from(register, loads)
+        return self.sinks_from(register, loads)
+
+    def sinks_from(self, register, loads):
+        name = self.registers[register]
+        queue = [self.normal(self.cells[name][1]["QN"])]
+        seen = set()
+        found = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, master, pin in loads.get(net, []):
+                if master.startswith(("INV", "BUF")):
+                    queue.append(self.normal(self.cells[cell][1]["Y"]))
+                elif is_register(master) or master not in self.functions:
+                    found.add((self.stems.get(cell, cell), pin))
+        return frozenset(found)
+
+    def rename(self, register, new_stem):
+        name = self.registers.pop(register)
+        self.stems[name] = new_stem
+        self.registers[new_stem] = name
 
     @staticmethod
     def normal(net):
@@ -195,6 +235,19 @@ def main():
     after = Netlist(arguments.after, functions, leaves)
     print(f"eco1_map: {len(before.cells)} and {len(after.cells)} cells, "
           f"{len(before.registers)} and {len(after.registers)} registers")
+    # Pair registers that synthesis merged under another name by what their outputs drive
+    added = sorted(set(after.registers) - set(before.registers))
+    removed = sorted(set(before.registers) - set(after.registers))
+    if added or removed:
+        before_sinks = {before.sinks(register): register for register in removed}
+        after_sinks = {after.sinks(register): register for register in added}
+        if len(before_sinks) != len(removed) or len(after_sinks) != len(added):
+            fail("renamed registers do not drive distinct loads")
+        for sinks, register in after_sinks.items():
+            if sinks in before_sinks:
+                after.rename(register, before_sinks[sinks])
+        print(f"eco1_map: {len(added) - len(set(after.registers) - set(before.registers))} registers that synthesis "
+              f"merged under another name paired by their loads")
     added = sorted(set(after.registers) - set(before.registers))
     removed = sorted(set(before.registers) - set(after.registers))
     if added or removed:
