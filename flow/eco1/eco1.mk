@@ -43,3 +43,37 @@ eco1: final eco1-synth
 
 eco1-final: eco1
 	$(call flow_stage,eco1-final,eco1,$(ECO1_FINAL_INPUTS),$(ECO1_FINAL_COMMAND))
+
+# Hand-off views of the patched block, built by the same generators as release 1.0.1's
+ECO1_VIEWS_OUT = $(FLOW_ROOT)/build/handoff_eco1
+
+.PHONY: eco1-views eco1-views-update eco1-check-views eco1-signoff
+
+eco1-views: eco1-final
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_OUT=$(ECO1_VIEWS_OUT)
+
+eco1-views-update:
+	$(MAKE) --no-print-directory views-update VIEWS_OUT=$(ECO1_VIEWS_OUT) VIEWS_COMMITTED=$(FLOW_ROOT)/handoff/eco1
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views VIEWS_OUT=$(ECO1_VIEWS_OUT)
+
+# ECO 1 from release 1.0's routed block, its sign-off and the own checks
+eco1-signoff: eco1-final eco1-rtl
+	SIGNOFF_LEVEL=eco1 THREADS=$(THREADS) scripts/signoff_all.sh
+
+# Function of the patched RTL: the locked testbench, coverage and mutants, and the new behaviour
+.PHONY: eco1-function eco1-hold eco1-map-selftest
+
+eco1-function: eco1-rtl
+	signoff run signoff/borax_tse_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function -j $(THREADS)
+
+# The load path holds on the patched RTL, follows every beat on release 1.0's, and a corrupted
+# expected word is caught
+eco1-hold: eco1-rtl
+	tests/eco1/run_load_hold.sh --work build/eco1_hold/eco1
+	tests/eco1/run_load_hold.sh --rtl rtl --expect-fail --work build/eco1_hold/release_1_0
+	tests/eco1/run_load_hold.sh --selftest --work build/eco1_hold/selftest
+
+eco1-map-selftest:
+	tests/eco1/map_selftest.sh build/eco1_map_selftest

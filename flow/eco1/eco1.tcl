@@ -65,11 +65,7 @@ foreach net [$block getNets] {
 }
 
 # Start the incremental global route ahead of the edits
-# The untouched nets keep release 1.0's extracted parasitics, and new and changed nets are
-# estimated from their global routes.
 global_route -start_incremental
-estimate_parasitics -global_routing
-eco_read_spef $before_spef
 
 # Find the plan's registers by their names without escapes
 set by_name [dict create]
@@ -200,6 +196,10 @@ puts "eco1: [llength $added] hold cells ([dict get $kinds positive] $hold_cell,\
       [dict get $kinds inverting] inverting) and $inverters inverters added, enables from [join [dict keys $enables] {, }]"
 
 # Repair the new nets and any path they break
+# The edits were made on the database, outside the estimator's watch, so the parasitics are
+# estimated again from placement, and the untouched nets take release 1.0's extraction back.
+estimate_parasitics -placement
+eco_read_spef $before_spef
 puts "eco1: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
 puts "eco1: repairing setup, margin $setup_margin ps"
