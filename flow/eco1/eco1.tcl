@@ -200,6 +200,13 @@ puts "eco1: [llength $added] hold cells ([dict get $kinds positive] $hold_cell,\
 # estimated again from placement, and the untouched nets take release 1.0's extraction back.
 estimate_parasitics -placement
 eco_read_spef $before_spef
+
+# Keep the start cells as they are, so that repair only adds cells and sizes new ones
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 puts "eco1: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
 puts "eco1: repairing setup, margin $setup_margin ps"
@@ -207,6 +214,11 @@ repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
 puts "eco1: repairing hold, margin $hold_margin ps"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 set repaired [eco_timing_figures repaired]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 
 # Legalize the new and changed cells around the locked start cells
 set locked {}
