@@ -315,11 +315,14 @@ here are the self-test cases of ``scripts/check_layout.py``.
        buffers they take 4.9 mW, of which about 1.9 mW comes from the
        toggling.
      - minor
-     - Not made. It is an RTL change after the freeze, which would need the
-       bench, the mutants and a full route again, and the drop it serves
-       passes with room (1.54% VDD and 1.84% VSS against 3% in run 13). Left
-       for a release after 1.0.
-     - open
+     - Not made in release 1.0, since it is an RTL change after the freeze.
+       Made in release 1.1 as a functional ECO on release 1.0's routed
+       block (``eco/load_hold.patch``, specification, Load path hold): the
+       column stages and every wrapper's write data register take their
+       input only on a load beat, with the enable taken from
+       ``load_valid`` or the column's ``out_valid``. The derived saving is
+       1.539 mW at SS in the workload.
+     - run 17 (``make eco1-hold``, ``borax_tse_eco1`` sign-off)
    * - R09-7
      - The feed points were typed into the sign-off configuration. A new grid
        leaves them on no strap, and the static drop is then measured from

@@ -1117,6 +1117,102 @@ floorplan script derives the outline from the columns it places, and below
 eight a column holds one engine (46.8 + 84.0 + 84.0 um of macros), since each
 subtree table is two macros.
 
+Load path hold (release 1.1)
+============================
+
+Release 1.1 is release 1.0's routed block with one logic change, made as a
+functional ECO. The RTL of release 1.0 stays in ``rtl/``, and the change is
+the patch ``eco/load_hold.patch``, which the flow applies to a copy. In release
+1.0 the load path follows every accepted beat, although the tables are written
+only between documents. ``load_data`` samples ``s_axis_tdata`` on every beat
+that may be taken, and the column load stages and the wrappers' write data
+registers copy it on every edge. After the patch, every register beyond
+``load_data``, ``load_table`` and ``load_row`` moves only on a load beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Registers
+     - RTL bits
+     - Netlist registers
+     - Takes its input when
+   * - ``u_ingress.load_data``, ``load_table``, ``load_row``
+     - 270
+     - 269
+     - any beat may be taken (``s_axis_tready``), as in release 1.0
+   * - ``gen_column[c].u_load_stage.out_data``, ``out_table``, ``out_row``
+     - 1,080
+     - 269
+     - ``in_valid`` (``u_ingress.load_valid``) is high
+   * - ``u_laneN.u_coarse.wdata_q``, ``u_laneN.u_fine.wdata_q``
+     - 1,024
+     - 512
+     - ``wdata_en`` (``u_ingress.load_valid``) is high
+   * - ``gen_engine[e].u_engine.u_top.wdata_q``, ``u_subtree.wdata_q``
+     - 3,072
+     - 2,048
+     - ``wdata_en`` (the column's ``out_valid``) is high
+
+Synthesis merges registers that take the same input on the same clock: the
+four column stages into one, and in each lane and engine the two wrappers'
+common bits. The netlist column therefore counts the registers that hold,
+2,829 in all. Each enable comes straight from a register (``load_valid`` or
+the column's ``out_valid``), so the ingress input path keeps its budget and
+the enables add no logic ahead of the registers beyond one selection.
+
+No output changes. A wrapper's write data reach the macro only on an edge on
+which its registered write enable is high, and that enable is set by the same
+load beat (``load_valid`` for a lane, the column's ``out_valid`` for an
+engine) that now loads the write data register. The column stage's
+``out_table`` and ``out_row`` are read only while its ``out_valid`` is high,
+which is the edge after they were loaded. Between loads the held registers
+keep the last load, where release 1.0 held the last document beat. Their
+values then reach only a macro's ``wd_in`` while ``we_in`` is low, and the
+address selection of an engine's top table, which takes ``load_row`` only on
+a hit.
+
+The engines' wrappers take the enable too, although their input already
+holds. Each engine's wrappers run behind its clock gate, which opens for the
+engine's own loads and walks, so without the enable the first walk after a
+batch of loads to other engines would copy the column word on an edge with no
+load beat.
+
+Power saving
+------------
+
+The saving is derived from release 1.0's sign-off power run (run 15, ``func``
+at SS, the ``workload`` activity) by quieting the registers that now hold:
+their D and QN pins and every inverter and buffer behind QN, with every other
+pin keeping its simulated activity. Their 2,829 registers toggle on 6.2% of
+the cycles in the workload. ``scripts/eco1_saving.tcl`` gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Figure
+     - mW
+   * - Power of release 1.0 in the workload, Liberty part
+     - 112.093
+   * - The same with the held registers and their output inverters and
+       buffers quiet (24,344 pins)
+     - 110.541
+   * - Gross saving
+     - 1.553
+   * - Bound on the hold cells' own cost: the largest input energy of
+       ``AO22x1_ASAP7_75t_R`` and its input capacitance at 0.63 V on every
+       toggle of an old D net that still toggles, and the largest leakage
+     - 0.013
+   * - Derived saving
+     - 1.539
+
+The stated macro figure (39 mW) is the same in both releases, so release 1.1
+must give at most 151.093 - 1.539 = 149.554 mW at SS in the workload. The
+figure is a goal of its sign-off. The gates behind the quieted pins (the
+engines' hit decoders and address selections) keep their activity in this
+derivation, so the saving that sign-off measures is expected to be larger.
+
 Verification
 ============
 

@@ -39,14 +39,17 @@ set before [total_power]
 puts [format "eco1_saving: power before %.3f mW" [expr {1e3 * $before}]]
 
 # Collect the held registers
+set cells_by_name [dict create]
+foreach inst [get_cells *] {
+    dict set cells_by_name [string map {\\ {}} [get_full_name $inst]] $inst
+}
 source $plan_file
 set held [dict create]
 foreach entry $eco1_plan {
     dict set held [lindex $entry 0] patch
 }
-foreach inst [get_cells -quiet *wdata_q*] {
-    set name [string map {\\ {}} [get_full_name $inst]]
-    if {![dict exists $held $name]} {
+dict for {name inst} $cells_by_name {
+    if {[string match *wdata_q* $name] && ![dict exists $held $name]} {
         dict set held $name follows
     }
 }
@@ -54,45 +57,69 @@ set patched [llength [lsearch -all [dict values $held] patch]]
 set following [expr {[dict size $held] - $patched}]
 puts "eco1_saving: $patched registers take a hold enable, $following follow held registers"
 
-# Quiet their D and QN pins and every inverter and buffer behind QN
-set quiet 0
-set clock_frequency [lindex $::so::activity(clk) 0]
-set toggles 0.0
+# Collect their D and QN pins and every inverter and buffer behind QN
+# Activities are read before any is set, since each read after a change propagates them again.
+set quiet_pins [dict create]
+set outputs {}
 set queue {}
 foreach name [dict keys $held] {
-    set inst [get_cells [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq ""} {
+    if {![dict exists $cells_by_name $name]} {
         puts "eco1_saving: FAIL: no register $name"
         exit 1
     }
+    set inst [dict get $cells_by_name $name]
     set output [get_pins -of_objects $inst -filter "lib_pin_name == QN"]
-    set toggles [expr {$toggles + [lindex [get_property $output activity] 0]}]
+    lappend outputs $output
     foreach pin [list [get_pins -of_objects $inst -filter "lib_pin_name == D"] $output] {
-        sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
-        incr quiet
+        dict set quiet_pins [get_full_name $pin] $pin
     }
     lappend queue $output
 }
-set rate [expr {$toggles / $clock_frequency / [dict size $held]}]
 while {[llength $queue]} {
     set driver [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-        sta::set_power_pin_activity $load 0 [lindex [get_property $load activity] 1]
-        incr quiet
+        dict set quiet_pins [get_full_name $load] $load
         set cell [get_cells -of_objects $load]
         if {[regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
             set output [get_pins -of_objects $cell -filter "direction == output"]
-            sta::set_power_pin_activity $output 0 [lindex [get_property $output activity] 1]
-            incr quiet
-            lappend queue $output
+            if {![dict exists $quiet_pins [get_full_name $output]]} {
+                dict set quiet_pins [get_full_name $output] $output
+                lappend queue $output
+            }
         }
     }
 }
+
+# Read the activities, then quiet the pins
+# The clock's activity counts both edges
+set clock_frequency [expr {[lindex $::so::activity(clk) 0] / 2.0}]
+set toggles 0.0
+foreach output $outputs {
+    set toggles [expr {$toggles + [lindex [get_property $output activity] 0]}]
+}
+set rate [expr {$toggles / $clock_frequency / [dict size $held]}]
+set input_toggles 0.0
+foreach entry $eco1_plan {
+    set register [dict get $cells_by_name [lindex $entry 0]]
+    set data [get_nets -of_objects [get_pins -of_objects $register -filter "lib_pin_name == D"]]
+    set driver [get_pins -of_objects $data -filter "direction == output"]
+    if {![dict exists $quiet_pins [get_full_name $driver]]} {
+        set input_toggles [expr {$input_toggles + [lindex [get_property $driver activity] 0]}]
+    }
+}
+set duties [dict create]
+dict for {name pin} $quiet_pins {
+    dict set duties $name [lindex [get_property $pin activity] 1]
+}
+dict for {name pin} $quiet_pins {
+    sta::set_power_pin_activity $pin 0 [dict get $duties $name]
+}
+set quiet [dict size $quiet_pins]
 set after [total_power]
 set gross [expr {1e3 * ($before - $after)}]
 puts [format "eco1_saving: %d pins quiet, power %.3f mW, gross saving %.3f mW" $quiet [expr {1e3 * $after}] $gross]
-puts [format "eco1_saving: held registers toggle %.4f times a cycle each before the ECO" $rate]
+puts [format "eco1_saving: held registers toggle on %.4f of the cycles each before the ECO" $rate]
 
 # Bound the hold cells' own cost
 # Each hold cell's data input follows the register's old D net, so every toggle of that net is
@@ -101,13 +128,6 @@ puts [format "eco1_saving: held registers toggle %.4f times a cycle each before 
 # its largest leakage (1,736 pW). Its other inputs move only on load beats.
 set energy_fj [expr {0.084 + 0.381 * 0.63 * 0.63 / 2.0}]
 set leakage_pw 1736.0
-set input_toggles 0.0
-foreach entry $eco1_plan {
-    set register [get_cells [string map {[ \\[ ] \\]} [lindex $entry 0]]]
-    set data [get_nets -of_objects [get_pins -of_objects $register -filter "lib_pin_name == D"]]
-    set driver [get_pins -of_objects $data -filter "direction == output"]
-    set input_toggles [expr {$input_toggles + [lindex [get_property $driver activity] 0]}]
-}
 puts [format "eco1_saving: hold cells' old D nets toggle %.3g times a second in all" $input_toggles]
 set cost [expr {1e3 * ($input_toggles * $energy_fj * 1e-15 + [llength $eco1_plan] * $leakage_pw * 1e-12)}]
 set saving [expr {$gross - $cost}]

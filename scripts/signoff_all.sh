@@ -3,23 +3,51 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-results=build/flow/results/asap7/borax_tse/base
-reports=build/flow/reports/asap7/borax_tse/base
 threads=${THREADS:-8}
-mkdir -p build/own
+reports=build/flow/reports/asap7/borax_tse/base
+
+# Release 1.0, or ECO 1 on its routed block with the patched RTL
+# The ECO adds no flop and keeps the floorplan, so the scan chains and the starting utilization
+# are read from release 1.0's reports and floorplan.
+level=${SIGNOFF_LEVEL:-base}
+case $level in
+    base)
+        results=build/flow/results/asap7/borax_tse/base
+        config=signoff/borax_tse.toml
+        signoff_folder=build/signoff/borax_tse
+        views=(views check-views)
+        views_out=build/handoff
+        design=design.json
+        own=build/own
+        ;;
+    eco1)
+        results=build/flow/results/asap7/borax_tse/eco1
+        config=signoff/borax_tse_eco1.toml
+        signoff_folder=build/signoff/borax_tse_eco1
+        views=(eco1-views eco1-check-views)
+        views_out=build/handoff_eco1
+        design=eco/design_eco1.json
+        own=build/own_eco1
+        ;;
+    *)
+        echo "signoff_all: unknown level $level"
+        exit 2
+        ;;
+esac
+mkdir -p "$own"
 
 # Run one check, keep its log and its verdict
 check() {
     local name=$1
     shift
-    rm -f "build/own/$name.status"
+    rm -f "$own/$name.status"
     echo "signoff_all: $name started"
-    if "$@" > "build/own/$name.log" 2>&1; then
-        echo passed > "build/own/$name.status"
+    if "$@" > "$own/$name.log" 2>&1; then
+        echo passed > "$own/$name.status"
     else
-        echo FAILED > "build/own/$name.status"
+        echo FAILED > "$own/$name.status"
     fi
-    echo "signoff_all: $name $(cat "build/own/$name.status")"
+    echo "signoff_all: $name $(cat "$own/$name.status")"
 }
 
 layout() {
@@ -29,14 +57,14 @@ layout() {
 # The own checks of what sign-off does not measure run beside the hand-off views and then the
 # sign-off command, which compares the committed views with the ones just built.
 views_group() {
-    check views make --no-print-directory views
-    check check-views make --no-print-directory check-views
-    check check-abstract make --no-print-directory check-abstract
+    check views make --no-print-directory "${views[0]}"
+    check check-views make --no-print-directory "${views[1]}"
+    check check-abstract make --no-print-directory check-abstract VIEWS_OUT="$PWD/$views_out"
 }
 
 own_group() {
     check slvt layout slvt --odb $results/6_final.odb
-    check utilization-start layout utilization --start --odb $results/2_floorplan.odb
+    check utilization-start layout utilization --start --odb build/flow/results/asap7/borax_tse/base/2_floorplan.odb
     check utilization layout utilization --odb $results/6_final.odb
     check keepout layout keepout --odb $results/6_final.odb --gds $results/6_final.gds
     check feedpoints layout feedpoints --odb $results/6_final.odb
@@ -44,18 +72,24 @@ own_group() {
     check tracks layout tracks --odb $results/6_final.odb
     check chains layout chains --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt
     check scan-shift python3 scripts/scan_shift_sim.py --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt --work build/scan_sim
-    check xprop scripts/xprop_sim.sh
+    check xprop scripts/xprop_sim.sh --design "$design" --work "build/xprop_$level"
+    if [ "$level" = eco1 ]; then
+        check load-hold tests/eco1/run_load_hold.sh
+    fi
 }
 
 names=(views check-views check-abstract signoff feed-currents slvt utilization-start utilization keepout feedpoints stack tracks chains scan-shift xprop)
+if [ "$level" = eco1 ]; then
+    names+=(load-hold)
+fi
 for name in "${names[@]}"; do
-    rm -f "build/own/$name.status"
+    rm -f "$own/$name.status"
 done
 
 own_group &
 views_group
-check signoff signoff run signoff/borax_tse.toml -j "$threads" ${SIGNOFF_ARGS:-}
-check feed-currents python3 scripts/feed_currents.py
+check signoff signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}
+check feed-currents python3 scripts/feed_currents.py --ir "$signoff_folder/ir" --config "$config"
 wait
 
 # A check without a verdict did not run to its end, and counts as failed
@@ -64,8 +98,8 @@ failed=0
 missed=()
 for name in "${names[@]}"; do
     echo "signoff_all: ---- $name"
-    tail -n 12 "build/own/$name.log" 2>/dev/null || echo "signoff_all: no log for $name"
-    if [ "$(cat "build/own/$name.status" 2>/dev/null)" = passed ]; then
+    tail -n 12 "$own/$name.log" 2>/dev/null || echo "signoff_all: no log for $name"
+    if [ "$(cat "$own/$name.status" 2>/dev/null)" = passed ]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))

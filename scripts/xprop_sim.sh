@@ -5,14 +5,16 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/xprop
+design=design.json
 patch_file=
 expect_fail=0
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --patch) patch_file=$2; shift 2 ;;
     --selftest) patch_file=$root/tests/cases/xprop_no_reset.patch; expect_fail=1; shift ;;
-    *) echo "usage: $0 [--work DIR] [--patch FILE] [--selftest]"; exit 2 ;;
+    *) echo "usage: $0 [--work DIR] [--design FILE] [--patch FILE] [--selftest]"; exit 2 ;;
   esac
 done
 
@@ -25,9 +27,9 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 mkdir -p "$work"
 
 # List the design's files
-files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read design.json"
-[ -n "$files" ] || fail "design.json lists no files"
+files=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read $design"
+[ -n "$files" ] || fail "$design lists no files"
 
 # Copy the RTL to a scratch folder and apply a deliberate bug when asked
 sources=()

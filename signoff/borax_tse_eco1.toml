@@ -82,20 +82,20 @@ scheme = "qualified"
 from = ["u_config_ring.cfg_hold", "u_config_ring.status_hold"]
 reason = "held from before the request rises until the acknowledge falls, and copied on the edge the synchronized request is first seen high"
 
-# power in the workload at SS below release 1.0's 151.093 mW (run 15) by the saving that the
+# power in the workload at SS below release 1.0's 151.093 mW (run 15) by the 1.539 mW that the
 # specification derives for the held registers
 [[goal]]
 figure = "power_mw"
-max = 0.0
+max = 149.554
 
 # frozen check figures within the bounds that the ECO 1 record derives
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 54000
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 23000
 
 [[goal]]
 figure = "cells_moved"
@@ -103,7 +103,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 12000
 
 # ECO 1 hand-off views committed under handoff/eco1 by make eco1-views-update, compared with the
 # ones that make eco1-views rebuilds into build/handoff_eco1 from the patched block

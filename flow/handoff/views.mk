@@ -90,8 +90,9 @@ views: $(if $(filter $(FLOW_RESULTS),$(VIEWS_RESULTS)),final)
 
 # Copy the small views into the committed folder, where sign-off compares them with a rebuild
 views-update:
-	rm -rf $(VIEWS_COMMITTED)
 	mkdir -p $(VIEWS_COMMITTED)
+	rm -f $(VIEWS_COMMITTED)/borax_tse.lef $(VIEWS_COMMITTED)/borax_tse_*.lib $(VIEWS_COMMITTED)/borax_tse_*.sdc \
+	    $(VIEWS_COMMITTED)/track_use.txt
 	cp $(VIEWS_SMALL) $(VIEWS_COMMITTED)/
 
 # Own checks of the views, and of those checks against their bad inputs
