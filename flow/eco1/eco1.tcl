@@ -101,20 +101,6 @@ proc eco1_inverted {net} {
     return {}
 }
 
-# Return the input net of the inverter that drives a net, or nothing
-proc eco1_inverter_input {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal] && [regexp {^INV} [[[$pin getInst] getMaster] getName]]} {
-            foreach input [[$pin getInst] getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    return [$input getNet]
-                }
-            }
-        }
-    }
-    return {}
-}
-
 # Add an inverter beside an instance and return its output net
 set inverters 0
 proc eco1_add_inverter {net inst} {
@@ -130,31 +116,51 @@ proc eco1_add_inverter {net inst} {
     return $output
 }
 
-# Put a hold cell ahead of each register: D = enable ? old D : own output
-# AO22 takes the old D net and the register's true output where an inverter already makes it from
-# QN. Otherwise AOI22 takes QN and the input of the inverter that drives the old D net, and only
-# where neither inverter exists does a new one make the true output.
-set cells [dict create]
-foreach kind {positive inverting} cell_name [list $hold_cell [string map {AO22 AOI22} $hold_cell]] {
-    dict set cells $kind [[ord::get_db] findMaster $cell_name]
-    if {[dict get $cells $kind] eq "NULL"} {
-        utl::error FLW 753 "No cell $cell_name."
+# Return the placed start cells that overlap a box
+proc eco1_start_neighbours {box cells_before} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set other [$inst getBBox]
+        if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]
+            && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+            lappend found $inst
+        }
     }
+    return $found
+}
+
+# Put a hold cell ahead of each register: D = enable ? old D : own output
+# AO22 takes the enable, the old D net, the inverted enable and the register's true output, the
+# output of the inverter that release 1.0 already has on its QN or else of a new one beside it.
+# Each enable gets drivers of its own, an inverter and a buffer on the enable register's QN, so
+# that the enable trees that repair builds hang on new cells only.
+set master [[ord::get_db] findMaster $hold_cell]
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$master eq "NULL" || $buffer eq "NULL"} {
+    utl::error FLW 753 "No cell $hold_cell or BUFx2_ASAP7_75t_R."
 }
 set enables [dict create]
+set drivers 0
 set added {}
-set kinds [dict create positive 0 inverting 0]
 set index 0
 foreach entry $eco1_plan {
     lassign $entry register_name enable_name active
     set register [eco1_inst $register_name]
     if {![dict exists $enables $enable_name]} {
         set enable [eco1_inst $enable_name]
-        set low [[eco1_pin $enable QN] getNet]
-        set high [eco1_inverted $low]
-        if {$high eq ""} {
-            set high [eco1_add_inverter $low $enable]
-        }
+        set enable_low [[eco1_pin $enable QN] getNet]
+        set high [eco1_add_inverter $enable_low $enable]
+        set driver [odb::dbInst_create $block $buffer eco1_enable_$drivers]
+        set low [odb::dbNet_create $block eco1_enable_${drivers}_net]
+        [$driver findITerm A] connect $enable_low
+        [$driver findITerm Y] connect $low
+        $driver setLocation {*}[$enable getLocation]
+        $driver setPlacementStatus PLACED
+        incr drivers
         if {$active eq "low"} {
             lassign [list $low $high] high low
         }
@@ -165,22 +171,14 @@ foreach entry $eco1_plan {
     set data [$data_pin getNet]
     set own_low [[eco1_pin $register QN] getNet]
     set own [eco1_inverted $own_low]
-    set data_low [eco1_inverter_input $data]
-    if {$own ne ""} {
-        set kind positive
-        set inputs [list $take $data $hold $own]
-    } elseif {$data_low ne ""} {
-        set kind inverting
-        set inputs [list $take $data_low $hold $own_low]
-    } else {
-        set kind positive
-        set inputs [list $take $data $hold [eco1_add_inverter $own_low $register]]
+    if {$own eq ""} {
+        set own [eco1_add_inverter $own_low $register]
     }
     set name eco1_hold_$index
-    set cell [odb::dbInst_create $block [dict get $cells $kind] $name]
+    set cell [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $data_pin disconnect
-    foreach pin {A1 A2 B1 B2} input $inputs {
+    foreach pin {A1 A2 B1 B2} input [list $take $data $hold $own] {
         [$cell findITerm $pin] connect $input
     }
     [$cell findITerm Y] connect $net
@@ -188,12 +186,11 @@ foreach entry $eco1_plan {
     $cell setLocation {*}[$register getLocation]
     $cell setPlacementStatus PLACED
     lappend added $name
-    dict incr kinds $kind
     incr index
 }
 global_connect
-puts "eco1: [llength $added] hold cells ([dict get $kinds positive] $hold_cell,\
-      [dict get $kinds inverting] inverting) and $inverters inverters added, enables from [join [dict keys $enables] {, }]"
+puts "eco1: [llength $added] hold cells ($hold_cell), $inverters inverters and $drivers enable buffers added,\
+      enables from [join [dict keys $enables] {, }]"
 
 # Repair the new nets and any path they break
 # The edits were made on the database, outside the estimator's watch, so the parasitics are
@@ -201,34 +198,51 @@ puts "eco1: [llength $added] hold cells ([dict get $kinds positive] $hold_cell,\
 estimate_parasitics -placement
 eco_read_spef $before_spef
 
-# Keep the start cells as they are, so that repair only adds cells and sizes new ones
-foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 puts "eco1: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
 puts "eco1: repairing setup, margin $setup_margin ps"
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
 puts "eco1: repairing hold, margin $hold_margin ps"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-set repaired [eco_timing_figures repaired]
+
+# Keep a resized start cell only where its new size fits at its place
+# Legalization moves no start cell, so a start cell that repair made wider than the room beside
+# it takes its old size back, and the timing after that is what the ECO judges.
+set reverted 0
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        continue
+    }
+    set old_master [lindex [dict get $cells_before $name] 0]
+    if {[[$inst getMaster] getName] eq $old_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set fits 1
+    foreach other [eco1_start_neighbours $box $cells_before] {
+        if {$other ne $inst} {
+            set fits 0
+            break
+        }
+    }
+    if {!$fits} {
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+        incr reverted
     }
 }
+puts "eco1: $reverted resized start cells took their old size back"
+set repaired [eco_timing_figures repaired]
 
-# Legalize the new and changed cells around the locked start cells
+# Legalize the new cells around the locked start cells
 set locked {}
 set free 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]} {
         lassign [dict get $cells_before $name] old_master location orient
-        if {[[$inst getMaster] getName] eq $old_master && [$inst getLocation] eq $location
-            && [$inst getOrient] eq $orient && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient
+            && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
             continue
@@ -384,7 +398,7 @@ puts $channel ""
 puts $channel "start $::env(ECO1_START)"
 puts $channel "plan $::env(ECO1_PLAN): [llength $eco1_plan] registers, enables [join [dict keys $enables] {, }]"
 puts $channel "hold cell $hold_cell; margins setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
-puts $channel "cells: $new_cells new ([llength $added] hold cells, [dict get $kinds inverting] of them inverting, $inverters inverters, the rest repair buffers), $resized_cells resized, $moved_cells moved"
+puts $channel "cells: $new_cells new ([llength $added] hold cells, $inverters inverters, $drivers enable buffers, the rest repair buffers), $resized_cells resized ($reverted more took their old size back), $moved_cells moved"
 puts $channel "fillers: [llength $fillers] removed, $fillers_kept put back, $fillers_new new"
 puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
 puts $channel "route sessions: $attempt, router violations: $route_violations"
