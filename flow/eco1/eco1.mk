@@ -15,7 +15,7 @@ ECO1_SYNTH_INPUTS = eco/design_eco1.json flow/config.mk flow/eco1/config.mk flow
 ECO1_SYNTH_COMMAND = $(ECO1_ORFS) do-yosys-canonicalize do-yosys
 # Settings given on the command line change the result without touching a file, so they are
 # written to a file that the stage hashes.
-ECO1_VARIABLES = ECO1_CELL ECO1_HOLD_MARGIN ECO1_SETUP_MARGIN ECO1_SLEW_MARGIN ECO1_MAX_DISPLACEMENT
+ECO1_VARIABLES = ECO1_CELL ECO1_HOLD_MARGIN ECO1_SETUP_MARGIN ECO1_SLEW_MARGIN ECO1_MAX_DISPLACEMENT ECO1_LAYER_ADJUSTMENT
 ECO1_INPUTS = flow/config.mk flow/eco1/config.mk flow/eco1/eco1.tcl flow/eco1/eco1_map.py flow/eco1/eco1_route.tcl \
 	flow/eco/eco_common.tcl flow/eco/eco_extract.tcl build/flow/stamps/eco1_settings.txt
 ECO1_COMMAND = $(FLOW_PYTHON) flow/eco1/eco1_map.py --before $(FLOW_RESULTS)/1_2_yosys.v --after $(ECO1_RESULTS)/1_2_yosys.v \

@@ -14,9 +14,10 @@ set setup_margin [eco_setting ECO1_SETUP_MARGIN 2]
 set hold_margin [eco_setting ECO1_HOLD_MARGIN 2]
 set slew_margin [eco_setting ECO1_SLEW_MARGIN 10]
 set max_displacement [eco_setting ECO1_MAX_DISPLACEMENT 20]
+set layer_adjustment [eco_setting ECO1_LAYER_ADJUSTMENT 0.0]
 set threads [eco_setting NUM_CORES 1]
 puts "eco1: cell $hold_cell; margins setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %;\
-      displacement $max_displacement um"
+      displacement $max_displacement um; global route layer adjustment $layer_adjustment"
 
 # Files
 set output [file join $::env(RESULTS_DIR) 5_route.odb]
@@ -27,7 +28,8 @@ set before_spef $::env(OBJECTS_DIR)/5_4_eco1_before.spef
 set fillers_file $::env(OBJECTS_DIR)/5_4_eco1_fillers.tcl
 set after_file $::env(OBJECTS_DIR)/5_4_eco1_after.tcl
 set report_file $::env(REPORTS_DIR)/5_4_eco1.rpt
-file delete $output [file rootname $output].sdc $placed_db $routed_db $after_file $report_file $fillers_file
+file delete $output [file rootname $output].sdc $placed_db $routed_db $after_file $report_file $fillers_file \
+    {*}[glob -nocomplain $::env(OBJECTS_DIR)/5_4_eco1_retry_*.odb]
 set start_time [clock seconds]
 
 eco_load $::env(ECO1_START)
@@ -36,9 +38,21 @@ set renamed [eco_rename_nets]
 write_db $start_db
 
 # Extract release 1.0's routed block in a session of its own
-set ::env(ECO_EXTRACT_INPUT) $start_db
-set ::env(ECO_EXTRACT_SPEF) $before_spef
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+# The extraction is kept with the start's checksum and made again only when the start changes.
+set start_sum [lindex [exec sha256sum $::env(ECO1_START)] 0]
+set before_sum_file $before_spef.sha256
+if {![file exists $before_spef] || ![file exists $before_sum_file]
+    || [string trim [exec cat $before_sum_file]] ne $start_sum} {
+    file delete $before_spef $before_sum_file
+    set ::env(ECO_EXTRACT_INPUT) $start_db
+    set ::env(ECO_EXTRACT_SPEF) $before_spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+    set channel [open $before_sum_file w]
+    puts $channel $start_sum
+    close $channel
+} else {
+    puts "eco1: release 1.0's extraction is up to date with [file tail $::env(ECO1_START)]"
+}
 
 eco_read_constraints
 eco_read_spef $before_spef
@@ -65,6 +79,11 @@ foreach net [$block getNets] {
 }
 
 # Start the incremental global route ahead of the edits
+# The untouched nets' guides take more room than their wires, and with the platform's 25% layer
+# adjustment the first ECO run's global route ended congested and detoured the rerouted load bus
+# nets to four times their length (a 22 fF net came out at 100 fF, 1,097 slew misses). The ECO's
+# global route therefore takes the full track capacity, and the detailed router judges.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $layer_adjustment
 global_route -start_incremental
 
 # Find the plan's registers by their names without escapes
@@ -397,7 +416,7 @@ puts $channel "Borax-TSE ECO 1"
 puts $channel ""
 puts $channel "start $::env(ECO1_START)"
 puts $channel "plan $::env(ECO1_PLAN): [llength $eco1_plan] registers, enables [join [dict keys $enables] {, }]"
-puts $channel "hold cell $hold_cell; margins setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
+puts $channel "hold cell $hold_cell; margins setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %; layer adjustment $layer_adjustment"
 puts $channel "cells: $new_cells new ([llength $added] hold cells, $inverters inverters, $drivers enable buffers, the rest repair buffers), $resized_cells resized ($reverted more took their old size back), $moved_cells moved"
 puts $channel "fillers: [llength $fillers] removed, $fillers_kept put back, $fillers_new new"
 puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
