@@ -59,7 +59,8 @@ layout() {
 views_group() {
     check views make --no-print-directory "${views[0]}"
     check check-views make --no-print-directory "${views[1]}"
-    check check-abstract make --no-print-directory check-abstract VIEWS_OUT="$PWD/$views_out"
+    check check-abstract make --no-print-directory check-abstract VIEWS_OUT="$PWD/$views_out" \
+        ABSTRACT_CHECK_OUT="$PWD/build/check_abstract_$level"
 }
 
 own_group() {
@@ -71,7 +72,7 @@ own_group() {
     check stack layout stack --gds $results/6_final.gds
     check tracks layout tracks --odb $results/6_final.odb
     check chains layout chains --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt
-    check scan-shift python3 scripts/scan_shift_sim.py --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt --work build/scan_sim
+    check scan-shift python3 scripts/scan_shift_sim.py --odb $results/6_final.odb --chains $reports/scan_chains_cts.txt --work "build/scan_sim_$level"
     check xprop scripts/xprop_sim.sh --design "$design" --work "build/xprop_$level"
     if [ "$level" = eco1 ]; then
         check load-hold tests/eco1/run_load_hold.sh
