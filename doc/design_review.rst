@@ -316,13 +316,15 @@ here are the self-test cases of ``scripts/check_layout.py``.
        toggling.
      - minor
      - Not made in release 1.0, since it is an RTL change after the freeze.
-       Made in release 1.1 as a functional ECO on release 1.0's routed
+       Planned for release 1.1 as a functional ECO on release 1.0's routed
        block (``eco/load_hold.patch``, specification, Load path hold): the
        column stages and every wrapper's write data register take their
        input only on a load beat, with the enable taken from
        ``load_valid`` or the column's ``out_valid``. The derived saving is
-       1.539 mW at SS in the workload.
-     - run 17 (``make eco1-hold``, ``borax_tse_eco1`` sign-off)
+       1.539 mW at SS in the workload. The patched RTL passes the locked
+       testbench and the load-hold test, but the routed ECO still misses
+       timing (run 17), so it stays open.
+     - open; ``make eco1-hold`` and ``make eco1-function`` on the RTL
    * - R09-7
      - The feed points were typed into the sign-off configuration. A new grid
        leaves them on no strap, and the static drop is then measured from

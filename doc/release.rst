@@ -1,6 +1,27 @@
 Borax-TSE releases
 ==================
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 will be release 1.0's routed block with ECO 1: beyond the ingress
+register, the load path moves only on load beats (specification, Load path
+hold; design review R09-6). The RTL of release 1.0 stays in ``rtl/``, and the
+change is the patch ``eco/load_hold.patch``, which make applies to a copy in
+``build/eco1/rtl``. The ECO maps the patched synthesis onto release 1.0's
+``6_final.odb`` as 2,829 hold cells, places them without moving a start cell,
+routes only the changed nets, and repairs at both corners (record
+``runs/r17_eco1.rst``). Its sign-off configuration is
+``signoff/borax_tse_eco1.toml`` (level ``borax_tse_eco1``), which includes the
+locked limits of release 1.0.
+
+It is not released. In run 17 the ECO routed the patch with 0 router
+violations and no start cell moved, but its own extraction showed setup at
+slow missed by 104.4 ps on 282 endpoints and 242 slew misses, so the stage
+wrote no final block. There are no views, no sign-off run and no figures of
+release 1.1 yet. The derived power goal is at most 149.554 mW at SS in the
+workload (specification, Load path hold).
+
 Release 1.0.1
 -------------
 

@@ -190,3 +190,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 71,874
      - 10,965.9
+   * - 17 ECO 1 on release 1.0's block (attempt 6)
+     - ``c5cbbdc`` and ``eco/load_hold.patch``
+     - ECO routed, timing missed
+     - -104.4 (ECO)
+     - -13,107.4 (ECO)
+     - +5.1 (ECO)
+     -
+     - 0 (router)
+     - 74,963 (ECO's count)
+     -

@@ -12,31 +12,45 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 
 ## Status
 
-**Release 1.0.1** (`doc/release.rst`): release 1.0's routed block with
-corrected hand-off views and integration notes. The block is **signed off**:
-`make signoff THREADS=10 FLOW_THREADS=14 SIGNOFF_ARGS=--record` on release
-1.0.1's commit (`24f12c1`, run 16) ended with `SIGNOFF PASS` (28 checks
-passed; lock, frozen, antenna, levels, faults and record not applicable) with
-an empty `signoff/pending`, the 20 committed views equal to the rebuild, and
-every own check passed.
+Two releases stand and a third is in progress, all on the same floorplan
+and routed block (`doc/release.rst`):
+
+- **Release 1.0** (RTL `c5cbbdc`, run 15): the block, signed off with
+  `SIGNOFF PASS` for `borax_tse`.
+- **Release 1.0.1** (`24f12c1`, run 16): release 1.0's block with corrected
+  hand-off views and integration notes, signed off again with `SIGNOFF PASS`.
+- **Release 1.1** (in progress, run 17): ECO 1 on release 1.0's routed block.
+  Beyond the ingress register, the load path now moves only on load beats
+  (specification, Load path hold; design review R09-6). `rtl/` is release
+  1.0's, and the change is the patch `eco/load_hold.patch`, which make
+  applies to a copy. ECO 1 is **not closed and not released**: its stage
+  routes the patch with 0 router violations and no start cell moved, but
+  misses setup at slow by 104.4 ps on 282 endpoints and the slew limit on
+  242 pins in its own extraction (run 17, attempt 6), so it writes no final
+  block and has no sign-off run.
+
+`make signoff` still rebuilds and signs off release 1.0 from `rtl/`. `make
+eco1-signoff` builds ECO 1 from release 1.0's `6_final.odb` and signs it off
+under its own configuration, `signoff/borax_tse_eco1.toml`. At this commit it
+stops at the `eco1` stage, which fails on the timing miss above.
 
 The block's figures below are from run 15 (record `runs/r15_clean_release.rst`),
-which built it in a clean checkout with an empty `build/`, staged over three
-commits: `make cts FLOW_THREADS=10` and `make route FLOW_THREADS=14` at
+which built release 1.0 in a clean checkout with an empty `build/`, staged over
+three commits: `make cts FLOW_THREADS=10` and `make route FLOW_THREADS=14` at
 `2028fb3`, the ECO and final stage at `30a810b`, and `make signoff THREADS=10
 FLOW_THREADS=14 SIGNOFF_ARGS=--record` at `db07b16`, from the frozen RTL
-(`c5cbbdc`). Every database through detailed routing had the same checksum as
-run 13's, except the global route database, whose detailed route was again
-equal. Run 16 (record `runs/r16_handoff_views.rst`) ran the ECO again in the
-same checkout without `ECO_ACCEPT_MISS`, which wrote the same `6_final.odb`,
-and then built the views and signed off on release 1.0.1's commit.
-`runs/signoff.csv` holds the sign-off figures.
+(`c5cbbdc`). Run 16 (record `runs/r16_handoff_views.rst`) ran release 1.0's
+timing ECO again in the same checkout without `ECO_ACCEPT_MISS`, which wrote
+the same `6_final.odb`, and then built the views and signed off on release
+1.0.1's commit. Release 1.1's figures are in its own table below and in
+`runs/r17_eco1.rst`. `runs/signoff.csv` holds the sign-off figures of both
+levels.
 
-- The ECO (14 threads) first trims the port register balance on the extracted
-  block: it takes out 8 balance buffers whose ingress and lane registers
-  trailed the mean clock arrival by up to 48.8 ps, and routes the joined
-  nets, before the setup and hold repair (record `runs/r14_eco_port_trim.rst`,
-  design review R10-2).
+- The release 1.0 timing ECO (14 threads) first trims the port register
+  balance on the extracted block: it takes out 8 balance buffers whose
+  ingress and lane registers trailed the mean clock arrival by up to 48.8
+  ps, and routes the joined nets, before the setup and hold repair (record
+  `runs/r14_eco_port_trim.rst`, design review R10-2).
 
 What is closed (run 15's sign-off unless named):
 
@@ -62,19 +76,30 @@ What is closed (run 15's sign-off unless named):
 - The own checks on run 15's routed block: SLVT share, utilization,
   keep-out, feed points, stack, track use, scan chains, scan shift and
   four-state simulation.
+- ECO 1's patched RTL (run 17): sign-off's function group on it (`make
+  eco1-function`: the locked testbench 15 of 15, coverage and mutants), the
+  load-hold test beside the locked bench, which passes on the patched RTL
+  and fails on release 1.0's (`make eco1-hold`), the mapper's self-test and
+  the four-state reset simulation.
 
 What is open:
 
-- Nothing in `signoff/pending`.
-- Design review R09-6 (the load bus toggles on every document beat, about
-  1.9 mW) needs an RTL change after the freeze and is not made in 1.0 or
-  1.0.1. It is planned as ECO 1 (release 1.1), which is not started.
+- Nothing in `signoff/pending` for release 1.0.
+- ECO 1 (release 1.1, design review R09-6): the routed patch misses setup
+  at slow (-104.4 ps, 282 endpoints) and slew (242 pins). The enable of the
+  engines' 2,048 hold cells is buffered as a chain from one merged register,
+  and the rerouted load bus bits run longer than release 1.0's. The enable
+  trees must be built as balanced trees and the ECO must repair once more on
+  its own extraction (record `runs/r17_eco1.rst`). The ECO's final block,
+  views, frozen figures, power goal (at most 149.554 mW at SS) and sign-off
+  are therefore not made.
 - The lock check has nothing to compare in a checkout outside the project's
   folder (runs 15 and 16); it passed on the working tree
   (`signoff run --only lock`).
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
+Release 1.1 leaves `rtl/` as it is and carries its change as a patch.
 
 ## Targets and results
 
@@ -153,6 +178,20 @@ stack scripts and the M5 to M7 track table) into `build/handoff/`, `make
 check-views` and `make check-abstract` check them, and `make views-update`
 copies the small ones into `handoff/` for commit. The integration notes
 (`doc/integration.rst`) describe each view.
+
+ECO 1 (release 1.1) has stages of its own, which start from release 1.0's
+routed block and leave it as it is: `make eco1-rtl` copies `rtl/` to
+`build/eco1/rtl` and applies `eco/load_hold.patch`, `make eco1-synth`
+synthesizes the copy, `make eco1` maps the difference onto release 1.0's
+`6_final.odb` and places, routes and repairs it (`5_4_eco1.rpt`), and `make
+eco1-final` writes its final database and GDS. `make eco1-signoff THREADS=10
+FLOW_THREADS=14` builds all of it with release 1.0 first where needed, builds
+and checks ECO 1's views (`build/handoff_eco1/`, committed under
+`handoff/eco1/` by `make eco1-views-update`), and runs the sign-off command
+with `signoff/borax_tse_eco1.toml` and the own checks, the load-hold test
+among them. `make eco1-function` and `make eco1-hold`, which CI runs, check
+the patched RTL with the locked testbench, its coverage and mutants, and the
+new behaviour.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
 
