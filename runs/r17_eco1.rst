@@ -237,10 +237,25 @@ Two causes remain, both visible in the worst paths:
   miss the 320 ps slew limit at slow, up to 690.8 ps at the A2 input of
   ``eco1_hold_2684``.
 
-The fix is not made in this run. The next attempt must build the two enable
-nets as balanced trees (buffers at the centres of clusters of hold cells),
-and repair once more on the ECO's own extraction, with the changed nets
-routed again, as release 1.0's timing ECO does.
+A probe on attempt 6's routed block (not part of the stage) read it with the
+ECO's extraction and repaired it once more, without legalizing or routing:
+``repair_design`` found 184 slew misses, inserted 128 buffers and resized 21
+cells, and ``repair_timing -setup`` then needed only 4 flavour swaps.
+
+.. code-block:: text
+
+   eco: probe_routed: setup at slow: WNS -104.4 ps, TNS -13107.4 ps, 282 failing endpoints
+   eco: probe_routed: 242 max slew and 0 max capacitance violations
+   eco: probe_after_design: 76 max slew and 0 max capacitance violations
+   eco: probe_after_setup: setup at slow: WNS 5.7 ps, TNS 0.0 ps, 0 failing endpoints
+   eco: probe_after_setup: hold at fast: WNS 5.1 ps, TNS 0.0 ps, 0 failing endpoints
+
+These figures estimate the repaired nets from placement, and 76 slew misses
+remain. The fix is not made in this run. The next attempt must build the two
+enable nets as balanced trees (buffers at the centres of clusters of hold
+cells) and add a second round to the stage that repairs on its own
+extraction, legalizes and routes the changed nets again, as release 1.0's
+timing ECO does.
 
 What went unchecked
 -------------------
