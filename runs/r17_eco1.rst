@@ -272,3 +272,15 @@ The frozen check's ``except`` list in ``signoff/borax_tse_eco1.toml`` is
 still empty. ``flow/eco1/fill_taken.tcl`` is to write it from the start and
 the patched block (attempt 6 took 4,271 start fillers and added 4,668), and
 it has not been run on a final block yet.
+
+Release 1.0 after these changes
+-------------------------------
+
+The sign-off wrapper now runs by level, so release 1.0 was signed off again
+in the same checkout at ``5daa82a``: ``make signoff THREADS=7
+FLOW_THREADS=14`` found every stage up to date and ended with ``SIGNOFF PASS
+borax_tse: 29 passed; not applicable: lock, frozen, antenna, levels, faults``
+(the record check among the 29), with every own check passed (15 of 15). CI
+(``.ci/run`` with an empty environment) on a clone of ``1e4470b`` gave 16
+passed, 0 failed, the five ECO 1 steps among them. The later commits change
+only the sign-off wrapper and the documents.

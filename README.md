@@ -84,7 +84,9 @@ What is closed (run 15's sign-off unless named):
 
 What is open:
 
-- Nothing in `signoff/pending` for release 1.0.
+- Nothing in `signoff/pending` for release 1.0, which still signs off with
+  the scripts of this commit (`make signoff` at `5daa82a`, run 17: `SIGNOFF
+  PASS`, 29 passed, own checks 15 of 15).
 - ECO 1 (release 1.1, design review R09-6): the routed patch misses setup
   at slow (-104.4 ps, 282 endpoints) and slew (242 pins). The enable of the
   engines' 2,048 hold cells is buffered as a chain from one merged register,
