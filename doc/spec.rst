@@ -1183,9 +1183,23 @@ Power saving
 
 The saving is derived from release 1.0's sign-off power run (run 15, ``func``
 at SS, the ``workload`` activity) by quieting the registers that now hold:
-their D and QN pins and every inverter and buffer behind QN, with every other
-pin keeping its simulated activity. Their 2,829 registers toggle on 6.2% of
-the cycles in the workload. ``scripts/eco1_saving.tcl`` gives:
+their D and QN pins, every inverter and buffer behind QN and the pins that
+these drive, with every other pin keeping its simulated activity. Their 2,829
+registers toggle on 6.2% of the cycles in the workload.
+
+A quiet pin does not only stop toggling: it stays at one level, and the
+kit's Liberty prices a register's clock pin by the state of its D, SI and QN
+pins. A held register's D equals its Q, and it keeps the value of the last
+load, which depends on the model. Each quiet pin is therefore set to the level
+that its register's held value gives it (D at Q, QN at its complement, each
+inverter flipping), and the power after the ECO is bounded by taking, for the
+instances of each register, the larger power of its two held values, and for
+an instance with pins of several held registers (2,580, with up to 8, mostly
+a register whose scan input comes from another), the largest power over every
+combination of their values. The 20 macros whose write data come from 256
+held registers take the same power in every combination, since their
+Liberty has no state on those pins; the script checks this and fails
+otherwise. ``scripts/eco1_saving.tcl`` gives (run 19):
 
 .. list-table::
    :header-rows: 1
@@ -1196,22 +1210,37 @@ the cycles in the workload. ``scripts/eco1_saving.tcl`` gives:
    * - Power of release 1.0 in the workload, Liberty part
      - 112.093
    * - The same with the held registers and their output inverters and
-       buffers quiet (24,344 pins)
-     - 110.541
+       buffers quiet (24,344 pins on 9,051 instances), every held register at
+       0
+     - 110.867
+   * - The same, every held register at 1
+     - 110.951
+   * - Bound: the larger power over the held values, by register and by
+       shared instance
+     - 110.970
    * - Gross saving
-     - 1.553
+     - 1.123
    * - Bound on the hold cells' own cost: the largest input energy of
        ``AO22x1_ASAP7_75t_R`` and its input capacitance at 0.63 V on every
        toggle of an old D net that still toggles, and the largest leakage
      - 0.013
    * - Derived saving
-     - 1.539
+     - 1.110
 
 The stated macro figure (39 mW) is the same in both releases, so release 1.1
-must give at most 151.093 - 1.539 = 149.554 mW at SS in the workload. The
-figure is a goal of its sign-off. The gates behind the quieted pins (the
-engines' hit decoders and address selections) keep their activity in this
-derivation, so the saving that sign-off measures is expected to be larger.
+must give at most 151.093 - 1.110 = 149.983 mW at SS in the workload. The
+figure is a goal of its sign-off, and it lies above the floor of 1.0 mW that
+the release plan sets.
+
+The first derivation (1.539 mW, goal 149.554 mW) set the quiet pins' toggle
+rates to zero but kept release 1.0's state probabilities, under which a held
+register's D and QN are independent, so that D differs from Q in half of the
+states by which the Liberty weighs the clock pin's energy. A held register's D
+always equals its Q. That derivation priced the held registers' own power
+0.24 mW below release 1.0, where run 18's sign-off measured it 0.09 mW above.
+Run 18 failed the first goal by 0.39 mW, and the comparison in run 19's record
+found the cause; the derivation was corrected as above after that run, and
+the goal follows the corrected derivation.
 
 Verification
 ============

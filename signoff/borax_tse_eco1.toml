@@ -82,11 +82,11 @@ scheme = "qualified"
 from = ["u_config_ring.cfg_hold", "u_config_ring.status_hold"]
 reason = "held from before the request rises until the acknowledge falls, and copied on the edge the synchronized request is first seen high"
 
-# power in the workload at SS below release 1.0's 151.093 mW (run 15) by the 1.539 mW that the
-# specification derives for the held registers
+# power in the workload at SS below release 1.0's 151.093 mW (run 15) by the 1.110 mW that the
+# specification derives for the held registers (Load path hold, Power saving; corrected in run 19)
 [[goal]]
 figure = "power_mw"
-max = 149.554
+max = 149.983
 
 # frozen check figures within the bounds that the ECO 1 record derives
 [[goal]]
