@@ -40,7 +40,7 @@ committed under ``handoff/eco1/``:
    * - ``borax_tse.v``
      - 11,016,396
      - ``4633247630e82b742f0ca540651bab047c469df7ab5d0eb232a6cdf538e09f5b``
-   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff````
+   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff``)
      - 203,292,470
      - ``82c28d80840a1e9b4acabe843bde10dc68a0cbc892cda769a5f4eadce81cf3fe``
    * - ``borax_tse.lef``
@@ -167,7 +167,7 @@ checkout ended with ``SIGNOFF PASS`` (29 passed, its record check 19 of 19).
    * - ``borax_tse.v``
      - 10,316,442
      - ``7ab9b61ed93f1e7116bb3d5c553552a68bcad531e53bd47702eb7a121194757b``
-   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff````
+   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff``)
      - 191,385,767
      - ``c88b77549ae18f12088c73a54fd8d5563633e712eae4f0313350340226c2d4ae``
    * - ``borax_tse.lef``

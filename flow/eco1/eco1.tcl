@@ -316,7 +316,10 @@ if {[dict get $counts moved] > 0} {
 }
 
 # Route the changed nets globally
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco1_congestion.rpt
+# No congestion report: the router keeps the report's name by pointer, and after an incremental
+# route it wrote the report to a file with a garbage name in the working folder (run 19). The
+# congestion left shows as GRT-0115 in the log, and detailed routing must end with no violation.
+global_route -end_incremental -allow_congestion
 global_connect
 
 # Repair again on the global routes of the changed nets
@@ -340,8 +343,7 @@ if {$global_repair} {
     if {$start_moved > 0} {
         utl::error FLW 764 "Legalization after the repair on global routes moved $start_moved start cells."
     }
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/5_4_eco1_congestion_repaired.rpt
+    global_route -end_incremental -allow_congestion
     global_connect
     eco1_global_estimate $before_spef [lsort -unique [concat $global_changed [dict get $global_counts nets]]] \
         $wired_before $::env(OBJECTS_DIR)/5_4_eco1_global_repaired

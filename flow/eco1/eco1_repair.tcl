@@ -8,7 +8,7 @@
 
 source [file join [file dirname [info script]] .. eco eco_common.tcl]
 source [file join [file dirname [info script]] eco1_common.tcl]
-eco_require {ECO1_REPAIR_INPUT ECO1_REPAIR_SPEF ECO1_REPAIR_OUTPUT ECO1_REPAIR_FIGURES BORAX_SDC CORNERS REPORTS_DIR \
+eco_require {ECO1_REPAIR_INPUT ECO1_REPAIR_SPEF ECO1_REPAIR_OUTPUT ECO1_REPAIR_FIGURES BORAX_SDC CORNERS \
                  ECO1_SLEW_MARGIN ECO1_SETUP_MARGIN ECO1_HOLD_MARGIN ECO1_MAX_DISPLACEMENT ECO1_LAYER_ADJUSTMENT}
 
 eco_load $::env(ECO1_REPAIR_INPUT)
@@ -33,8 +33,8 @@ if {[dict get $counts moved] > 0} {
     utl::error FLW 762 "Legalization moved [dict get $counts moved] cells of the routed block."
 }
 dict set counts reverted $reverted
-global_route -end_incremental -allow_congestion -congestion_report_file \
-    $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO1_REPAIR_OUTPUT)]]_congestion.rpt
+# No congestion report name, as in eco1.tcl
+global_route -end_incremental -allow_congestion
 global_connect
 puts "eco1: [llength [eco1_open_nets]] nets to route"
 write_db $::env(ECO1_REPAIR_OUTPUT)
