@@ -1194,12 +1194,11 @@ load, which depends on the model. Each quiet pin is therefore set to the level
 that its register's held value gives it (D at Q, QN at its complement, each
 inverter flipping), and the power after the ECO is bounded by taking, for the
 instances of each register, the larger power of its two held values, and for
-an instance with pins of several held registers (2,580, with up to 8, mostly
-a register whose scan input comes from another), the largest power over every
-combination of their values. The 20 macros whose write data come from 256
-held registers take the same power in every combination, since their
-Liberty has no state on those pins; the script checks this and fails
-otherwise. ``scripts/eco1_saving.tcl`` gives (run 19):
+an instance with pins of 2 to 8 held registers (2,580 instances), the
+largest power over every combination of their values. The 20 macros, whose
+write data come from up to 256 held registers, take the same power in every
+combination, since their Liberty has no state on those pins; the script
+checks this and fails otherwise. ``scripts/eco1_saving.tcl`` gives (run 19):
 
 .. list-table::
    :header-rows: 1

@@ -299,6 +299,11 @@ set after [expr {$before - $affected_before + $bound}]
 set gross [expr {1e3 * ($before - $after)}]
 puts [format "eco1_saving: %d pins quiet on %d instances, %d with pins of 2 to %d held registers, %d with more (at most %d)" \
           $quiet [dict size $instance_object] [llength $shared] $widest [llength $wide] $most_groups]
+set wide_masters [dict create]
+foreach inst_name $wide {
+    dict incr wide_masters [get_property [dict get $instance_object $inst_name] ref_name]
+}
+puts "eco1_saving: instances with pins of more than $widest held registers by master: $wide_masters"
 foreach value {0 1} {
     puts [format "eco1_saving: every held register at %d: power %.3f mW" $value [expr {1e3 * [lindex $scenario_power $value]}]]
 }
