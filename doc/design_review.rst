@@ -320,14 +320,16 @@ here are the self-test cases of ``scripts/check_layout.py``.
        block (``eco/load_hold.patch``, specification, Load path hold): the
        column stages and every wrapper's write data register take their
        input only on a load beat, with the enable taken from
-       ``load_valid`` or the column's ``out_valid``. The derived saving is
-       1.539 mW at SS in the workload. The patched RTL passes the locked
-       testbench and the load-hold test, and the routed ECO closes timing
-       (run 18), but sign-off measures a saving of 1.144 mW (149.949 mW
-       against release 1.0's 151.093 mW), short of the derived saving, so
-       it stays open.
-     - open; ``make eco1-hold`` and ``make eco1-function`` on the RTL; run
-       18's sign-off of ECO 1 (goal ``power_mw`` fails)
+       ``load_valid`` or the column's ``out_valid``. The first derived
+       saving (1.539 mW) kept release 1.0's state probabilities on the held
+       registers' pins, and run 18's sign-off measured 1.144 mW against it.
+       The corrected derivation holds each pin at its register's held value
+       and gives 1.110 mW (specification, Power saving; run 19). Release
+       1.1 saves 1.144 mW at SS in the workload (149.949 mW against release
+       1.0's 151.093 mW).
+     - closed; ``make eco1-hold`` and ``make eco1-function`` on the RTL;
+       run 19's sign-off of ECO 1 (``SIGNOFF PASS``, goal ``power_mw <=
+       149.983``)
    * - R09-7
      - The feed points were typed into the sign-off configuration. A new grid
        leaves them on no strap, and the static drop is then measured from

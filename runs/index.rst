@@ -210,3 +210,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 75,423
      - 11,434.7
+   * - 19 ECO 1's power derivation corrected, stage run again (attempt 11)
+     - ``c5cbbdc`` and ``eco/load_hold.patch``
+     - ECO 1 sign-off, SIGNOFF PASS
+     - +5.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 75,423
+     - 11,434.7

@@ -16,3 +16,20 @@ borax_tse,setup_slack_ns,0.009837
 borax_tse,synth_cells,61589
 borax_tse,timed_endpoints,72183
 borax_tse,wire_length_um,1.03569e+06
+borax_tse_eco1,bench_doc_interval_cycles,16
+borax_tse_eco1,bench_latency_cycles,51
+borax_tse_eco1,bench_workload_end_ns,5414.7
+borax_tse_eco1,bench_workload_start_ns,2590.4
+borax_tse_eco1,cell_area_um2,11434.7
+borax_tse_eco1,core_area_um2,84187.3
+borax_tse_eco1,die_area_um2,85450.7
+borax_tse_eco1,excepted_endpoints,116
+borax_tse_eco1,exceptions,19
+borax_tse_eco1,hold_slack_ns,0.00497
+borax_tse_eco1,max_delays_ns,10.909
+borax_tse_eco1,period_ns,0.909
+borax_tse_eco1,power_mw,149.949
+borax_tse_eco1,setup_slack_ns,0.005713
+borax_tse_eco1,synth_cells,63873
+borax_tse_eco1,timed_endpoints,72183
+borax_tse_eco1,wire_length_um,1.08018e+06
