@@ -1181,8 +1181,9 @@ load beat.
 Power saving
 ------------
 
-The saving is derived from release 1.0's sign-off power run (run 15, ``func``
-at SS, the ``workload`` activity) by quieting the registers that now hold:
+The saving is derived from release 1.0's sign-off power inputs (run 15,
+``func`` at SS, the ``workload`` activity; run 19 read the same inputs from
+run 18's power-only sign-off of the rebuilt block) by quieting the registers that now hold:
 their D and QN pins, every inverter and buffer behind QN and the pins that
 these drive, with every other pin keeping its simulated activity. Their 2,829
 registers toggle on 6.2% of the cycles in the workload.
@@ -1228,12 +1229,12 @@ checks this and fails otherwise. ``scripts/eco1_saving.tcl`` gives (run 19):
 
 The stated macro figure (39 mW) is the same in both releases, so release 1.1
 must give at most 151.093 - 1.110 = 149.983 mW at SS in the workload. The
-figure is a goal of its sign-off, and it lies above the floor of 1.0 mW that
-the release plan sets.
+figure is a goal of its sign-off, and the saving lies above the floor of
+1.0 mW that the release plan sets.
 
 The first derivation (1.539 mW, goal 149.554 mW) set the quiet pins' toggle
 rates to zero but kept release 1.0's state probabilities, under which a held
-register's D and QN are independent, so that D differs from Q in half of the
+register's D and QN are independent, so that D differs from Q in about half of the
 states by which the Liberty weighs the clock pin's energy. A held register's D
 always equals its Q. That derivation priced the held registers' own power
 0.24 mW below release 1.0, where run 18's sign-off measured it 0.09 mW above.
