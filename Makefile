@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/handoff/views.mk
 include flow/eco1/eco1.mk
 include flow/r12/r12.mk
+include flow/r12/complement_selftest.mk
 
 .PHONY: test ci model-test cases bench function engines xprop selftest early early-eco1 check-chains check-place signoff picture
 
@@ -45,7 +46,7 @@ xprop:
 	scripts/xprop_sim.sh --selftest --work build/xprop_selftest
 
 # Own checks against their bad inputs
-selftest: platform-refuses-stock check-views-selftest
+selftest: platform-refuses-stock check-views-selftest r12-complement-selftest
 	$(OPENROAD_PYTHON) scripts/check_layout.py selftest --work build/check_layout
 	$(PYTHON) scripts/scan_shift_sim.py --selftest --work build/scan_sim_selftest
 

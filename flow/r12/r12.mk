@@ -12,6 +12,7 @@ R12_RTL_COMMAND = rm -rf build/r12/rtl && mkdir -p build/r12 && cp -r rtl build/
 	&& patch --quiet --no-backup-if-mismatch -d build/r12 -p0 < eco/load_hold.patch \
 	&& patch --quiet --no-backup-if-mismatch -d build/r12 -p0 < eco/tready_copy.patch
 R12_SYNTH_INPUTS = eco/design_r12.json flow/config.mk flow/r12/config.mk flow/r12/synth.tcl flow/r12/clock_gates.tcl \
+	flow/r12/complement.tcl flow/r12/complement_proof.tcl flow/r12/complement_select.py flow/r12/complement_map.v \
 	flow/constraints/func.sdc
 R12_SYNTH_COMMAND = $(R12_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 R12_RESULTS = $(FLOW_BUILD)/results/asap7/borax_tse/r12
