@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/handoff/views.mk
 include flow/eco1/eco1.mk
 include flow/r12/r12.mk
+include flow/r12/r12_views.mk
 include flow/r12/complement_selftest.mk
 
 .PHONY: test ci model-test cases bench function engines xprop selftest early early-eco1 check-chains check-place signoff picture
@@ -49,6 +50,8 @@ xprop:
 selftest: platform-refuses-stock check-views-selftest r12-complement-selftest
 	$(OPENROAD_PYTHON) scripts/check_layout.py selftest --work build/check_layout
 	$(PYTHON) scripts/scan_shift_sim.py --selftest --work build/scan_sim_selftest
+	$(OPENROAD_PYTHON) scripts/cell_goal.py --selftest --work build/cell_goal_selftest
+	$(OPENROAD_PYTHON) scripts/spare_cells.py --selftest --work build/spare_cells_selftest
 
 # Constraints and taps on the placed design, and ECO 1's constraints on its synthesized netlist
 early: place

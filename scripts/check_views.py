@@ -10,6 +10,7 @@ import subprocess
 import sys
 import time
 import tomllib
+from fractions import Fraction
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ["ss", "tt", "ff"]
@@ -1053,6 +1054,260 @@ def read_back(args):
     return misses
 
 
+# Drop-in abstract
+
+def lef_number(path, number, word):
+    try:
+        return Fraction(word)
+    except (ValueError, ZeroDivisionError):
+        raise Miss(f"{path}:{number}: '{word}' is not a number")
+
+
+def lef_shape(path, number, words, raw):
+    """A RECT or POLYGON statement as (kind, exact coordinates)."""
+    if words[-1] != ";":
+        raise Miss(f"{path}:{number}: cannot read '{raw.strip()}'")
+    values = words[1:-1]
+    if (words[0] == "RECT" and len(values) != 4) or (words[0] == "POLYGON" and (len(values) < 6 or len(values) % 2)):
+        raise Miss(f"{path}:{number}: cannot read '{raw.strip()}'")
+    return words[0], tuple(lef_number(path, number, value) for value in values)
+
+
+def read_macro(path):
+    """The one MACRO of an abstract, read strictly: header, pins with their ports, and obstructions."""
+    macro = None
+    pins = {}
+    obstructions = {}
+    section = "library"
+    pin = None
+    port = None
+    layer = None
+    for number, raw in enumerate(open(need(path)), 1):
+        words = raw.replace(";", " ; ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        head = words[0]
+        unread = Miss(f"{path}:{number}: cannot read '{raw.strip()}'")
+
+        # Library statements around the macro
+        if section == "library":
+            if head in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR") and words[-1] == ";":
+                continue
+            if head == "UNITS" and len(words) == 1:
+                section = "units"
+            elif head == "MACRO" and len(words) == 2 and macro is None:
+                macro = {"name": words[1], "header": {"ORIGIN": (Fraction(0), Fraction(0))}}
+                section = "macro"
+            elif words == ["END", "LIBRARY"]:
+                section = "done"
+            else:
+                raise unread
+        elif section == "units":
+            if words == ["END", "UNITS"]:
+                section = "library"
+            elif head != "DATABASE" or words[-1] != ";":
+                raise unread
+
+        # Macro header, pins and obstructions
+        elif section == "macro":
+            if head in ("CLASS", "FOREIGN", "SYMMETRY", "SITE") and words[-1] == ";":
+                macro["header"][head] = tuple(words[1:-1])
+            elif head == "ORIGIN" and len(words) == 4 and words[-1] == ";":
+                macro["header"][head] = tuple(lef_number(path, number, word) for word in words[1:3])
+            elif head == "SIZE" and len(words) == 5 and words[2] == "BY" and words[-1] == ";":
+                macro["header"][head] = (lef_number(path, number, words[1]), lef_number(path, number, words[3]))
+            elif head == "PIN" and len(words) == 2:
+                pin = words[1]
+                if pin in pins:
+                    raise Miss(f"{path}:{number}: pin {pin} given twice")
+                pins[pin] = {"attributes": {}, "ports": []}
+                section = "pin"
+            elif head == "OBS" and len(words) == 1:
+                layer = None
+                section = "obs"
+            elif words == ["END", macro["name"]]:
+                section = "library"
+            else:
+                raise unread
+        elif section == "pin":
+            if head == "PORT" and len(words) == 1:
+                port = []
+                layer = None
+                section = "port"
+            elif words == ["END", pin]:
+                section = "macro"
+            elif words[-1] == ";" and len(words) > 2:
+                pins[pin]["attributes"].setdefault(head, []).append(" ".join(words[1:-1]))
+            else:
+                raise unread
+        elif section == "port":
+            if head == "LAYER" and len(words) == 3 and words[-1] == ";":
+                layer = words[1]
+            elif head in ("RECT", "POLYGON") and layer:
+                port.append((layer,) + lef_shape(path, number, words, raw))
+            elif words == ["END"]:
+                pins[pin]["ports"].append(tuple(sorted(port)))
+                section = "pin"
+            else:
+                raise unread
+        elif section == "obs":
+            if head == "LAYER" and len(words) == 3 and words[-1] == ";":
+                layer = words[1]
+                obstructions.setdefault(layer, [])
+            elif head == "RECT" and layer:
+                obstructions[layer].append(lef_shape(path, number, words, raw)[1])
+            elif head == "POLYGON":
+                raise Miss(f"{path}:{number}: polygon obstruction, which this check does not read")
+            elif words == ["END"]:
+                section = "macro"
+            else:
+                raise unread
+        else:
+            raise unread
+    if macro is None:
+        raise Miss(f"{path} holds no MACRO")
+    if section not in ("library", "done"):
+        raise Miss(f"{path} ends inside a {section} section")
+    if "SIZE" not in macro["header"]:
+        raise Miss(f"{path} gives no SIZE for {macro['name']}")
+    if not pins:
+        raise Miss(f"{path} has no pins")
+    macro["pins"] = pins
+    macro["obstructions"] = obstructions
+    return macro
+
+
+def uncovered(box, rects):
+    """The part of box that no rectangle covers, as horizontal strips of the least count."""
+    inside = [(max(r[0], box[0]), max(r[1], box[1]), min(r[2], box[2]), min(r[3], box[3])) for r in rects]
+    inside = [r for r in inside if r[0] < r[2] and r[1] < r[3]]
+    xs = sorted({box[0], box[2]} | {r[0] for r in inside} | {r[2] for r in inside})
+    ys = sorted({box[1], box[3]} | {r[1] for r in inside} | {r[3] for r in inside})
+    strips = []
+    for y0, y1 in zip(ys, ys[1:]):
+        spans = []
+        for x0, x1 in zip(xs, xs[1:]):
+            if any(r[0] <= x0 and r[2] >= x1 and r[1] <= y0 and r[3] >= y1 for r in inside):
+                continue
+            if spans and spans[-1][1] == x0:
+                spans[-1] = (spans[-1][0], x1)
+            else:
+                spans.append((x0, x1))
+        if strips and strips[-1][1] == y0 and strips[-1][2] == spans:
+            strips[-1] = (strips[-1][0], y1, spans)
+        else:
+            strips.append((y0, y1, spans))
+    return tuple((x0, y0, x1, y1) for y0, y1, spans in strips for x0, x1 in spans)
+
+
+def keepout_opening(macro, layer, keepout):
+    """What the obstructions of one layer leave open of the keep-out corner, in the abstract's coordinates."""
+    width, height = macro["header"]["SIZE"]
+    origin_x, origin_y = macro["header"]["ORIGIN"]
+    box = (width - keepout - origin_x, height - keepout - origin_y, width - origin_x, height - origin_y)
+    return uncovered(box, macro["obstructions"].get(layer, []))
+
+
+def open_area(strips):
+    return f"{float(sum((r[2] - r[0]) * (r[3] - r[1]) for r in strips)):.3f}"
+
+
+def opening_text(strips):
+    if not strips:
+        return "closed"
+    low = (um(min(r[0] for r in strips)), um(min(r[1] for r in strips)))
+    high = (um(max(r[2] for r in strips)), um(max(r[3] for r in strips)))
+    return (f"{open_area(strips)} um2 open in {len(strips)} strips within ({low[0]}, {low[1]}) "
+            f"to ({high[0]}, {high[1]})")
+
+
+def um(value):
+    return f"{float(value):g}"
+
+
+def header_text(key, value):
+    if value is None:
+        return "none"
+    words = [um(word) if isinstance(word, Fraction) else word for word in value]
+    return " BY ".join(words) if key == "SIZE" else " ".join(words)
+
+
+def shape_text(shape):
+    layer, kind, values = shape
+    return f"{layer} {kind} {' '.join(um(value) for value in values)}"
+
+
+def check_dropin(args):
+    new = read_macro(args.lef)
+    reference = read_macro(args.reference)
+    misses = []
+
+    # Macro header
+    if new["name"] != reference["name"]:
+        misses.append(f"MACRO {new['name']}, the reference {reference['name']}")
+    for key in sorted(set(new["header"]) | set(reference["header"])):
+        ours = new["header"].get(key)
+        theirs = reference["header"].get(key)
+        if ours != theirs:
+            misses.append(f"{key} {header_text(key, ours)}, the reference {header_text(key, theirs)}")
+    for label, macro in (("new", new), ("reference", reference)):
+        print(f"{label:9s} MACRO {macro['name']} SIZE {header_text('SIZE', macro['header']['SIZE'])} "
+              f"ORIGIN {header_text('ORIGIN', macro['header']['ORIGIN'])}")
+
+    # Pins, their attributes and every port's shapes
+    for name in sorted(set(reference["pins"]) - set(new["pins"])):
+        misses.append(f"pin {name} is missing")
+    for name in sorted(set(new["pins"]) - set(reference["pins"])):
+        misses.append(f"pin {name} is not in the reference")
+    shapes = 0
+    for name in sorted(set(new["pins"]) & set(reference["pins"])):
+        ours = new["pins"][name]
+        theirs = reference["pins"][name]
+        for key in sorted(set(ours["attributes"]) | set(theirs["attributes"])):
+            if ours["attributes"].get(key) != theirs["attributes"].get(key):
+                misses.append(f"pin {name} {key} {', '.join(ours['attributes'].get(key, ['none']))}, "
+                              f"the reference {', '.join(theirs['attributes'].get(key, ['none']))}")
+        shapes += sum(len(port) for port in theirs["ports"])
+        if sorted(ours["ports"]) == sorted(theirs["ports"]):
+            continue
+        added = sorted({shape for port in ours["ports"] for shape in port}
+                       - {shape for port in theirs["ports"] for shape in port})
+        lost = sorted({shape for port in theirs["ports"] for shape in port}
+                      - {shape for port in ours["ports"] for shape in port})
+        detail = []
+        if lost:
+            detail.append(f"reference {shape_text(lost[0])} missing")
+        if added:
+            detail.append(f"{shape_text(added[0])} added")
+        if not detail:
+            detail.append(f"{len(ours['ports'])} ports against {len(theirs['ports'])}, grouped differently")
+        misses.append(f"pin {name} shapes differ: {', '.join(detail)}")
+    print(f"{len(reference['pins'])} pins and {shapes} pin shapes in the reference, {len(new['pins'])} pins in "
+          f"{os.path.basename(args.lef)}")
+
+    # Keep-out corner, layer by layer
+    # A layer without obstructions in one abstract leaves the whole corner open there.
+    keepout = Fraction(str(args.keepout))
+    rows = []
+    layers = set(new["obstructions"]) | set(reference["obstructions"])
+    for layer in sorted(layers, key=lambda name: (name not in ROUTING_LAYERS, name)):
+        ours = keepout_opening(new, layer, keepout)
+        theirs = keepout_opening(reference, layer, keepout)
+        rows.append((layer, open_area(ours), open_area(theirs), len(theirs), "same" if ours == theirs else "DIFFERS"))
+        if ours != theirs:
+            misses.append(f"keep-out opening on {layer} differs: {opening_text(ours)}, "
+                          f"the reference {opening_text(theirs)}")
+    print(f"Keep-out corner of {args.keepout:g} x {args.keepout:g} um, area left open by the obstructions:")
+    table(["layer", "open um2", "reference um2", "reference strips", "opening"], rows)
+
+    if misses:
+        for miss in misses[:20]:
+            print(f"  {miss}")
+        raise Miss(f"{len(misses)} differences from the reference abstract {args.reference}")
+    print(f"{os.path.basename(args.lef)} matches the reference in SIZE, ORIGIN, every pin shape and the keep-out "
+          "opening")
+
+
 # Bad inputs
 
 def selftest(args):
@@ -1136,6 +1391,30 @@ def selftest(args):
     # The SDC counts from the mean while sign-off's reference register arrives 30 ps early and late
     case("sdc_mean", [("timing/signoff_func_ss.txt", "reference clk 438.000 438.000", "reference clk 408.000 468.000")])
 
+    # Drop-in cases from release 1.1's abstract
+    reference = os.path.join(ROOT, "handoff", "eco1", "borax_tse.lef")
+    dropin_cases = {
+        "dropin_same": [],
+        "dropin_pin_moved": [("PIN clk\n    DIRECTION INPUT ;\n    USE CLOCK ;\n    PORT\n      LAYER M5 ;\n"
+                              "        RECT  192.384 266.946 192.408 267.03 ;",
+                              "PIN clk\n    DIRECTION INPUT ;\n    USE CLOCK ;\n    PORT\n      LAYER M5 ;\n"
+                              "        RECT  192.432 266.946 192.456 267.03 ;")],
+        "dropin_pin_layer": [("      LAYER M4 ;\n        RECT  0 128.544 0.084 128.568 ;",
+                              "      LAYER M6 ;\n        RECT  0 128.544 0.084 128.568 ;")],
+        "dropin_size": [("SIZE 320.004 BY 267.03 ;", "SIZE 320.004 BY 267.246 ;")],
+        "dropin_keepout_filled": [("\n    LAYER M3 ;\n     RECT  0 0 285.004 267.03 ;\n"
+                                   "     RECT  285.004 0 320.004 232.03 ;",
+                                   "\n    LAYER M3 ;\n     RECT  0 0 320.004 267.03 ;")],
+        "dropin_unread": [("RECT  0 128.544 0.084 128.568 ;", "RECT  0 128.544 0.084 ;")],
+    }
+    for name, edits in dropin_cases.items():
+        text = open(need(reference)).read()
+        for old, new in edits:
+            if text.count(old) != 1:
+                raise Miss(f"case {name}: '{old[:40]}' is not found once in {reference}")
+            text = text.replace(old, new)
+        open(os.path.join(work, f"{name}.lef"), "w").write(text)
+
     ports = os.path.join(cases, "ports.json")
     config = os.path.join(cases, "feedpoints.toml")
     scope = ["--corners", "ss", "ff", "--modes", "func", "shift"]
@@ -1181,10 +1460,24 @@ def selftest(args):
         (["sdc", "--views", os.path.join(work, "sdc_budget")] + driver, "budget 400.0"),
         (["sdc", "--views", os.path.join(work, "sdc_driver")] + driver, "does not drive every input with BUFx4_ASAP7_75t_R"),
         (["sdc", "--views", os.path.join(work, "sdc_mean")] + driver, "ps past the late reference arrival"),
+        (["dropin", "--lef", os.path.join(work, "dropin_same.lef"), "--reference", reference], None),
+        (["dropin", "--lef", os.path.join(work, "dropin_pin_moved.lef"), "--reference", reference],
+         "pin clk shapes differ: reference M5 RECT 192.384 266.946 192.408 267.03 missing, "
+         "M5 RECT 192.432 266.946 192.456 267.03 added"),
+        (["dropin", "--lef", os.path.join(work, "dropin_pin_layer.lef"), "--reference", reference],
+         "pin s_axis_tvalid shapes differ: reference M4 RECT 0 128.544 0.084 128.568 missing"),
+        (["dropin", "--lef", os.path.join(work, "dropin_size.lef"), "--reference", reference],
+         "SIZE 320.004 BY 267.246, the reference 320.004 BY 267.03"),
+        (["dropin", "--lef", os.path.join(work, "dropin_keepout_filled.lef"), "--reference", reference],
+         "keep-out opening on M3 differs: closed, the reference 1225.000 um2 open"),
+        (["dropin", "--lef", os.path.join(work, "dropin_unread.lef"), "--reference", reference], "cannot read"),
+        (["dropin", "--reference", os.path.join(work, "no_such.lef"), "--lef", os.path.join(work, "dropin_same.lef")],
+         "not found"),
     ]
     failures = 0
     for command, expected in runs:
-        result = subprocess.run([sys.executable, os.path.abspath(__file__)] + command + scope, stdout=subprocess.PIPE,
+        options = [] if command[0] == "dropin" else scope
+        result = subprocess.run([sys.executable, os.path.abspath(__file__)] + command + options, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, text=True, timeout=300)
         if expected is None:
             good_run = result.returncode == 0
@@ -1219,11 +1512,16 @@ def main():
         command.add_argument("--driver-library", help="Liberty of the SDC's driving cell, with --no-libraries")
         command.add_argument("--work", help="folder for the OpenSTA sessions (default: VIEWS/work)")
         command.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
+    command = commands.add_parser("dropin")
+    command.add_argument("--lef", required=True, help="abstract of the new release")
+    command.add_argument("--reference", required=True, help="abstract of the release that it replaces")
+    command.add_argument("--keepout", type=float, default=KEEPOUT_UM)
     command = commands.add_parser("selftest")
     command.add_argument("--work", default=os.path.join(ROOT, "build", "check_views_selftest"))
     args = parser.parse_args()
     checks = {"ports": [check_ports], "lef": [check_lef], "timing": [check_timing], "sdc": [check_sdc],
-              "all": [check_ports, check_lef, check_timing, check_sdc], "selftest": [selftest]}
+              "all": [check_ports, check_lef, check_timing, check_sdc], "dropin": [check_dropin],
+              "selftest": [selftest]}
     failed = False
     for check in checks[args.command]:
         name = check.__name__.replace("check_", "")

@@ -5,10 +5,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 reports=build/flow/reports/asap7/borax_tse/base
+floorplan=build/flow/results/asap7/borax_tse/base/2_floorplan.odb
 
-# Release 1.0, or ECO 1 on its routed block with the patched RTL
-# The ECO adds no flop and keeps the floorplan, so the scan chains and the starting utilization
-# are read from release 1.0's reports and floorplan.
+# Release 1.0, ECO 1 on its routed block with the patched RTL, or release 1.2
+# The ECO adds no flop and keeps the floorplan, so for ECO 1 the scan chains and the starting
+# utilization are read from release 1.0's reports and floorplan. Release 1.2 is built from the
+# start of the flow and reads its own.
 level=${SIGNOFF_LEVEL:-base}
 case $level in
     base)
@@ -28,6 +30,17 @@ case $level in
         views_out=build/handoff_eco1
         design=eco/design_eco1.json
         own=build/own_eco1
+        ;;
+    r12)
+        results=build/flow/results/asap7/borax_tse/r12
+        reports=build/flow/reports/asap7/borax_tse/r12
+        floorplan=$results/2_floorplan.odb
+        config=signoff/borax_tse_r12.toml
+        signoff_folder=build/signoff/borax_tse_r12
+        views=(r12-views r12-check-views)
+        views_out=build/handoff_r12
+        design=eco/design_r12.json
+        own=build/own_r12
         ;;
     *)
         echo "signoff_all: unknown level $level"
@@ -65,7 +78,7 @@ views_group() {
 
 own_group() {
     check slvt layout slvt --odb $results/6_final.odb
-    check utilization-start layout utilization --start --odb build/flow/results/asap7/borax_tse/base/2_floorplan.odb
+    check utilization-start layout utilization --start --odb $floorplan
     check utilization layout utilization --odb $results/6_final.odb
     check keepout layout keepout --odb $results/6_final.odb --gds $results/6_final.gds
     check feedpoints layout feedpoints --odb $results/6_final.odb
@@ -81,11 +94,20 @@ own_group() {
         check load-hold-fault python3 tests/eco1/load_hold_gates.py --odb $results/6_final.odb --fault \
             --work build/eco1_hold_gates/fault
     fi
+
+    # Release 1.2's spare cells, and the load path on its patched RTL
+    if [ "$level" = r12 ]; then
+        check spares openroad -python -no_init -no_splash -exit scripts/spare_cells.py --odb $results/6_final.odb
+        check load-hold tests/eco1/run_load_hold.sh --rtl build/r12/rtl --work build/r12_hold
+    fi
 }
 
 names=(views check-views check-abstract signoff feed-currents slvt utilization-start utilization keepout feedpoints stack tracks chains scan-shift xprop)
 if [ "$level" = eco1 ]; then
     names+=(load-hold load-hold-gates load-hold-fault)
+fi
+if [ "$level" = r12 ]; then
+    names+=(spares load-hold cells)
 fi
 for name in "${names[@]}"; do
     rm -f "$own/$name.status"
@@ -95,6 +117,12 @@ own_group &
 views_group
 check signoff signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-}
 check feed-currents python3 scripts/feed_currents.py --ir "$signoff_folder/ir" --config "$config"
+
+# Release 1.2's cell goal takes sign-off's count less the spare cells, so it waits for sign-off
+if [ "$level" = r12 ]; then
+    check cells openroad -python -no_splash -exit scripts/cell_goal.py --report "$signoff_folder/report.json" \
+        --odb $results/6_final.odb
+fi
 wait
 
 # A check without a verdict did not run to its end, and counts as failed

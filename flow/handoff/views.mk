@@ -9,6 +9,8 @@ VIEWS_SIDES = early late
 VIEWS_COMMITTED = $(FLOW_ROOT)/handoff
 # Release whose tables of the integration notes check-views holds against VIEWS_OUT
 VIEWS_RELEASE ?= 1.0.1
+# Abstract of the release that VIEWS_OUT replaces in the chip, none for release 1.0.1 and 1.1
+VIEWS_DROPIN_REFERENCE ?=
 
 # Each openroad session holds one corner on one thread
 VIEWS_SESSION = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -100,6 +102,8 @@ views-update:
 # Own checks of the views, and of those checks against their bad inputs
 check-views:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_views.py all --views $(VIEWS_OUT)
+	$(if $(VIEWS_DROPIN_REFERENCE),$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_views.py dropin \
+	    --lef $(VIEWS_OUT)/borax_tse.lef --reference $(VIEWS_DROPIN_REFERENCE))
 	openroad -python -no_splash -exit $(FLOW_ROOT)/scripts/check_layout.py stack --gds $(VIEWS_OUT)/borax_tse.gds
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_notes.py --release $(VIEWS_RELEASE) --views $(VIEWS_OUT) \
 	    --lef $(VIEWS_OUT)/borax_tse.lef
