@@ -78,7 +78,7 @@ check-place: place
 # Rebuild every level to GDS, then sign each off with its own checks
 # Give the thread counts of the release recipe (doc/release.rst), since the flow's stages repeat
 # exactly only at the counts that made them.
-signoff: final eco1-final eco1-rtl
+signoff: final eco1-final eco1-rtl r12-final r12-rtl
 	THREADS=$(THREADS) scripts/signoff_levels.sh
 
 # The README's picture, from the latest placed or routed database

@@ -477,7 +477,7 @@ def selftest(work):
         "slack_off": (text.replace(ingress.group(0), ingress.group(1) + nudged), "1.1", f"notes give {nudged}"),
         "slack_rounded": (text.replace(ingress.group(0), ingress.group(1) + ingress.group(2).split(".")[0]), "1.1",
                           "is not a figure in ps with one decimal"),
-        "release_missing": (text, "1.2", f"tables captioned '{INSERTION} of release 1.2'"),
+        "release_missing": (text, "9.9", f"tables captioned '{INSERTION} of release 9.9'"),
         "release_prefix": (text, "1.0", f"tables captioned '{INSERTION} of release 1.0'"),
     }
     failures = 0

@@ -3,7 +3,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-levels=(${SIGNOFF_LEVELS:-base eco1})
+levels=(${SIGNOFF_LEVELS:-base eco1 r12})
 logs=build/signoff_levels
 mkdir -p "$logs"
 
