@@ -46,9 +46,9 @@ R12_ROUTE_INPUTS = flow/config.mk flow/r12/config.mk
 R12_ROUTE_COMMAND = $(R12_ORFS) BORAX_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	&& cp $(R12_RESULTS)/5_route.odb $(R12_RESULTS)/5_route_base.odb \
 	&& cp $(R12_RESULTS)/5_route.sdc $(R12_RESULTS)/5_route_base.sdc
-R12_ECO_INPUTS = $(filter-out build/flow/stamps/eco_settings.txt,$(FLOW_ECO_INPUTS)) flow/r12/config.mk \
+R12_ECO_INPUTS = $(filter-out build/flow/stamps/eco_settings.txt flow/eco/eco.tcl,$(FLOW_ECO_INPUTS)) flow/r12/eco.tcl flow/r12/config.mk \
 	build/flow/stamps/r12_eco_settings.txt
-R12_ECO_COMMAND = $(R12_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl
+R12_ECO_COMMAND = $(R12_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/r12/eco.tcl
 R12_FINAL_INPUTS = flow/config.mk flow/r12/config.mk
 R12_FINAL_COMMAND = $(R12_ORFS) do-finish do-gds
 
