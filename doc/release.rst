@@ -1,6 +1,37 @@
 Borax-TSE releases
 ==================
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 implements release 1.1's function again from the start of the
+flow, as the flow variant ``r12`` and the sign-off level ``borax_tse_r12``,
+to recover power and area (specification, Release 1.2 recovery; design
+review R12-1 to R12-9). It keeps release 1.0's outline, pins, keep-out,
+macro placement, feed points and grid, so that the chip can take it in place
+of release 1.1. Its RTL is ``rtl/`` with ``eco/load_hold.patch`` and
+``eco/tready_copy.patch``. It is not signed off yet, and releases 1.0 and 1.1
+are unchanged.
+
+The measures, as built so far:
+
+- 41 register clock gates from synthesis (``ICGx1_ASAP7_75t_L``, at least 16
+  registers a gate, SE on ``scan_en``), 20 of them nested below the lane and
+  engine gates, over 4,346 registers (run 21).
+- 5,417 registers store their complement, proven equal to the netlist before
+  the rewrite. The inverters on a flop's output fall from 7,194 to 1,302, and
+  synthesis gives 52,320 cells against release 1.1's 63,893 (run 22).
+- Two hold cells on each ``s_axis_tdata`` port ahead of its split, the kit's
+  hold cells admitted for repair from the tree on, and no dummy loads in the
+  tree (run 22).
+- 650 spare cells in 50 groups, placed after global placement and kept by
+  the rest of the flow (run 22).
+
+The SRAM read paths are not yet left out of hold repair before routing, so
+the hold cells did not fall as the plan expects (run 22). The stages ran in
+``/work/main`` at 8 threads up to the placement repair and at 14 from the
+tree on. Runs 22 and 23 give the figures reached so far.
+
 Release 1.1.1
 -------------
 

@@ -240,3 +240,23 @@ without fill, taps included. Area is the design area that the flow reports
      -
      - 57,667
      - 40,025
+   * - 22 release 1.2: complement registers, floorplan, placement with spares, tree
+     - ``c5cbbdc``, ``eco/load_hold.patch``, ``eco/tready_copy.patch``
+     - clock tree
+     - +15.0 (estimate, margin met)
+     -
+     - +10.3 (estimate)
+     -
+     -
+     - 62,755 and 650 spares
+     -
+   * - 23 release 1.2: global and detailed route, ECO
+     - ``c5cbbdc``, ``eco/load_hold.patch``, ``eco/tready_copy.patch``
+     - routed, ECO passed
+     - +10.8 (flow's extraction)
+     - 0
+     - +8.3 (flow's extraction)
+     - 0
+     - 0
+     -
+     -

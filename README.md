@@ -13,7 +13,7 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 ## Status
 
 Four releases stand, all on release 1.0's floorplan (`doc/release.rst`), and
-release 1.2 is planned:
+release 1.2 is in progress:
 
 - **Release 1.0** (RTL `c5cbbdc`, run 15): the block, signed off with
   `SIGNOFF PASS` for `borax_tse`.
@@ -33,13 +33,14 @@ release 1.2 is planned:
   now rebuilds and signs off every released level, and run 20 gave
   `SIGNOFF PASS` for `borax_tse` and `borax_tse_eco1` in one run, with the
   `6_final.odb` of runs 15 and 19.
-- **Release 1.2** (planned, synthesized in run 21, not placed): a new implementation of release
-  1.1 for power and area, drop-in at the chip, with register clock gates,
-  fewer flop output inverters and repair buffers, and spare cells
-  (specification, Release 1.2 recovery; design review R12-1 to R12-9). Its
-  goals, set before any run, are in `signoff/borax_tse_r12.toml`: at most
-  145.0 mW and at most 68,000 placed cells besides the spare cells. The
-  plan estimates 140.2 mW and 60,574 cells.
+- **Release 1.2** (in progress, routed in run 23, not signed off): a new
+  implementation of release 1.1 for power and area, drop-in at the chip,
+  with 41 register clock gates, registers that store their complement in
+  place of 5,892 flop output inverters, hold cells in place of hold buffers,
+  and 650 spare cells (specification, Release 1.2 recovery; design review
+  R12-1 to R12-9; runs 21 to 23). Its goals, set before any run, are in
+  `signoff/borax_tse_r12.toml`: at most 145.0 mW and at most 68,000 placed
+  cells besides the spare cells.
 
 Run 20 (record `runs/r20_release_1_1_1.rst`) ran
 
@@ -97,11 +98,8 @@ What is open:
   folder (runs 15, 16, 19 and 20); it passed on the working tree.
 - The gate-level load-hold test is two-state and zero-delay, with cell
   models from the kit's Liberty functions, and faults one hold cell.
-- Release 1.2 is synthesized, not placed (run 21: 41 register clock gates,
-  57,667 cells against release 1.1's 63,893 in synthesis). The flop output
-  inverter rewrite and its proof, the hold cell and spare cell changes, the
-  review of the tree hooks for the new gates, every later stage and its
-  sign-off are open, and CI does not yet place it.
+- Release 1.2 (`borax_tse_r12`) is not signed off. Its state is in
+  `doc/release.rst`, section Release 1.2, and in runs 21 to 23.
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
@@ -205,12 +203,16 @@ the patched RTL with the locked testbench, its coverage and mutants, and the
 new behaviour, and `make eco1-hold-gates` runs the load-hold test and its
 fault on the netlist of ECO 1's routed block.
 
-Release 1.2 has its own flow variant, started so far up to synthesis: `make
-r12-rtl` copies `rtl/` to `build/r12/rtl` and applies `eco/load_hold.patch`
-and `eco/tready_copy.patch`, `make r12-synth` synthesizes it with the
-register clock gates (`flow/r12/`), and `make r12-function` runs the locked
-testbench, coverage and mutants on it. Its sign-off configuration is
-`signoff/borax_tse_r12.toml`, which `make signoff` does not run yet.
+Release 1.2 has its own flow variant in `flow/r12/`, with stages from
+`make r12-rtl` (the patched copy in `build/r12/rtl`) through `r12-synth`,
+`r12-floorplan`, `r12-place`, `r12-resize`, `r12-cts`, `r12-grt`,
+`r12-route`, `r12-eco` and `r12-final`. The stages up to the placement repair
+take `R12_PLACE_THREADS` (8 in runs 22 and 23) and the later ones
+`FLOW_THREADS` (14). `make r12-function` runs the locked testbench, coverage
+and mutants on the patched RTL, and `make r12-signoff` builds the views in
+`build/handoff_r12` and signs the level off with `signoff/borax_tse_r12.toml`
+and its own checks. `make signoff` now takes all three levels, so it fails
+while release 1.2 is open.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
 
