@@ -83,6 +83,7 @@ signoff: final eco1-final eco1-rtl r12-final r12-rtl
 
 # The README's picture, from the latest placed or routed database
 PICTURE_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
+PICTURE_OUT ?= doc/layout.png
 PICTURE_LEFS = $(subst $(SPACE),$(COMMA),$(strip $(FLOW_PLATFORM)/lef/asap7_tech_m7.lef \
 	$(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef))
@@ -94,4 +95,4 @@ picture:
 	echo "read_db $(PICTURE_DB); write_def build/picture/layout.def" > build/picture/write_def.tcl
 	openroad -no_splash -exit build/picture/write_def.tcl > build/picture/write_def.log
 	klayout -zz -r scripts/layout_picture.py -rd source=build/picture/layout.def -rd lefs=$(PICTURE_LEFS) \
-	    -rd out=doc/layout.png -rd width=640 -rd height=540
+	    -rd out=$(PICTURE_OUT) -rd width=640 -rd height=540

@@ -122,6 +122,32 @@ paths are given for reference only, since the budgets count from the mean.
      - 38.0 and 46.4
      - 32.0 and 39.6
 
+.. list-table:: Clock insertion of release 1.2, run 24 (ps, under the sign-off derates)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion (port registers' mean)
+     - 527.9
+     - 409.7
+     - 342.2
+   * - ``ring_clk`` insertion (port registers' mean)
+     - 58.7
+     - 47.0
+     - 40.5
+
+Release 1.2 keeps release 1.1's abstract, pins and keep-out exactly
+(``make r12-check-views`` compares them), but not its timing. Its register
+clock gates and the delay that balances them put ``clk``'s insertion 60.5 ps
+later at SS (467.4 to 527.9 ps), 48.1 ps at TT and 40.7 ps at FF, and the
+late reference arrival of the hand-off SDC moves from 524.0 to 588.4 ps at
+SS. A chip that takes release 1.2 must balance to its own views. At the
+budgets the ingress data inputs keep -8.6 ps of hold at FF, which the chip
+must cover with its own delay on ``s_axis_*`` (run 24).
+
 ECO 1's changes to the routed block move the clock arrival of release 1.1.
 The insertion of ``clk`` rises by 2.4 ps at SS (464.94 to 467.36 ps), 2.1 ps
 at TT and 1.9 ps at FF, and that of ``ring_clk`` falls by less than 0.05 ps.
@@ -553,6 +579,95 @@ release 1.1 (``make eco1-check-views``, run 19).
      - held at 0
      - 94.4 / 58.1 / 34.0
 
+.. list-table:: Port slack of release 1.2 at the budgets, run 24 (ps, SS / TT / FF)
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Ports
+     - Check
+     - ``func``
+     - ``shift``
+   * - Ingress ``s_axis_*`` inputs
+     - setup
+     - 51.5 / 164.5 / 221.7
+     - 9142.5 / 9255.5 / 9312.7
+   * - Ingress ``s_axis_*`` inputs
+     - hold
+     - 41.4 / 13.2 / -8.6
+     - 41.4 / 13.2 / -8.6
+   * - Ingress ``s_axis_tready``
+     - setup
+     - 281.9 / 347.1 / 382.7
+     - 9372.9 / 9438.1 / 9473.7
+   * - Ingress ``s_axis_tready``
+     - hold
+     - 164.9 / 112.9 / 83.6
+     - 164.9 / 112.9 / 83.6
+   * - Egress ``score_*`` outputs
+     - setup
+     - 201.6 / 274.9 / 314.2
+     - 9292.6 / 9365.9 / 9405.2
+   * - Egress ``score_*`` outputs
+     - hold
+     - 128.1 / 87.6 / 66.4
+     - 128.1 / 87.6 / 66.4
+   * - Egress ``score_ready``
+     - setup
+     - 53.4 / 141.3 / 184.8
+     - 9144.4 / 9232.3 / 9275.8
+   * - Egress ``score_ready``
+     - hold
+     - 35.4 / 17.3 / 6.3
+     - 35.4 / 17.3 / 6.3
+   * - Ring ``ring_in``, ``ring_in_frame``
+     - setup
+     - 5505.9 / 5662.9 / 5748.8
+     - 5505.9 / 5662.9 / 5748.8
+   * - Ring ``ring_in``, ``ring_in_frame``
+     - hold
+     - 56.6 / 35.3 / 21.0
+     - 56.6 / 35.3 / 21.0
+   * - Ring ``ring_out``, ``ring_out_frame``
+     - setup
+     - 5842.6 / 5883.4 / 5906.1
+     - 5842.6 / 5883.4 / 5906.1
+   * - Ring ``ring_out``, ``ring_out_frame``
+     - hold
+     - 92.4 / 62.3 / 45.2
+     - 92.4 / 62.3 / 45.2
+   * - Reset ``rst_n``
+     - setup
+     - 301.1 / 445.0 / 524.6
+     - 9392.1 / 9536.0 / 9615.6
+   * - Reset ``ring_rst_n``
+     - setup
+     - 9911.5 / 9934.7 / 9946.6
+     - 9911.5 / 9934.7 / 9946.6
+   * - Scan ``scan_in``
+     - setup
+     - not timed
+     - 5560.8 / 5698.3 / 5771.2
+   * - Scan ``scan_in``
+     - hold
+     - not timed
+     - 39.4 / 14.1 / 0.1
+   * - Scan ``scan_out``
+     - setup
+     - not timed
+     - 5669.4 / 5763.8 / 5818.1
+   * - Scan ``scan_out``
+     - hold
+     - not timed
+     - 109.8 / 72.2 / 51.0
+   * - Scan ``scan_en``
+     - setup
+     - held at 0
+     - 4558.6 / 4927.0 / 5119.6
+   * - Scan ``scan_en``
+     - hold
+     - held at 0
+     - 41.1 / 22.4 / 7.4
+
 Constraints
 -----------
 
@@ -606,8 +721,251 @@ is one file for each mode and corner.
      - 46.7 and 54.9
      - 38.5 and 45.0
 
+.. list-table:: Reference arrivals of release 1.2 in the hand-off SDC, run 24 (ps, early and late)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 510.5 and 588.4
+     - 392.3 and 451.3
+     - 325.3 and 375.1
+   * - ``ring_clk``
+     - 70.9 and 83.3
+     - 53.5 and 62.7
+     - 44.1 and 51.7
+
 Release 1.0's SDC counted from the mean arrival (486.5 ps at SS), which read
 inputs about 32 ps better and outputs about 32 ps worse than sign-off.
+
+Spare cells of release 1.2
+--------------------------
+
+Release 1.2 carries 650 spare cells for a metal-only ECO, in 50 groups of 13
+spread over the standard-cell area (specification, Spare cells). Each group
+holds two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one
+``AO22x1``, one ``OA22x2`` and two ``SDFHx1`` (all ``_ASAP7_75t_R``), with a
+``TIELOx1`` that ties every data input low. The logic cells are
+``dont_touch``. The two flops of a group are clocked by the leaf net listed
+below and are in no scan chain, so an ECO can take one without changing the
+chains. Their clock pin joins a branch behind a lane or engine gate or on the
+free ``clk``, so a flop that an ECO uses is clocked only while that branch is.
+Every cell with its master, place and orientation is in
+``handoff/r12/spare_cells.txt``, which ``make r12-views-update`` writes from
+the routed block. In run 24, 99.3% of the standard-cell area lies within
+40 um of a group, and the farthest point is 62.5 um from one.
+
+.. list-table:: Spare cell groups of release 1.2, run 24 (um, lower left corners of the group's cells)
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Group
+     - x
+     - y
+     - Clock net of its two flops
+   * - ``spare_0_0``
+     - 10.962 to 15.768
+     - 20.520
+     - ``clknet_leaf_46_u_lane1.gated_clk_regs``
+   * - ``spare_0_1``
+     - 11.124 to 14.310
+     - 60.750 and 61.020 and 61.290
+     - ``clknet_leaf_2_u_lane1.gated_clk_regs``
+   * - ``spare_0_2``
+     - 11.016 to 14.040
+     - 100.710 and 100.980
+     - ``clknet_leaf_24_u_lane1.gated_clk_regs``
+   * - ``spare_0_3``
+     - 10.584 to 14.850
+     - 140.940 and 141.210 and 141.480
+     - ``clknet_leaf_6_u_lane0.gated_clk_regs``
+   * - ``spare_0_4``
+     - 10.530 to 15.336
+     - 180.630 and 180.900 and 181.170 and 181.440 and 181.980
+     - ``clknet_leaf_16_u_lane0.gated_clk_regs``
+   * - ``spare_0_5``
+     - 10.530 to 15.336
+     - 220.860
+     - ``clknet_leaf_40_u_lane0.gated_clk_regs``
+   * - ``spare_0_6``
+     - 11.124 to 15.930
+     - 253.800
+     - ``clknet_leaf_40_u_lane0.gated_clk_regs``
+   * - ``spare_1_1``
+     - 66.150 to 70.956
+     - 63.990
+     - ``clknet_leaf_42_clk_regs``
+   * - ``spare_1_2``
+     - 66.474 to 71.280
+     - 100.980
+     - ``clknet_leaf_4_clk_regs``
+   * - ``spare_1_3``
+     - 66.474 to 71.280
+     - 140.940
+     - ``clknet_leaf_43_u_lane0.gated_clk_regs``
+   * - ``spare_1_4``
+     - 66.474 to 71.280
+     - 180.900
+     - ``clknet_leaf_46_gen_engine[0].u_engine.gated_clk_regs``
+   * - ``spare_1_5``
+     - 64.800 to 69.606
+     - 213.570
+     - ``clknet_leaf_8_gen_engine[0].u_engine.gated_clk_regs``
+   * - ``spare_2_0``
+     - 105.678 to 109.350
+     - 19.980 and 20.250 and 20.520 and 20.790 and 21.060
+     - ``clknet_leaf_40_clk_regs``
+   * - ``spare_2_1``
+     - 105.732 to 110.538
+     - 61.020
+     - ``clknet_leaf_25_gen_engine[2].u_engine.gated_clk_regs``
+   * - ``spare_2_2``
+     - 105.786 to 110.592
+     - 100.980
+     - ``clknet_leaf_36_gen_engine[2].u_engine.gated_clk_regs``
+   * - ``spare_2_3``
+     - 105.732 to 110.538
+     - 140.940
+     - ``clknet_leaf_38_gen_engine[0].u_engine.gated_clk_regs``
+   * - ``spare_2_4``
+     - 105.948 to 109.890
+     - 180.900 and 181.170
+     - ``clknet_leaf_2_gen_engine[1].u_engine.gated_clk_regs``
+   * - ``spare_2_5``
+     - 105.678 to 109.296
+     - 219.510 and 219.780 and 220.050 and 220.590 and 220.860 and 221.130 and 221.400 and 221.670
+     - ``clknet_leaf_18_gen_engine[1].u_engine.gated_clk_regs``
+   * - ``spare_2_6``
+     - 105.192 to 109.998
+     - 253.800
+     - ``clknet_leaf_30_gen_engine[1].u_engine.gated_clk_regs``
+   * - ``spare_3_1``
+     - 146.664 to 150.822
+     - 62.910 and 63.180 and 63.450 and 63.720 and 63.990
+     - ``clknet_leaf_32_gen_engine[3].u_engine.gated_clk_regs, clknet_leaf_33_gen_engine[3].u_engine.gated_clk_regs``
+   * - ``spare_3_2``
+     - 146.556 to 150.606
+     - 100.710 and 100.980 and 101.250
+     - ``clknet_leaf_39_gen_engine[2].u_engine.gated_clk_regs``
+   * - ``spare_3_3``
+     - 146.340 to 149.796
+     - 140.130 and 140.400 and 140.940 and 141.210
+     - ``clknet_leaf_14_clk_regs``
+   * - ``spare_3_4``
+     - 145.638 to 150.876
+     - 180.630 and 180.900 and 181.170
+     - ``clknet_leaf_41_gen_engine[1].u_engine.gated_clk_regs``
+   * - ``spare_3_5``
+     - 148.068 to 152.496
+     - 215.190 and 215.460
+     - ``clknet_leaf_33_gen_engine[1].u_engine.gated_clk_regs``
+   * - ``spare_4_0``
+     - 173.880 to 178.686
+     - 20.520 and 20.790
+     - ``clknet_leaf_39_gen_engine[3].u_engine.gated_clk_regs``
+   * - ``spare_4_1``
+     - 177.282 to 182.088
+     - 61.560
+     - ``clknet_leaf_36_clk_regs``
+   * - ``spare_4_2``
+     - 178.416 to 181.818
+     - 100.710 and 100.980 and 101.250
+     - ``clknet_leaf_42_gen_engine[6].u_engine.gated_clk_regs``
+   * - ``spare_4_3``
+     - 178.794 to 182.844
+     - 140.400 and 140.670 and 140.940 and 141.210
+     - ``clknet_leaf_3_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_4_4``
+     - 178.524 to 182.034
+     - 180.630 and 180.900 and 181.170
+     - ``clknet_leaf_42_gen_engine[4].u_engine.gated_clk_regs``
+   * - ``spare_4_5``
+     - 175.608 to 180.414
+     - 219.780
+     - ``clknet_leaf_34_gen_engine[1].u_engine.gated_clk_regs``
+   * - ``spare_4_6``
+     - 173.934 to 178.740
+     - 253.530
+     - ``clknet_leaf_19_clk_regs``
+   * - ``spare_5_0``
+     - 229.986 to 233.550
+     - 19.170 and 19.440 and 19.980 and 20.250 and 20.790 and 21.060
+     - ``clknet_leaf_40_gen_engine[6].u_engine.gated_clk_regs``
+   * - ``spare_5_1``
+     - 227.988 to 232.632
+     - 62.100 and 62.370
+     - ``clknet_leaf_19_gen_engine[6].u_engine.gated_clk_regs, clknet_leaf_21_gen_engine[6].u_engine.gated_clk_regs``
+   * - ``spare_5_2``
+     - 228.042 to 231.552
+     - 100.710 and 100.980 and 101.250
+     - ``clknet_leaf_23_clk_regs``
+   * - ``spare_5_3``
+     - 227.988 to 232.146
+     - 140.670 and 140.940
+     - ``clknet_leaf_40_gen_engine[4].u_engine.gated_clk_regs``
+   * - ``spare_5_4``
+     - 228.366 to 231.660
+     - 180.630 and 180.900 and 181.170 and 181.440
+     - ``clknet_leaf_37_gen_engine[4].u_engine.gated_clk_regs``
+   * - ``spare_5_5``
+     - 227.826 to 232.200
+     - 218.160 and 218.430 and 218.700 and 218.970 and 219.240 and 219.510 and 219.780 and 220.050 and 220.320
+     - ``clknet_leaf_4_gen_engine[4].u_engine.gated_clk_regs``
+   * - ``spare_5_6``
+     - 228.852 to 233.658
+     - 254.340
+     - ``clknet_leaf_0_gen_engine[4].u_engine.gated_clk_regs, clknet_leaf_17_gen_engine[5].u_engine.gated_clk_regs``
+   * - ``spare_6_0``
+     - 242.730 to 247.158
+     - 18.090 and 18.360 and 18.630 and 18.900 and 19.170 and 19.440
+     - ``clknet_leaf_19_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_6_1``
+     - 269.514 to 274.320
+     - 63.180
+     - ``clknet_leaf_17_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_6_2``
+     - 269.514 to 274.320
+     - 100.980
+     - ``clknet_leaf_13_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_6_3``
+     - 269.514 to 274.320
+     - 140.940
+     - ``clknet_leaf_38_gen_engine[5].u_engine.gated_clk_regs``
+   * - ``spare_6_4``
+     - 269.514 to 274.320
+     - 180.900
+     - ``clknet_leaf_37_gen_engine[5].u_engine.gated_clk_regs``
+   * - ``spare_6_5``
+     - 242.244 to 245.808
+     - 215.730 and 216.000 and 216.270 and 216.540 and 216.810
+     - ``clknet_leaf_31_gen_engine[5].u_engine.gated_clk_regs``
+   * - ``spare_7_0``
+     - 298.296 to 303.102
+     - 20.790
+     - ``clknet_leaf_18_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_7_1``
+     - 297.216 to 302.022
+     - 61.290
+     - ``clknet_leaf_17_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_7_2``
+     - 296.946 to 301.752
+     - 100.980
+     - ``clknet_leaf_13_gen_engine[7].u_engine.gated_clk_regs``
+   * - ``spare_7_3``
+     - 296.946 to 301.752
+     - 140.940
+     - ``clknet_leaf_38_gen_engine[5].u_engine.gated_clk_regs``
+   * - ``spare_7_4``
+     - 296.946 to 301.752
+     - 180.900
+     - ``clknet_leaf_37_gen_engine[5].u_engine.gated_clk_regs``
+   * - ``spare_7_5``
+     - 297.432 to 302.238
+     - 216.270
+     - ``clknet_leaf_36_gen_engine[5].u_engine.gated_clk_regs``
 
 Checks of the views
 -------------------

@@ -30,7 +30,29 @@ The measures, as built so far:
 The SRAM read paths are not yet left out of hold repair before routing, so
 the hold cells did not fall as the plan expects (run 22). The stages ran in
 ``/work/main`` at 8 threads up to the placement repair and at 14 from the
-tree on. Runs 22 and 23 give the figures reached so far.
+tree on (runs 22 to 24, at ``a0ac76a`` for the flow).
+
+Run 24 gave ``SIGNOFF FAIL`` for ``borax_tse_r12``, 27 checks passed. Both
+goals are met: 140.932 mW at SS in the workload (goal at most 145.0 mW,
+release 1.1 149.949 mW) and 63,309 placed cells besides the 650 spares (goal
+at most 68,000, release 1.1 75,423). Setup at SS is +11.5 ps, IR drop 1.49%
+on VDD and 1.59% on VSS, and DRC, LVS, equivalence with the synthesized
+netlist and the testbench on both netlists pass. Three checks fail:
+
+- ``slack``: ``s_axis_tuser[10]`` and ``s_axis_tuser[5]`` miss hold at FF by
+  8.6 ps and 7.2 ps into ``u_ingress.load_table``. They need one hold cell
+  each in an ECO round on the routed block.
+- ``rtl``: the check pairs registers by name, and the 5,417 registers that
+  store their complement differ from their RTL registers. The rewrite is
+  proven in synthesis and ``equiv`` proves the final netlist against the
+  synthesized one, but nothing compares the final netlist with the RTL.
+- ``record``: ``runs/signoff.csv`` has no row for the level.
+
+The abstract equals release 1.1's in its outline, pins and keep-out opening
+(``make r12-check-views``), but the clock insertion of ``clk`` is 60.5 ps
+later at SS, so a chip must use release 1.2's own timing views (integration
+notes). The views are committed under ``handoff/r12/`` with the spare cell
+list, and the layout picture is ``doc/layout_r12.png``.
 
 Release 1.1.1
 -------------

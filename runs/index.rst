@@ -260,3 +260,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      -
      -
+   * - 24 release 1.2: final, views, own checks, sign-off
+     - ``c5cbbdc``, ``eco/load_hold.patch``, ``eco/tready_copy.patch``
+     - SIGNOFF FAIL (slack, rtl, record)
+     - +11.5
+     - 0
+     - -8.6
+     - 0
+     - 0
+     - 63,959 with 650 spares
+     - 10,730.5

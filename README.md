@@ -13,7 +13,7 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 ## Status
 
 Four releases stand, all on release 1.0's floorplan (`doc/release.rst`), and
-release 1.2 is in progress:
+release 1.2 is built but not signed off:
 
 - **Release 1.0** (RTL `c5cbbdc`, run 15): the block, signed off with
   `SIGNOFF PASS` for `borax_tse`.
@@ -33,14 +33,17 @@ release 1.2 is in progress:
   now rebuilds and signs off every released level, and run 20 gave
   `SIGNOFF PASS` for `borax_tse` and `borax_tse_eco1` in one run, with the
   `6_final.odb` of runs 15 and 19.
-- **Release 1.2** (in progress, routed in run 23, not signed off): a new
-  implementation of release 1.1 for power and area, drop-in at the chip,
-  with 41 register clock gates, registers that store their complement in
-  place of 5,892 flop output inverters, hold cells in place of hold buffers,
-  and 650 spare cells (specification, Release 1.2 recovery; design review
-  R12-1 to R12-9; runs 21 to 23). Its goals, set before any run, are in
-  `signoff/borax_tse_r12.toml`: at most 145.0 mW and at most 68,000 placed
-  cells besides the spare cells.
+- **Release 1.2** (routed and judged in run 24, not signed off): a new
+  implementation of release 1.1 for power and area, drop-in at the chip in
+  its abstract, with 41 register clock gates, 5,417 registers that store their
+  complement in place of flop output inverters, hold cells in place of hold
+  buffers, and 650 spare cells (specification, Release 1.2 recovery; design
+  review R12-1 to R12-9; runs 21 to 24). Sign-off gives 140.932 mW (goal at
+  most 145.0 mW) and 63,309 placed cells besides the spares (goal at most
+  68,000), but `SIGNOFF FAIL` for `borax_tse_r12`: two ingress inputs miss
+  hold at FF by 8.6 and 7.2 ps, the `rtl` check does not pair the complement
+  registers with their RTL registers, and `runs/signoff.csv` has no row for
+  the level. Its layout is `doc/layout_r12.png`.
 
 Run 20 (record `runs/r20_release_1_1_1.rst`) ran
 
@@ -84,7 +87,8 @@ What is open:
   paths match a path, which its help says it leaves out while chains are
   unstitched. The early run on release 1.0's placed database reads the same
   constraints with the chains stitched and matches both. The full sign-off
-  of both levels has nothing pending.
+  of both levels has nothing pending. Tried again in this release's work
+  (`make early-eco1`), the command judged the item as before.
 - ECO 1's power goal was corrected after the run that missed it, and the
   corrected derivation is an estimate: it charges the hold cells 0.013 mW
   where sign-off gives ECO 1's cells 0.024 mW, and keeps the gates behind
@@ -98,8 +102,15 @@ What is open:
   folder (runs 15, 16, 19 and 20); it passed on the working tree.
 - The gate-level load-hold test is two-state and zero-delay, with cell
   models from the kit's Liberty functions, and faults one hold cell.
-- Release 1.2 (`borax_tse_r12`) is not signed off. Its state is in
-  `doc/release.rst`, section Release 1.2, and in runs 21 to 23.
+- Release 1.2 (`borax_tse_r12`) is not signed off (run 24,
+  `runs/r24_r12_signoff.rst`). Open: the hold misses of `s_axis_tuser[10]`
+  and `s_axis_tuser[5]` at FF (also at the hand-off budgets, with
+  `scan_in[4]` by 1.6 ps, so `make r12-check-views` fails); sign-off's `rtl`
+  check on the complement registers, which no own check replaces; the SRAM
+  read paths still repaired for hold before routing; no `--record` row; and
+  no rebuild from an empty `build/`. `make signoff` takes the three levels
+  and therefore fails until release 1.2 passes. Its clock insertion is
+  60.5 ps later than release 1.1's at SS, so a chip must use its own views.
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
