@@ -63,6 +63,16 @@ check() {
     echo "signoff_all: $name $(cat "$own/$name.status")"
 }
 
+# The whole-netlist proof of the complement registers, which stops synthesis when it fails, stands
+# in for sign-off's rtl check on release 1.2 (signoff/pending)
+complement_proof() {
+    local logs=build/flow/logs/asap7/borax_tse/r12
+    grep "^complement" $logs/1_2_yosys.log
+    grep -q "^complement: proof passed" $logs/1_2_yosys.log \
+        && grep -q "and 0 are unproven" $logs/1_2_complement_proof.log \
+        && grep -q "Equivalence successfully proven" $logs/1_2_complement_proof.log
+}
+
 layout() {
     openroad -python -no_splash -exit scripts/check_layout.py "$@"
 }
@@ -99,6 +109,7 @@ own_group() {
     if [ "$level" = r12 ]; then
         check spares openroad -python -no_init -no_splash -exit scripts/spare_cells.py --odb $results/6_final.odb
         check load-hold tests/eco1/run_load_hold.sh --rtl build/r12/rtl --work build/r12_hold
+        check complement-proof complement_proof
     fi
 }
 
@@ -107,7 +118,7 @@ if [ "$level" = eco1 ]; then
     names+=(load-hold load-hold-gates load-hold-fault)
 fi
 if [ "$level" = r12 ]; then
-    names+=(spares load-hold cells)
+    names+=(spares load-hold complement-proof cells)
 fi
 for name in "${names[@]}"; do
     rm -f "$own/$name.status"

@@ -1,11 +1,14 @@
 # Borax-TSE post-route timing ECO, release 1.2
 
-# Release 1.0's ECO (flow/eco/eco.tcl) with one change: the flops and clock gates on the scan
-# enable stay free during the slew and capacitance repair. Release 1.2 stores complements in its
-# registers, so a register's QN can drive other registers' D pins alone over 60 um (for example
-# u_ingress.load_data to the column stage), and with every load held the repair stopped on
-# RSZ-3006. The scan enable nets and their buffers stay held.
-set eco_dir [file normalize [file join [file dirname [file normalize [info script]]] .. eco]]
+# Release 1.0's ECO (flow/eco/eco.tcl) with two changes:
+# - The flops and clock gates on the scan enable stay free during the slew and capacitance repair.
+#   Release 1.2 stores complements in its registers, so a register's QN can drive other registers'
+#   D pins alone over 60 um (for example u_ingress.load_data to the column stage), and with every
+#   load held the repair stopped on RSZ-3006. The scan enable nets and their buffers stay held.
+# - Each session reads the SPEF before the SDC, here and in flow/r12/eco_route.tcl, so that the port
+#   budgets count from the register that sign-off takes as the mean clock arrival (run 25).
+set r12_dir [file dirname [file normalize [info script]]]
+set eco_dir [file normalize [file join $r12_dir .. eco]]
 source [file join $eco_dir eco_common.tcl]
 eco_require {BORAX_SDC RCX_RULES FILL_CELLS CORNERS OPENROAD_EXE}
 if {[lsort $::env(CORNERS)] ne {fast slow}} {
@@ -16,6 +19,7 @@ if {[lsort $::env(CORNERS)] ne {fast slow}} {
 # A detailed route that stops on DRT-1231 leaves its session unfit for a second route, so the
 # route session frees the nets that it names, saves, and the next attempt starts from that save.
 proc eco_route_sessions {input output figures stem threads eco_dir} {
+    global r12_dir
     set ::env(ECO_ROUTE_FIGURES) $figures
     set ::env(ECO_ROUTE_OUTPUT) $output
     set route_input $input
@@ -25,7 +29,7 @@ proc eco_route_sessions {input output figures stem threads eco_dir} {
         puts "eco: route session $attempt from [file tail $route_input]"
         set status 0
         if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads \
-                        $eco_dir/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
+                        $r12_dir/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
             set code [dict get $options -errorcode]
             if {[lindex $code 0] ne "CHILDSTATUS"} {
                 utl::error FLW 720 "Route session $attempt did not run: $message"
@@ -122,8 +126,10 @@ set ::env(ECO_EXTRACT_SPEF) $before_spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
 
 # Time the routed block
-eco_read_constraints
+# The SPEF comes first: the SDC's port budgets count from the register nearest the mean clock
+# arrival, which at_mean_arrival picks as the SDC is read (flow/r12/eco_route.tcl).
 eco_read_spef $before_spef
+eco_read_constraints
 set before [eco_timing_figures before]
 
 # Hold the scan enable tree

@@ -8,7 +8,7 @@
 # r12-cts    the tree and its repair (flow/r12/post_cts.tcl)
 # r12-grt    global routing with its repair
 # r12-route  detailed routing, saved as 5_route_base.odb for the ECO
-# r12-eco    the timing ECO of release 1.0 (flow/eco/eco.tcl) on the routed block
+# r12-eco    the timing ECO of release 1.0 on the routed block (flow/r12/eco.tcl)
 # r12-final  the final report and the GDS
 # Each stage runs when the content of its inputs or of the stage before it has changed.
 
@@ -46,7 +46,7 @@ R12_ROUTE_INPUTS = flow/config.mk flow/r12/config.mk
 R12_ROUTE_COMMAND = $(R12_ORFS) BORAX_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	&& cp $(R12_RESULTS)/5_route.odb $(R12_RESULTS)/5_route_base.odb \
 	&& cp $(R12_RESULTS)/5_route.sdc $(R12_RESULTS)/5_route_base.sdc
-R12_ECO_INPUTS = $(filter-out build/flow/stamps/eco_settings.txt flow/eco/eco.tcl,$(FLOW_ECO_INPUTS)) flow/r12/eco.tcl flow/r12/config.mk \
+R12_ECO_INPUTS = $(filter-out build/flow/stamps/eco_settings.txt flow/eco/eco.tcl,$(FLOW_ECO_INPUTS)) flow/r12/eco.tcl flow/r12/eco_route.tcl flow/r12/config.mk \
 	build/flow/stamps/r12_eco_settings.txt
 R12_ECO_COMMAND = $(R12_ORFS) BORAX_STAGE=route RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/r12/eco.tcl
 R12_FINAL_INPUTS = flow/config.mk flow/r12/config.mk
