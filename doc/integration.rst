@@ -122,7 +122,7 @@ paths are given for reference only, since the budgets count from the mean.
      - 38.0 and 46.4
      - 32.0 and 39.6
 
-.. list-table:: Clock insertion of release 1.2, run 24 (ps, under the sign-off derates)
+.. list-table:: Clock insertion of release 1.2, run 25 (ps, under the sign-off derates)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -143,10 +143,10 @@ Release 1.2 keeps release 1.1's abstract, pins and keep-out exactly
 (``make r12-check-views`` compares them), but not its timing. Its register
 clock gates and the delay that balances them put ``clk``'s insertion 60.5 ps
 later at SS (467.4 to 527.9 ps), 48.1 ps at TT and 40.7 ps at FF, and the
-late reference arrival of the hand-off SDC moves from 524.0 to 588.4 ps at
-SS. A chip that takes release 1.2 must balance to its own views. At the
-budgets the ingress data inputs keep -8.6 ps of hold at FF, which the chip
-must cover with its own delay on ``s_axis_*`` (run 24).
+late reference arrival of the hand-off SDC moves from 524.0 to 588.5 ps at
+SS. A chip that takes release 1.2 must balance to its own views. The hold
+cells that the ECO puts on the ingress data inputs leave them 12.7 ps of
+setup at SS and 9.3 ps of hold at FF at the budgets (run 25).
 
 ECO 1's changes to the routed block move the clock arrival of release 1.1.
 The insertion of ``clk`` rises by 2.4 ps at SS (464.94 to 467.36 ps), 2.1 ps
@@ -579,7 +579,7 @@ release 1.1 (``make eco1-check-views``, run 19).
      - held at 0
      - 94.4 / 58.1 / 34.0
 
-.. list-table:: Port slack of release 1.2 at the budgets, run 24 (ps, SS / TT / FF)
+.. list-table:: Port slack of release 1.2 at the budgets, run 25 (ps, SS / TT / FF)
    :header-rows: 1
    :widths: 34 10 28 28
 
@@ -589,36 +589,36 @@ release 1.1 (``make eco1-check-views``, run 19).
      - ``shift``
    * - Ingress ``s_axis_*`` inputs
      - setup
-     - 51.5 / 164.5 / 221.7
-     - 9142.5 / 9255.5 / 9312.7
+     - 12.7 / 161.4 / 221.9
+     - 9103.7 / 9252.4 / 9312.9
    * - Ingress ``s_axis_*`` inputs
      - hold
-     - 41.4 / 13.2 / -8.6
-     - 41.4 / 13.2 / -8.6
+     - 53.7 / 32.8 / 9.3
+     - 53.7 / 32.8 / 9.3
    * - Ingress ``s_axis_tready``
      - setup
-     - 281.9 / 347.1 / 382.7
-     - 9372.9 / 9438.1 / 9473.7
+     - 282.0 / 347.1 / 381.7
+     - 9373.0 / 9438.1 / 9472.7
    * - Ingress ``s_axis_tready``
      - hold
-     - 164.9 / 112.9 / 83.6
-     - 164.9 / 112.9 / 83.6
+     - 164.9 / 112.9 / 82.7
+     - 164.9 / 112.9 / 82.7
    * - Egress ``score_*`` outputs
      - setup
-     - 201.6 / 274.9 / 314.2
-     - 9292.6 / 9365.9 / 9405.2
+     - 201.7 / 274.9 / 313.2
+     - 9292.7 / 9365.9 / 9404.2
    * - Egress ``score_*`` outputs
      - hold
-     - 128.1 / 87.6 / 66.4
-     - 128.1 / 87.6 / 66.4
+     - 128.2 / 87.6 / 65.5
+     - 128.2 / 87.6 / 65.5
    * - Egress ``score_ready``
      - setup
-     - 53.4 / 141.3 / 184.8
-     - 9144.4 / 9232.3 / 9275.8
+     - 33.3 / 141.3 / 185.9
+     - 9124.3 / 9232.3 / 9276.9
    * - Egress ``score_ready``
      - hold
-     - 35.4 / 17.3 / 6.3
-     - 35.4 / 17.3 / 6.3
+     - 40.1 / 20.8 / 10.5
+     - 40.1 / 20.8 / 10.5
    * - Ring ``ring_in``, ``ring_in_frame``
      - setup
      - 5505.9 / 5662.9 / 5748.8
@@ -637,8 +637,8 @@ release 1.1 (``make eco1-check-views``, run 19).
      - 92.4 / 62.3 / 45.2
    * - Reset ``rst_n``
      - setup
-     - 301.1 / 445.0 / 524.6
-     - 9392.1 / 9536.0 / 9615.6
+     - 301.0 / 445.0 / 525.6
+     - 9392.0 / 9536.0 / 9616.6
    * - Reset ``ring_rst_n``
      - setup
      - 9911.5 / 9934.7 / 9946.6
@@ -646,15 +646,15 @@ release 1.1 (``make eco1-check-views``, run 19).
    * - Scan ``scan_in``
      - setup
      - not timed
-     - 5560.8 / 5698.3 / 5771.2
+     - 5560.2 / 5698.0 / 5772.0
    * - Scan ``scan_in``
      - hold
      - not timed
-     - 39.4 / 14.1 / 0.1
+     - 40.6 / 29.3 / 19.5
    * - Scan ``scan_out``
      - setup
      - not timed
-     - 5669.4 / 5763.8 / 5818.1
+     - 5669.5 / 5763.8 / 5817.0
    * - Scan ``scan_out``
      - hold
      - not timed
@@ -662,11 +662,11 @@ release 1.1 (``make eco1-check-views``, run 19).
    * - Scan ``scan_en``
      - setup
      - held at 0
-     - 4558.6 / 4927.0 / 5119.6
+     - 4558.7 / 4927.1 / 5120.7
    * - Scan ``scan_en``
      - hold
      - held at 0
-     - 41.1 / 22.4 / 7.4
+     - 41.1 / 22.5 / 8.3
 
 Constraints
 -----------
@@ -721,7 +721,7 @@ is one file for each mode and corner.
      - 46.7 and 54.9
      - 38.5 and 45.0
 
-.. list-table:: Reference arrivals of release 1.2 in the hand-off SDC, run 24 (ps, early and late)
+.. list-table:: Reference arrivals of release 1.2 in the hand-off SDC, run 25 (ps, early and late)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -730,9 +730,9 @@ is one file for each mode and corner.
      - TT
      - FF
    * - ``clk``
-     - 510.5 and 588.4
-     - 392.3 and 451.3
-     - 325.3 and 375.1
+     - 510.4 and 588.5
+     - 392.3 and 451.2
+     - 326.2 and 374.1
    * - ``ring_clk``
      - 70.9 and 83.3
      - 53.5 and 62.7
@@ -758,7 +758,7 @@ Every cell with its master, place and orientation is in
 the routed block. In run 24, 99.3% of the standard-cell area lies within
 40 um of a group, and the farthest point is 62.5 um from one.
 
-.. list-table:: Spare cell groups of release 1.2, run 24 (um, lower left corners of the group's cells)
+.. list-table:: Spare cell groups of release 1.2, run 25 (um, lower left corners of the group's cells)
    :header-rows: 1
    :widths: 14 26 14 46
 
@@ -966,6 +966,7 @@ the routed block. In run 24, 99.3% of the standard-cell area lies within
      - 297.432 to 302.238
      - 216.270
      - ``clknet_leaf_36_gen_engine[5].u_engine.gated_clk_regs``
+
 
 Checks of the views
 -------------------

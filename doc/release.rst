@@ -26,33 +26,39 @@ The measures, as built so far:
   tree (run 22).
 - 650 spare cells in 50 groups, placed after global placement and kept by
   the rest of the flow (run 22).
+- The post-route ECO of release 1.0, with the scan flops free during its slew
+  repair (run 23), and with the SPEF read before the SDC, so that its port
+  budgets count from the register that sign-off takes as the mean clock
+  arrival (run 25).
 
 The SRAM read paths are not yet left out of hold repair before routing, so
-the hold cells did not fall as the plan expects (run 22). The stages ran in
-``/work/main`` at 8 threads up to the placement repair and at 14 from the
-tree on (runs 22 to 24, at ``a0ac76a`` for the flow).
+the hold cells did not fall as the plan expects (5,431 against release 1.1's
+5,989, run 25). The stages ran in ``/work/main`` at 8 threads up to the
+placement repair and at 14 from the tree on (runs 22, 23 and 25, the flow at
+``02d2556``).
 
-Run 24 gave ``SIGNOFF FAIL`` for ``borax_tse_r12``, 27 checks passed. Both
-goals are met: 140.932 mW at SS in the workload (goal at most 145.0 mW,
-release 1.1 149.949 mW) and 63,309 placed cells besides the 650 spares (goal
-at most 68,000, release 1.1 75,423). Setup at SS is +11.5 ps, IR drop 1.49%
-on VDD and 1.59% on VSS, and DRC, LVS, equivalence with the synthesized
-netlist and the testbench on both netlists pass. Three checks fail:
+Run 25 gave ``SIGNOFF OPEN`` for ``borax_tse_r12``, 28 checks passed. Both
+goals are met: 140.93 mW at SS in the workload (goal at most 145.0 mW,
+release 1.1 149.949 mW) and 63,313 placed cells besides the 650 spares (goal
+at most 68,000, release 1.1 75,423). Setup at SS is +11.5 ps and hold at FF
++8.3 ps, IR drop 1.49% on VDD and 1.59% on VSS, and DRC, LVS, equivalence
+with the synthesized netlist and the testbench on both netlists pass. Every
+own and view check passes, and ``runs/signoff.csv`` holds the level's figures.
 
-- ``slack``: ``s_axis_tuser[10]`` and ``s_axis_tuser[5]`` miss hold at FF by
-  8.6 ps and 7.2 ps into ``u_ingress.load_table``. They need one hold cell
-  each in an ECO round on the routed block.
-- ``rtl``: the check pairs registers by name, and the 5,417 registers that
-  store their complement differ from their RTL registers. The rewrite is
-  proven in synthesis and ``equiv`` proves the final netlist against the
-  synthesized one, but nothing compares the final netlist with the RTL.
-- ``record``: ``runs/signoff.csv`` has no row for the level.
+The ``rtl`` check is open. It pairs registers by name or by equal function,
+and the 5,417 registers that store their complement hold the inverse of their
+RTL registers, so they and what they feed differ. Neither ``[[retimed]]`` nor
+renamed registers let it pair them (run 25). ``signoff/pending`` holds its
+three items under ``tool:`` rows, and the own check ``complement-proof``
+stands in with synthesis's whole-netlist proof of the rewrite. The step from
+the RTL to the netlist before the rewrite has no proof.
 
 The abstract equals release 1.1's in its outline, pins and keep-out opening
 (``make r12-check-views``), but the clock insertion of ``clk`` is 60.5 ps
 later at SS, so a chip must use release 1.2's own timing views (integration
 notes). The views are committed under ``handoff/r12/`` with the spare cell
-list, and the layout picture is ``doc/layout_r12.png``.
+list, and the layout picture is ``doc/layout_r12.png``. Release 1.2 was not
+rebuilt from an empty ``build/``, so no checksums are given yet.
 
 Release 1.1.1
 -------------

@@ -1953,9 +1953,11 @@ Hazards
   the mean arrival, and the tree builder's latency balance may add delay
   buffers for the nested gates.
 - Sign-off proves clock gates as enables in its ``rtl`` check, and the
-  synthesis proves the complemented registers. If the ``rtl`` check leaves the
-  complemented registers undecided, it rests on random runs there and says so
-  in a note.
+  synthesis proves the complemented registers. The ``rtl`` check pairs a
+  register only with an RTL register of its name or of equal function, so it
+  fails on every complemented register and on what it feeds (runs 24 and 25).
+  Those items stay open under ``tool:`` rows of ``signoff/pending``, and the
+  synthesis proof stands in for them as the own check ``complement-proof``.
 - Storing the complement does not change the shift path (SI to QN), but it
   inverts what those registers capture, which the scan patterns must follow.
   The scan shift simulation runs through every chain with the gates held open

@@ -270,3 +270,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 63,959 with 650 spares
      - 10,730.5
+   * - 25 release 1.2: ECO on sign-off's port budgets, sign-off
+     - ``c5cbbdc``, ``eco/load_hold.patch``, ``eco/tready_copy.patch``
+     - SIGNOFF OPEN (rtl, ``tool:`` rows)
+     - +11.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 63,963 with 650 spares
+     - 10,731

@@ -23,8 +23,8 @@ BUFFER_CELLS = re.compile(r"^(BUF|HB[0-9])")
 INVERTER_CELLS = re.compile(r"^(INV|CKINV)")
 TIE_CELLS = re.compile(r"^TIE")
 FILL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL")
-REPAIR_NAMES = re.compile(r"^(place|hold|rebuffer|wire|split|load_slew|clone)[0-9]+$")
-PORT_NAMES = re.compile(r"^(input|output)[0-9]+$|^(scan_hop|scan_in_buffer|scan_out_buffer)_")
+REPAIR_NAMES = re.compile(r"^(place|hold|rebuffer|wire|split|load_slew|clone)[0-9]*$")
+PORT_NAMES = re.compile(r"^(input|output)[0-9]+$|^(scan_hop|scan_in_buffer|scan_out_buffer|ingress_delay)_")
 ECO_NAMES = re.compile(r"^eco1_(hold|inv|enable|tree|drive|repeat)_[0-9]+$")
 CLOCK_NAMES = re.compile(r"^(clkbuf|clock_repeat|port_balance|gate_balance|delaybuf|clkload)")
 LOAD_PATH = re.compile(r"^u_ingress\.load_data\[|\.u_load_stage\.|\.wdata_q\[")
@@ -45,6 +45,7 @@ GROUPS = [
     ("eco_inverter", "ECO 1 inverters", "combinational"),
     ("eco_enable", "ECO 1 enable drivers and tree buffers", "combinational"),
     ("eco_slew", "ECO 1 slew repeaters and drivers", "combinational"),
+    ("spare", "Spare gates and ties", "combinational"),
     ("fill", "Taps and fill", ""),
 ]
 
@@ -223,14 +224,20 @@ def classify(cells, nets):
             cell.group = {"hold": "eco_hold", "inv": "eco_inverter", "enable": "eco_enable", "tree": "eco_enable",
                           "drive": "eco_slew", "repeat": "eco_slew"}[eco.group(1)]
             cell.part = f"eco1_{eco.group(1)}"
+        elif name.startswith("spare_") and not FLOP_CELLS.match(cell.master):
+            cell.group, cell.part = "spare", re.sub(r"_ASAP7.*$", "", cell.master)
         elif FLOP_CELLS.match(cell.master):
             cell.group, cell.part = "flop", re.sub(r"_ASAP7.*$", "", cell.master)
+            if name.startswith("spare_"):
+                cell.part += " (spare)"
         elif CLOCK_NAMES.match(name) or GATE_CELLS.match(cell.master):
             raise Miss(f"{name} ({cell.master}) is named as a clock cell but is not on a clock network")
         elif REPAIR_NAMES.match(name):
             cell.group, cell.part = "repair", REPAIR_NAMES.match(name).group(1)
         elif PORT_NAMES.match(name):
             cell.group, cell.part = "port", re.sub(r"_?[0-9]+$", "", re.sub(r"_[0-9]+_[0-9]+$", "", name))
+            if name.startswith("ingress_delay_"):
+                cell.part = "ingress_delay"
         elif TIE_CELLS.match(cell.master):
             cell.group, cell.part = "port", "tie"
         elif is_inverter(cell) and name.startswith("_"):

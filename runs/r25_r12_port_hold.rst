@@ -1,0 +1,262 @@
+Run 25: release 1.2's ECO with the port budgets of sign-off, and its sign-off
+============================================================================
+
+Run 25 repeats the ECO of release 1.2 on run 23's routed block, in
+``/work/main`` at ``02d2556``: ``make r12-final FLOW_THREADS=14
+R12_PLACE_THREADS=8`` (ECO 39.2 min, final 7 min), ``make r12-views
+VIEWS_THREADS=10`` and ``make r12-views-update``, then ``scripts/signoff_all.sh``
+for level ``r12`` with ``THREADS=10`` and ``SIGNOFF_ARGS=--record``, which
+builds the views again at 6 threads and runs the own checks, the view checks
+and ``signoff run signoff/borax_tse_r12.toml -j 10 --record``.
+
+Port hold
+---------
+
+Run 24's ECO passed ``s_axis_tuser[10]`` and ``s_axis_tuser[5]`` at +8.3 ps
+of hold at FF, and sign-off read -8.6 and -7.2 ps on the same block. The
+input budgets count from the register nearest the mean clock arrival, which
+``at_mean_arrival`` picks when the SDC is sourced. The ECO sourced the SDC
+before it read the SPEF, so the pick was made on unextracted wires and fell
+on ``gen_engine[3].u_engine.level3_path[2]``, whose early arrival at FF is
+350.3 ps. Sign-off picks ``u_lane1.feature_queue[6][13]`` at 325.3 ps. A
+session on run 24's block with the SPEF read first gives exactly sign-off's
+figures:
+
+.. code-block:: text
+
+   SDC before SPEF, FF alone:    s_axis_tuser[10] hold 16.3989 ps, s_axis_tuser[5] 17.7616 ps
+   SPEF before SDC, FF alone:    s_axis_tuser[10] hold -8.5982 ps, s_axis_tuser[5] -7.2355 ps
+   SPEF before SDC, SS and FF:   s_axis_tuser[10] hold -7.8517 ps, s_axis_tuser[5] -6.4891 ps
+   sign-off, run 24:             s_axis_tuser[10] hold -8.598 ps,  s_axis_tuser[5] -7.236 ps
+
+``flow/r12/eco.tcl`` and its route session ``flow/r12/eco_route.tcl`` now read
+the SPEF before the SDC. Release 1.0's ECO scripts keep the old order, so
+releases 1.0 and 1.1 are unchanged. With two corners loaded the fast view still
+reads 0.75 ps better than FF alone, which the 8 ps hold margin covers.
+
+.. code-block:: text
+
+   eco: before: hold at fast: WNS -5.1 ps, TNS -5.1 ps, 1 failing endpoints
+   eco: 38 new, 194 resized and 1 moved cells, 66 nets changed, 0 wires freed
+   eco: routed: setup at slow: WNS 11.5 ps, TNS 0.0 ps, 0 failing endpoints
+   eco: routed: hold at fast: WNS 8.1 ps, TNS 0.0 ps, 0 failing endpoints
+   eco: PASS
+
+The ECO added four cells more than run 23's, on the ingress ports. At the
+hand-off budgets the ingress data inputs now keep 12.7 ps of setup at SS
+(51.5 ps in run 24) and 9.3 ps of hold at FF (-8.6 ps), and ``scan_in`` keeps
+19.5 ps of hold at FF (0.1 ps).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 204 s
+   OPEN  rtl          3 of 6 items passed, 760 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN borax_tse_r12 (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed. ``record`` wrote the level's first rows to
+``runs/signoff.csv``, and later runs are compared with them.
+
+The rtl check
+-------------
+
+Sign-off's ``rtl`` check pairs a register of the final netlist with the RTL
+register of the same name or of equal function. Release 1.2's 5,417
+complement registers hold the inverse of their RTL registers, and the check
+has no inverted pairing. Two settings were tried on run 24's block with
+``--only rtl``, and neither is committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Trial
+     - Next states that differ
+     - Outputs that differ
+   * - As built (run 24)
+     - 8,538 of 10,550
+     - 72 of 75
+   * - The 4,473 complement registers that the RTL read names, under
+       ``[[retimed]]``
+     - 5,358 of 8,271
+     - 9 of 75
+   * - Every complement register and its output net renamed in a copy of
+       the block
+     - 2,967 of 8,253
+     - 9 of 75
+
+Renamed registers found no partner at all, so the check does not match a
+register to the inverse of another. ``signoff/pending`` lists the three
+failing items with a ``tool:`` reason. The own check ``complement-proof``
+stands in. It reads synthesis's whole-netlist proof of the rewrite (86,043
+pairs proven, 0 unproven), which stops synthesis when it fails and whose
+self-test fails on a register with an uninverted reset value. With
+sign-off's ``equiv``, which proves the routed netlist against the synthesized
+one, this covers the rewrite and everything after it. The step from the RTL to
+the netlist before the rewrite is covered only by simulation: ``gatesim`` runs
+the locked testbench on the synthesized and the routed netlists.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   cell_goal: PASS, 63,313 cells besides 650 spares
+   signoff_all: complement-proof passed
+   PASS timing
+   PASS dropin
+   check_notes: PASS
+
+All 19 own and view checks of level ``r12`` passed. ``check-views`` first
+failed in ``scripts/signoff_all.sh`` on the integration notes, whose release
+1.2 tables still gave run 24's figures. Its timing part passed. The tables
+were filled from the new views, and ``make r12-check-views`` then passed.
+
+Power and cells by group
+------------------------
+
+``scripts/power_groups.py`` splits sign-off's power table by group of cells,
+on the routed block of each release. It now knows the spare cells and the
+ingress delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Cells, 1.1 (run 19)
+     - Cells, 1.2 (run 25)
+     - mW, 1.1
+     - mW, 1.2
+   * - Macros, Liberty power and stated figure
+     - 20
+     - 20
+     - 101.523
+     - 101.247
+   * - Flops (1.2: 100 spare flops among them)
+     - 12,704
+     - 12,805
+     - 20.834
+     - 16.225
+   * - Clock gates
+     - 10
+     - 51
+     - 0.031
+     - 0.054
+   * - Clock buffers
+     - 1,057
+     - 1,160
+     - 16.418
+     - 11.104
+   * - Dummy loads
+     - 107
+     - 0
+     - 0.251
+     - 0
+   * - Delay buffers
+     - 14
+     - 147
+     - 0.208
+     - 2.030
+   * - Synthesized logic
+     - 35,606
+     - 32,478
+     - 6.121
+     - 6.008
+   * - Repair and placement buffers (hold cells among them)
+     - 14,388 (5,989)
+     - 13,948 (5,431)
+     - 3.434
+     - 3.558
+   * - Flop output inverters
+     - 7,344
+     - 1,519
+     - 0.948
+     - 0.512
+   * - Port, scan hop, ingress delay and other buffers
+     - 763
+     - 1,305
+     - 0.166
+     - 0.191
+   * - ECO 1 cells
+     - 3,430
+     - 0
+     - 0.014
+     - 0
+   * - Spare gates and ties
+     - 0
+     - 550
+     - 0
+     - 0.001
+   * - Total
+     - 75,443
+     - 63,983
+     - 149.949
+     - 140.931
+
+The column totals count every instance that is not a tap or a filler, the
+macros included. Release 1.2's flops lose 4.6 mW and the clock network 3.7 mW
+(16.908 to 13.188 mW in sign-off's clock group), since the gated registers
+are clocked only when they load. The delay that balances the nested gates
+(133 more delay buffers, 1.8 mW) is the largest new cost. The flop output
+inverters fall by 5,825 cells and 0.44 mW. The hold cells fall by only 558,
+since the SRAM read paths are still repaired before routing (2,580 of the
+5,431 hold cells lie between an SRAM output and a flop).
+
+Release 1.1 against release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (sign-off)
+     - Release 1.1 (run 19)
+     - Release 1.2 (run 25)
+     - Goal of 1.2
+   * - Power at SS in the workload
+     - 149.949 mW
+     - 140.93 mW
+     - at most 145.0 mW
+   * - Placed cells, spare cells aside
+     - 75,423
+     - 63,313
+     - at most 68,000
+   * - Setup at SS
+     - +5.7 ps
+     - +11.5 ps
+     - at least 0
+   * - Hold at FF
+     - +5.0 ps
+     - +8.3 ps
+     - at least 0
+   * - Ingress inputs at the budgets, setup at SS and hold at FF
+     - 10.0 ps and 17.0 ps
+     - 12.7 ps and 9.3 ps
+     - at least 0
+   * - Wire length
+     - 1,080,180 um
+     - 999,310 um
+     -
+   * - Cell area
+     - 11,434.7 um2
+     - 10,731 um2
+     -
+
+In run 25 the clock pin slew is 50.2 ps at TT, the port registers lie within
+21.1 ps of the mean (FF), IR drop is 1.49% on VDD and 1.59% on VSS, and the
+SLVT share is 14.9%. The views give ``clk`` an insertion of 527.9 ps at SS, as
+in run 24, and the starting utilization is 49.60%. The layout picture
+``doc/layout_r12.png`` is drawn from this block.
+
+Not run or open
+---------------
+
+- The ``rtl`` check stays open under its ``tool:`` rows, and the step from the
+  RTL to the netlist before the rewrite has no proof.
+- The SRAM read paths are still repaired for hold before routing.
+- ``make signoff`` from a clean checkout with an empty ``build/`` was not run.

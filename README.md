@@ -13,7 +13,7 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 ## Status
 
 Four releases stand, all on release 1.0's floorplan (`doc/release.rst`), and
-release 1.2 is built but not signed off:
+release 1.2 is built and open on one check:
 
 - **Release 1.0** (RTL `c5cbbdc`, run 15): the block, signed off with
   `SIGNOFF PASS` for `borax_tse`.
@@ -33,17 +33,18 @@ release 1.2 is built but not signed off:
   now rebuilds and signs off every released level, and run 20 gave
   `SIGNOFF PASS` for `borax_tse` and `borax_tse_eco1` in one run, with the
   `6_final.odb` of runs 15 and 19.
-- **Release 1.2** (routed and judged in run 24, not signed off): a new
+- **Release 1.2** (runs 21 to 25, flow at `02d2556`, not signed off): a new
   implementation of release 1.1 for power and area, drop-in at the chip in
   its abstract, with 41 register clock gates, 5,417 registers that store their
   complement in place of flop output inverters, hold cells in place of hold
   buffers, and 650 spare cells (specification, Release 1.2 recovery; design
-  review R12-1 to R12-9; runs 21 to 24). Sign-off gives 140.932 mW (goal at
-  most 145.0 mW) and 63,309 placed cells besides the spares (goal at most
-  68,000), but `SIGNOFF FAIL` for `borax_tse_r12`: two ingress inputs miss
-  hold at FF by 8.6 and 7.2 ps, the `rtl` check does not pair the complement
-  registers with their RTL registers, and `runs/signoff.csv` has no row for
-  the level. Its layout is `doc/layout_r12.png`.
+  review R12-1 to R12-9). Run 25 gives `SIGNOFF OPEN` for `borax_tse_r12`:
+  28 checks pass, among them slack (setup +11.5 ps at SS, hold +8.3 ps at FF),
+  goals (140.93 mW against at most 145.0 mW, and 63,313 placed cells besides
+  the spares against at most 68,000), DRC, LVS and `equiv`, and every own and
+  view check passes. The `rtl` check stays open on a `tool:` row: it cannot
+  pair a register with the inverse of its RTL register. Its layout is
+  `doc/layout_r12.png`.
 
 Run 20 (record `runs/r20_release_1_1_1.rst`) ran
 
@@ -102,15 +103,20 @@ What is open:
   folder (runs 15, 16, 19 and 20); it passed on the working tree.
 - The gate-level load-hold test is two-state and zero-delay, with cell
   models from the kit's Liberty functions, and faults one hold cell.
-- Release 1.2 (`borax_tse_r12`) is not signed off (run 24,
-  `runs/r24_r12_signoff.rst`). Open: the hold misses of `s_axis_tuser[10]`
-  and `s_axis_tuser[5]` at FF (also at the hand-off budgets, with
-  `scan_in[4]` by 1.6 ps, so `make r12-check-views` fails); sign-off's `rtl`
-  check on the complement registers, which no own check replaces; the SRAM
-  read paths still repaired for hold before routing; no `--record` row; and
-  no rebuild from an empty `build/`. `make signoff` takes the three levels
-  and therefore fails until release 1.2 passes. Its clock insertion is
-  60.5 ps later than release 1.1's at SS, so a chip must use its own views.
+- Release 1.2 (`borax_tse_r12`) is not signed off (run 25,
+  `runs/r25_r12_port_hold.rst`). Sign-off's `rtl` check pairs registers by
+  name or by equal function, never with an inverse, so the 5,417 complement
+  registers and what they feed fail it. Three `tool:` rows in
+  `signoff/pending` hold the items open, and the own check
+  `complement-proof` stands in: synthesis's whole-netlist proof of the
+  rewrite, which with sign-off's `equiv` covers the rewrite and every step
+  after it. The step from the RTL to the netlist before the rewrite has no
+  proof, only the testbench on the synthesized and routed netlists
+  (`gatesim`). Also open: the SRAM read paths are still repaired for hold
+  before routing, and release 1.2 was not rebuilt from an empty `build/`.
+  `make signoff` takes the three levels and fails while release 1.2 is open.
+  Its clock insertion is 60.5 ps later than release 1.1's at SS, so a chip
+  must use its own views.
 
 RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
@@ -222,7 +228,8 @@ take `R12_PLACE_THREADS` (8 in runs 22 and 23) and the later ones
 `FLOW_THREADS` (14). `make r12-function` runs the locked testbench, coverage
 and mutants on the patched RTL, and `make r12-signoff` builds the views in
 `build/handoff_r12` and signs the level off with `signoff/borax_tse_r12.toml`
-and its own checks. `make signoff` now takes all three levels, so it fails
+and its own checks (besides release 1.0's: the spare cells, the load-hold
+test, the complement proof and the cell goal). `make signoff` now takes all three levels, so it fails
 while release 1.2 is open.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
