@@ -49,9 +49,10 @@ The ``rtl`` check is open. It pairs registers by name or by equal function,
 and the 5,417 registers that store their complement hold the inverse of their
 RTL registers, so they and what they feed differ. Neither ``[[retimed]]`` nor
 renamed registers let it pair them (run 25). ``signoff/pending`` holds its
-three items under ``tool:`` rows, and the own check ``complement-proof``
-stands in with synthesis's whole-netlist proof of the rewrite. The step from
-the RTL to the netlist before the rewrite has no proof.
+three items under ``tool:`` rows. The own check ``complement-rtl`` stands in:
+the same check on a copy of the routed block with an inverter at D and at QN
+of each complement register proves every output, register and macro input
+equal to the RTL, and fails when one register is left complemented.
 
 The abstract equals release 1.1's in its outline, pins and keep-out opening
 (``make r12-check-views``), but the clock insertion of ``clk`` is 60.5 ps

@@ -1956,8 +1956,10 @@ Hazards
   synthesis proves the complemented registers. The ``rtl`` check pairs a
   register only with an RTL register of its name or of equal function, so it
   fails on every complemented register and on what it feeds (runs 24 and 25).
-  Those items stay open under ``tool:`` rows of ``signoff/pending``, and the
-  synthesis proof stands in for them as the own check ``complement-proof``.
+  Those items stay open under ``tool:`` rows of ``signoff/pending``. The own
+  check ``complement-rtl`` runs the same check on a copy of the routed block
+  with an inverter at D and at QN of each complemented register, which holds
+  the RTL value again, and that copy must prove equal to the RTL.
 - Storing the complement does not change the shift path (SI to QN), but it
   inverts what those registers capture, which the scan patterns must follow.
   The scan shift simulation runs through every chain with the gates held open

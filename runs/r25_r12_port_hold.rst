@@ -91,14 +91,35 @@ has no inverted pairing. Two settings were tried on run 24's block with
 
 Renamed registers found no partner at all, so the check does not match a
 register to the inverse of another. ``signoff/pending`` lists the three
-failing items with a ``tool:`` reason. The own check ``complement-proof``
-stands in. It reads synthesis's whole-netlist proof of the rewrite (86,043
-pairs proven, 0 unproven), which stops synthesis when it fails and whose
-self-test fails on a register with an uninverted reset value. With
-sign-off's ``equiv``, which proves the routed netlist against the synthesized
-one, this covers the rewrite and everything after it. The step from the RTL to
-the netlist before the rewrite is covered only by simulation: ``gatesim`` runs
-the locked testbench on the synthesized and the routed netlists.
+failing items with a ``tool:`` reason.
+
+The own check ``complement-rtl`` stands in. ``scripts/decomplement.py``
+writes a copy of the routed block in which each complement register gets an
+inverter at D and one at QN, so that it holds its RTL value again and its
+loads see what they saw before, and ``scripts/complement_rtl.sh`` runs the same
+``rtl`` check on that copy (``signoff run signoff/borax_tse_r12.toml --only
+rtl -D final=build/r12/decomplemented.odb``):
+
+.. code-block:: text
+
+   decomplement: PASS 5417 registers turned back, 0 left, wrote build/r12/decomplemented.odb
+   outputs pass 75 of 75 outputs proved equal to the RTL
+   registers pass 13750 of 13750 registers' next states proved equal to the RTL
+   clocks pass 13740 of 13740 registers' clocks and edges proved equal to the RTL
+   resets pass 13740 of 13740 registers' resets and sets proved equal to the RTL
+   macros pass 4296 of 4296 macro inputs proved equal to the RTL
+
+Every output, register and macro input is proved, so the routed netlist
+equals the RTL up to the stored polarity of the 5,417 listed registers. Its
+fault run ``complement-rtl-fault`` leaves one register complemented, and the
+check must then fail on it. With ``gen_column[3].u_load_stage.out_data[0]``
+it does (4 of 6 items, 163 s). The first choice, ``u_ingress.load_valid``,
+passed: the check proved all 13,878 next states with that register left
+complemented, which shows that it can pair some single inverted registers,
+though not the 5,417 together. The own check ``complement-proof`` also reads
+synthesis's whole-netlist proof of the rewrite (86,043 pairs proven, 0
+unproven). Both checks were run by hand after the sign-off below, with the
+commands that ``scripts/signoff_all.sh`` now gives them.
 
 Own checks
 ----------
@@ -256,7 +277,10 @@ in run 24, and the starting utilization is 49.60%. The layout picture
 Not run or open
 ---------------
 
-- The ``rtl`` check stays open under its ``tool:`` rows, and the step from the
-  RTL to the netlist before the rewrite has no proof.
+- The ``rtl`` check on the routed block stays open under its ``tool:`` rows,
+  with ``complement-rtl`` standing in.
 - The SRAM read paths are still repaired for hold before routing.
+- Release 1.0's ECO scripts, which releases 1.0 and 1.1 use, keep the old
+  order. Both levels pass sign-off's hold, and changing them would rebuild
+  release 1.0.
 - ``make signoff`` from a clean checkout with an empty ``build/`` was not run.

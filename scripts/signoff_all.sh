@@ -63,8 +63,9 @@ check() {
     echo "signoff_all: $name $(cat "$own/$name.status")"
 }
 
-# The whole-netlist proof of the complement registers, which stops synthesis when it fails, stands
-# in for sign-off's rtl check on release 1.2 (signoff/pending)
+# Sign-off's rtl check has no inverted pairing, so on release 1.2 it runs on a copy with the
+# complement registers turned back (complement-rtl), and synthesis's proof covers the rewrite
+# itself (signoff/pending)
 complement_proof() {
     local logs=build/flow/logs/asap7/borax_tse/r12
     grep "^complement" $logs/1_2_yosys.log
@@ -110,6 +111,8 @@ own_group() {
         check spares openroad -python -no_init -no_splash -exit scripts/spare_cells.py --odb $results/6_final.odb
         check load-hold tests/eco1/run_load_hold.sh --rtl build/r12/rtl --work build/r12_hold
         check complement-proof complement_proof
+        check complement-rtl scripts/complement_rtl.sh
+        check complement-rtl-fault scripts/complement_rtl.sh --fault "gen_column[3].u_load_stage.out_data[0]"
     fi
 }
 
@@ -118,7 +121,7 @@ if [ "$level" = eco1 ]; then
     names+=(load-hold load-hold-gates load-hold-fault)
 fi
 if [ "$level" = r12 ]; then
-    names+=(spares load-hold complement-proof cells)
+    names+=(spares load-hold complement-proof complement-rtl complement-rtl-fault cells)
 fi
 for name in "${names[@]}"; do
     rm -f "$own/$name.status"

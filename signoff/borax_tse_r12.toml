@@ -7,9 +7,14 @@ patience = 4
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_m7.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
+# the routed block; the own check complement-rtl gives the rtl check a copy with the complement
+# registers turned back (scripts/decomplement.py, signoff/pending)
+[vars]
+final = "build/flow/results/asap7/borax_tse/r12/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/borax_tse/r12/1_2_yosys.v"
-odb = "build/flow/results/asap7/borax_tse/r12/6_final.odb"
+odb = "$final"
 gds = "build/flow/results/asap7/borax_tse/r12/6_final.gds"
 
 # own behavioural models; the kit's either OR writes or are empty

@@ -42,8 +42,9 @@ release 1.2 is built and open on one check:
   28 checks pass, among them slack (setup +11.5 ps at SS, hold +8.3 ps at FF),
   goals (140.93 mW against at most 145.0 mW, and 63,313 placed cells besides
   the spares against at most 68,000), DRC, LVS and `equiv`, and every own and
-  view check passes. The `rtl` check stays open on a `tool:` row: it cannot
-  pair a register with the inverse of its RTL register. Its layout is
+  view check passes. The `rtl` check stays open on `tool:` rows, since it
+  cannot pair a register with the inverse of its RTL register, and on a copy
+  with those registers turned back it proves the block equal to the RTL. Its layout is
   `doc/layout_r12.png`.
 
 Run 20 (record `runs/r20_release_1_1_1.rst`) ran
@@ -99,20 +100,24 @@ What is open:
 - Release 1.0's ECO stage names its global route's congestion reports, which
   the router writes to a garbage-named file. It is left as it is, since a
   change would rebuild release 1.0.
+- Release 1.0's ECO (`flow/eco/`), which ECO 1 uses too, reads the SDC
+  before the SPEF, so its port budgets count from a register picked on
+  unextracted wires (run 25). Both levels pass sign-off's hold as built, and
+  the scripts are left as they are, since a change would rebuild release 1.0.
 - The lock check has nothing to compare in a checkout outside the project's
   folder (runs 15, 16, 19 and 20); it passed on the working tree.
 - The gate-level load-hold test is two-state and zero-delay, with cell
   models from the kit's Liberty functions, and faults one hold cell.
 - Release 1.2 (`borax_tse_r12`) is not signed off (run 25,
   `runs/r25_r12_port_hold.rst`). Sign-off's `rtl` check pairs registers by
-  name or by equal function, never with an inverse, so the 5,417 complement
+  name or by equal function, not with an inverse, so the 5,417 complement
   registers and what they feed fail it. Three `tool:` rows in
-  `signoff/pending` hold the items open, and the own check
-  `complement-proof` stands in: synthesis's whole-netlist proof of the
-  rewrite, which with sign-off's `equiv` covers the rewrite and every step
-  after it. The step from the RTL to the netlist before the rewrite has no
-  proof, only the testbench on the synthesized and routed netlists
-  (`gatesim`). Also open: the SRAM read paths are still repaired for hold
+  `signoff/pending` hold the items open. The own check `complement-rtl`
+  stands in: the same check on a copy of the routed block in which an
+  inverter at D and one at QN turn each complement register back
+  (`scripts/decomplement.py`) proves every output, register and macro input
+  against the RTL, and it fails when one register is left complemented. Also
+  open: the SRAM read paths are still repaired for hold
   before routing, and release 1.2 was not rebuilt from an empty `build/`.
   `make signoff` takes the three levels and fails while release 1.2 is open.
   Its clock insertion is 60.5 ps later than release 1.1's at SS, so a chip
@@ -229,7 +234,8 @@ take `R12_PLACE_THREADS` (8 in runs 22 and 23) and the later ones
 and mutants on the patched RTL, and `make r12-signoff` builds the views in
 `build/handoff_r12` and signs the level off with `signoff/borax_tse_r12.toml`
 and its own checks (besides release 1.0's: the spare cells, the load-hold
-test, the complement proof and the cell goal). `make signoff` now takes all three levels, so it fails
+test, the complement proof, the rtl check on the block with its complement
+registers turned back and its fault, and the cell goal). `make signoff` now takes all three levels, so it fails
 while release 1.2 is open.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
