@@ -59,7 +59,96 @@ The abstract equals release 1.1's in its outline, pins and keep-out opening
 later at SS, so a chip must use release 1.2's own timing views (integration
 notes). The views are committed under ``handoff/r12/`` with the spare cell
 list, and the layout picture is ``doc/layout_r12.png``. Release 1.2 was not
-rebuilt from an empty ``build/``, so no checksums are given yet.
+rebuilt from an empty ``build/``.
+
+Views of run 25 (``build/handoff_r12/manifest.txt``, from the final database
+with SHA-1 ``09307b0dd00e29e4d316face3faf8bdd1f84a32a``), the small ones
+committed under ``handoff/r12/`` with the spare cell list. They come from the
+working build, not from a rebuild, and the GDS and the SPEF carry their write
+date. The abstract is byte for byte release 1.1's (``1cfa6474...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``borax_tse.gds``
+     - 149,922,068
+     - ``0101304cd3a8062717de42bb09fe6d617595e5170b41c8f3a292c628fa829296``
+   * - ``borax_tse.v``
+     - 9,555,111
+     - ``444c1c50ff5111abf14eaa07e25e2687bcb3592dd48583255df7378e33959bcf``
+   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff``)
+     - 188,329,283
+     - ``faafbea978ad898a411a57785987a8d990264a24512e0a923f4e7c10c4c826bd``
+   * - ``borax_tse.lef``
+     - 74,243
+     - ``1cfa6474b7239363f86520368d5125241a188827782f94674dd53eaaffae0084``
+   * - ``borax_tse_func_ff_early.lib``
+     - 259,502
+     - ``27adc6e233e43a888f9d7d6d14605b70f86c746f5dddbdb70ac0068aae8a3c2f``
+   * - ``borax_tse_func_ff_late.lib``
+     - 259,542
+     - ``599862f26fdba196d6eaf20a6db3c51d82e21db2e156ee878d00fb7ac842e26a``
+   * - ``borax_tse_func_ss_early.lib``
+     - 259,826
+     - ``67786935cbbb12cd8f1289165e6be2443dd4234771353b4c28d525f3fb152472``
+   * - ``borax_tse_func_ss_late.lib``
+     - 259,823
+     - ``278ca8c6c826cda9536034f0cecc7c518ef47b4be20de2309d6b6d0135279b63``
+   * - ``borax_tse_func_tt_early.lib``
+     - 259,684
+     - ``2993532b0d9c5cba590a8903798dabdff99c55bcae910339de3d623fad5ba299``
+   * - ``borax_tse_func_tt_late.lib``
+     - 259,680
+     - ``d24526864bef0e398114c19bc9f6cc3708b9af6791bb2517c83413252b9f8a31``
+   * - ``borax_tse_shift_ff_early.lib``
+     - 272,301
+     - ``cd8fdee2344df15f047f756b3d8a3201402a698815fd860d2cc401aad1f4806a``
+   * - ``borax_tse_shift_ff_late.lib``
+     - 272,347
+     - ``76723a56d56ccaf30d6284ca3f2d9b8aa477478257b3edd860be8474e0a5f326``
+   * - ``borax_tse_shift_ss_early.lib``
+     - 272,667
+     - ``00d2747886258f32c23ca197a0653762a9d0cc2792269fc08a5a61bcba63d938``
+   * - ``borax_tse_shift_ss_late.lib``
+     - 272,676
+     - ``9d5c1904966289c49c4db24af0ebb6c07ad94fc5b45e715375c59fcd8895e6b7``
+   * - ``borax_tse_shift_tt_early.lib``
+     - 272,510
+     - ``329ff64b8a6fb65816174773d0268623f8dc507ed28e9f938c0eefee3b062f12``
+   * - ``borax_tse_shift_tt_late.lib``
+     - 272,506
+     - ``61f0fe4f85a0903248c3be4322b258a36b40570193dfbe4b283192b916332ba5``
+   * - ``borax_tse_func_ff.sdc``
+     - 5,969
+     - ``d3e246af0e2df12a67408f026d48981a68c991ccb5d2335abd91b7421e5d7f58``
+   * - ``borax_tse_func_ss.sdc``
+     - 5,976
+     - ``21265aa5f62c935a32d27ea259f3f240811e1926d46be8f9c764ed52044c794a``
+   * - ``borax_tse_func_tt.sdc``
+     - 5,971
+     - ``6323de99b246b3d0cf895871e19bb2a4daef14f64674db13434ea791eed46a2d``
+   * - ``borax_tse_shift_ff.sdc``
+     - 5,646
+     - ``4302c36805c0af2505f12dec447a8540c46f66e6bef3391e148fcce400d6a799``
+   * - ``borax_tse_shift_ss.sdc``
+     - 5,651
+     - ``7656aaa2fc67951beee8e5997d825489f02a8b92d150b5e5063b6556bd90275e``
+   * - ``borax_tse_shift_tt.sdc``
+     - 5,647
+     - ``96619bacb40c7ea54f09bab181d567845829f5ef6a9d06c16067bba1d04247ac``
+   * - ``track_use.txt``
+     - 553
+     - ``5d85008c8cdba6defe66b5d5222e192347f7a1ffec6b8039935e73cf8adc7a5d``
+   * - ``make_platform.py``
+     - 6,518
+     - ``db930d74fe2da913ca9e9526ac7c20e4812c7ebe67b8e0c19b7d7cd59784855b``
+   * - ``check_platform.py``
+     - 3,510
+     - ``cdfa94f3dfc0a735735384edb5bda3cbc8de08f506519396917c0587688e2781``
 
 Release 1.1.1
 -------------

@@ -268,11 +268,106 @@ Release 1.1 against release 1.2
      - 10,731 um2
      -
 
-In run 25 the clock pin slew is 50.2 ps at TT, the port registers lie within
-21.1 ps of the mean (FF), IR drop is 1.49% on VDD and 1.59% on VSS, and the
-SLVT share is 14.9%. The views give ``clk`` an insertion of 527.9 ps at SS, as
-in run 24, and the starting utilization is 49.60%. The layout picture
-``doc/layout_r12.png`` is drawn from this block.
+Slack by mode and corner
+------------------------
+
+Sign-off's worst slack of each check, release 1.1 (run 19) against release 1.2
+(run 25), in ps, with release 1.2's worst path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 12 12 48
+
+   * - Check
+     - Mode
+     - Corner
+     - 1.1
+     - 1.2
+     - Worst path of 1.2
+   * - setup
+     - func
+     - SS
+     - +5.7
+     - +11.5
+     - ``u_code_buffer.slot[1][216]`` to ``gen_engine[1]...addr_q[0]``
+   * - hold
+     - func
+     - SS
+     - +13.0
+     - +10.2
+     - ``u_lane1.u_fine.u_macro/rd_out[135]`` to ``u_lane1.fine_boundaries[119]``
+   * - setup
+     - func
+     - TT
+     - +146.5
+     - +141.3
+     - ``score_ready`` to ``u_egress.score_data[59]``
+   * - hold
+     - func
+     - TT
+     - +17.6
+     - +17.5
+     - ``gen_column[3].u_load_stage.out_data[146]`` to ``gen_engine[0]...wdata_q[146]``
+   * - setup
+     - func
+     - FF
+     - +206.6
+     - +185.9
+     - ``score_ready`` to ``u_egress.score_data[59]``
+   * - hold
+     - func
+     - FF
+     - +5.0
+     - +8.4
+     - ``gen_engine[3].u_engine.sum[8]`` to ``u_score_sum...partial[1][8]``
+   * - setup
+     - shift
+     - SS
+     - +4,618.8
+     - +4,558.7
+     - ``scan_en`` to ``u_code_buffer.slot[0][226]/SE``
+   * - hold
+     - shift
+     - SS
+     - +13.0
+     - +10.2
+     - as in ``func``
+   * - setup
+     - shift
+     - TT
+     - +4,980.3
+     - +4,927.1
+     - ``scan_en`` to ``u_code_buffer.slot[0][226]/SE``
+   * - hold
+     - shift
+     - TT
+     - +17.6
+     - +17.5
+     - as in ``func``
+   * - setup
+     - shift
+     - FF
+     - +5,166.5
+     - +5,120.7
+     - ``scan_en`` to ``u_code_buffer.slot[1][226]/SE``
+   * - hold
+     - shift
+     - FF
+     - +5.0
+     - +8.3
+     - ``scan_en`` to ``gen_engine[4].u_engine.u_top.we_q/SE``
+
+In run 25 the clock pin slew is 50.2 ps at TT (release 1.1: 53.7 ps), the
+port registers of ``clk`` lie within 19.9, 20.8 and 21.1 ps of the mean at SS,
+TT and FF (37.4, 35.5 and 34.2 ps), IR drop is 1.49% on VDD and 1.59% on VSS
+(1.53% and 1.80%), and the SLVT share is 14.9% (13.0%). The views give
+``clk`` an insertion of 527.9 ps at SS (467.4 ps), and the starting
+utilization is 49.60% (50.31%). The layout picture ``doc/layout_r12.png`` is
+drawn from this block.
+
+Run times at 14 threads: ECO 39.2 min, final 7 min, views 6 min at 10
+threads, sign-off 14 min at ``-j 10``, and each ``--only rtl`` run of
+``complement-rtl`` about 3 min.
 
 Not run or open
 ---------------
