@@ -154,6 +154,20 @@ for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 | Clock pin slew | at most 60 ps at TT | 55.0 ps | run 15, sign-off |
 | Port skew | within 45.45 ps of the mean arrival | 38.0 ps at SS, 36.8 ps at TT, 36.2 ps at FF | run 15, sign-off |
 
+The three levels side by side, from sign-off (own checks where named):
+
+| Figure | Release 1.0 (`borax_tse`, run 15) | Release 1.1 (`borax_tse_eco1`, run 19) | Release 1.2 (`borax_tse_r12`, run 25) |
+|---|---|---|---|
+| Verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF OPEN`: `rtl` on `tool:` rows, own check `complement-rtl` passes |
+| Setup at SS, hold at FF | +9.8 ps, +2.6 ps | +5.7 ps, +5.0 ps | +11.5 ps, +8.3 ps |
+| Power at SS in the workload | 151.093 mW | 149.949 mW | 140.931 mW (goal at most 145.0) |
+| Placed cells | 71,874 | 75,423 | 63,963, of them 650 spares (goal at most 68,000 besides the spares) |
+| Cell area, wire length | 10,965.9 um2, 1,035,690 um | 11,434.7 um2, 1,080,180 um | 10,730.9 um2, 999,312 um |
+| IR drop, VDD and VSS | 1.54%, 1.83% | 1.53%, 1.80% | 1.49%, 1.59% |
+| Clock pin slew at TT | 55.0 ps | 53.7 ps | 50.2 ps |
+| Port registers from the mean, worst corner | 38.0 ps | 37.4 ps | 21.1 ps |
+| SLVT share (own check) | 13.6% | 13.0% | 14.9% |
+
 ## Using the repository
 
 The test command, which CI runs, is
