@@ -58,8 +58,10 @@ The abstract equals release 1.1's in its outline, pins and keep-out opening
 (``make r12-check-views``), but the clock insertion of ``clk`` is 60.5 ps
 later at SS, so a chip must use release 1.2's own timing views (integration
 notes). The views are committed under ``handoff/r12/`` with the spare cell
-list, and the layout picture is ``doc/layout_r12.png``. Release 1.2 was not
-rebuilt from an empty ``build/``.
+list, and the layout picture is ``doc/layout_r12.png``. Run 26 rebuilt
+release 1.2 alone from an empty ``build/`` at ``9b2ce06`` with ``make
+r12-final FLOW_THREADS=14 R12_PLACE_THREADS=8`` and reproduced run 25's
+figures stage by stage. The release run over all three levels was not made.
 
 Views of run 25 (``build/handoff_r12/manifest.txt``, from the final database
 with SHA-1 ``09307b0dd00e29e4d316face3faf8bdd1f84a32a``), the small ones

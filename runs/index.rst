@@ -280,3 +280,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 63,963 with 650 spares
      - 10,731
+   * - 26 release 1.2 rebuilt from an empty ``build/``
+     - ``c5cbbdc``, ``eco/load_hold.patch``, ``eco/tready_copy.patch``
+     - final, equal to run 25 (views and sign-off not run)
+     - +11.5 (flow's extraction)
+     - 0
+     - +8.1 (flow's extraction)
+     - 0
+     - 0
+     - 63,963 with 650 spares
+     -

@@ -117,8 +117,11 @@ What is open:
   inverter at D and one at QN turn each complement register back
   (`scripts/decomplement.py`) proves every output, register and macro input
   against the RTL, and it fails when one register is left complemented. Also
-  open: the SRAM read paths are still repaired for hold
-  before routing, and release 1.2 was not rebuilt from an empty `build/`.
+  open: the SRAM read paths are still repaired for hold before routing.
+  Release 1.2 alone was rebuilt from an empty `build/` at `9b2ce06` and gave
+  run 25's block again (run 26, `runs/r26_r12_rebuild.rst`), but the release
+  run, `make signoff` over the three levels from an empty `build/`, was not
+  made.
   `make signoff` takes the three levels and fails while release 1.2 is open.
   Its clock insertion is 60.5 ps later than release 1.1's at SS, so a chip
   must use its own views.
