@@ -193,6 +193,7 @@ module bin_lane
     .clk   (gated_clk),
     .srst  (srst),
     .we    (coarse_hit),
+    .wdata_en (load_valid),
     .addr  (coarse_address),
     .wdata (load_data),
     .rdata (coarse_rdata)
@@ -222,6 +223,7 @@ module bin_lane
     .clk   (gated_clk),
     .srst  (srst),
     .we    (fine_hit),
+    .wdata_en (load_valid),
     .addr  (fine_address),
     .wdata (load_data),
     .rdata (fine_rdata)

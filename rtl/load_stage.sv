@@ -21,10 +21,14 @@ module load_stage (
     end
   end
 
+  // The column register holds between load beats, so that the bus does not follow every
+  // document beat that the ingress samples.
   always_ff @(posedge clk) begin
-    out_table <= in_table;
-    out_row <= in_row;
-    out_data <= in_data;
+    if (in_valid) begin
+      out_table <= in_table;
+      out_row <= in_row;
+      out_data <= in_data;
+    end
   end
 
 endmodule

@@ -7,6 +7,7 @@ module sram_256x128 #(
   input  logic              clk,
   input  logic              srst,
   input  logic              we,
+  input  logic              wdata_en,
   input  logic [ADDR_W-1:0] addr,
   input  logic [127:0]      wdata,
   output logic [127:0]      rdata
@@ -14,8 +15,11 @@ module sram_256x128 #(
 
   logic [127:0] wdata_q;
 
+  // The write data register takes its input only when wdata_en is high.
   always_ff @(posedge clk) begin
-    wdata_q <= wdata;
+    if (wdata_en) begin
+      wdata_q <= wdata;
+    end
   end
 
   if (DEPTH == 256) begin : gen_one_bank

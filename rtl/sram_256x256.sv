@@ -4,6 +4,7 @@ module sram_256x256 (
   input  logic         clk,
   input  logic         srst,
   input  logic         we,
+  input  logic         wdata_en,
   input  logic [7:0]   addr,
   input  logic [255:0] wdata,
   output logic [255:0] rdata
@@ -24,8 +25,11 @@ module sram_256x256 (
     end
   end
 
+  // The write data register takes its input only when wdata_en is high.
   always_ff @(posedge clk) begin
-    wdata_q <= wdata;
+    if (wdata_en) begin
+      wdata_q <= wdata;
+    end
   end
 
   fakeram7_256x256 u_macro (

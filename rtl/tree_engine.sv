@@ -221,6 +221,7 @@ module tree_engine
     .clk   (gated_clk),
     .srst  (srst),
     .we    (top_hit),
+    .wdata_en (load_valid),
     .addr  (top_address),
     .wdata (load_data),
     .rdata (top_rdata)
@@ -298,6 +299,7 @@ module tree_engine
     .clk   (gated_clk),
     .srst  (srst),
     .we    (subtree_hit),
+    .wdata_en (load_valid),
     .addr  (subtree_address),
     .wdata (load_data[127:0]),
     .rdata (subtree_rdata)
