@@ -39,6 +39,7 @@ module config_ring
   logic [7:0] ring_load_drops;
 
   // crossing to the core
+  logic cfg_busy;
   logic cfg_req;
   logic cfg_req_sync;
   logic cfg_ack;
@@ -145,18 +146,34 @@ module config_ring
   end
 
   // send CONTROL to the core
+  // cfg_busy is the request as the node keeps it, and cfg_hold changes only
+  // on the edge it rises. cfg_req is the copy that crosses: the ring reset
+  // clears it as soon as ring_rst_n falls, so the core takes no copy from a
+  // node in reset, while cfg_hold stays as it was for a copy already under way.
   always_ff @(posedge ring_clk) begin
     if (ring_srst) begin
+      cfg_busy <= 1'b0;
+    end else if (!cfg_busy && !cfg_ack_sync) begin
+      cfg_busy <= 1'b1;
+    end else if (cfg_busy && cfg_ack_sync) begin
+      cfg_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       cfg_req <= 1'b0;
-    end else if (!cfg_req && !cfg_ack_sync) begin
+    end else if (ring_srst) begin
+      cfg_req <= 1'b0;
+    end else if (!cfg_busy && !cfg_ack_sync) begin
       cfg_req <= 1'b1;
-    end else if (cfg_req && cfg_ack_sync) begin
+    end else if (cfg_busy && cfg_ack_sync) begin
       cfg_req <= 1'b0;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!cfg_req && !cfg_ack_sync) begin
+    if (!cfg_busy && !cfg_ack_sync) begin
       cfg_hold <= control_enable;
     end
   end
@@ -195,14 +212,13 @@ module config_ring
   end
 
   // send the drop counts to the ring
+  // The request rises when the synchronized acknowledge is low and falls when
+  // it is high, so it is the inverse of it. The core reset leaves the
+  // handshake alone, and the ring holds its acknowledge high while it is in
+  // reset, so status_hold changes only on the edge the request rises, when
+  // the ring cannot be copying it.
   always_ff @(posedge clk) begin
-    if (srst) begin
-      status_req <= 1'b0;
-    end else if (!status_req && !status_ack_sync) begin
-      status_req <= 1'b1;
-    end else if (status_req && status_ack_sync) begin
-      status_req <= 1'b0;
-    end
+    status_req <= ~status_ack_sync;
   end
 
   always_ff @(posedge clk) begin
@@ -228,7 +244,7 @@ module config_ring
 
   always_ff @(posedge ring_clk) begin
     if (ring_srst) begin
-      status_ack <= 1'b0;
+      status_ack <= 1'b1;
       ring_doc_drops <= '0;
       ring_load_drops <= '0;
     end else begin

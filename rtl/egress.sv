@@ -48,6 +48,7 @@ module egress
   logic pop;
   logic push_score;
   logic taken;
+  logic valid_core;
 
   // pick the oldest score, from the queue or straight from the adder tree
   assign scores_queued = (score_count != '0);
@@ -55,10 +56,10 @@ module egress
   assign head_score = scores_queued ? score_queue[score_head] : sum_score[SCORE_WIDTH-1:0];
 
   // score_ready reaches the load enable and the pop through one gate
-  assign output_load = score_ready | ~score_valid;
+  assign output_load = score_ready | ~valid_core;
   assign pop = output_load & head_ready;
   assign push_score = sum_valid & ~(pop & ~scores_queued);
-  assign taken = score_valid & score_ready;
+  assign taken = valid_core & score_ready;
 
   // tag queue
   always_ff @(posedge clk) begin
@@ -111,6 +112,11 @@ module egress
     end
   end
 
+  // The port register falls as soon as rst_n falls, and drives the port
+  // alone. The logic behind it takes valid_core, the same state without an
+  // asynchronous clear, so that no register takes an enable that changes at
+  // a time unrelated to clk. The two differ only from the fall of rst_n
+  // until srst acts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_valid <= 1'b0;
@@ -118,6 +124,14 @@ module egress
       score_valid <= 1'b0;
     end else if (output_load) begin
       score_valid <= head_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      valid_core <= 1'b0;
+    end else if (output_load) begin
+      valid_core <= head_ready;
     end
   end
 
@@ -137,7 +151,7 @@ module egress
   always @(posedge clk) begin
     if (!srst) begin
       assert (!(doc_admit && held_count == COUNT_WIDTH'(CREDITS)));
-      assert (!(sum_valid && held_count <= score_count + COUNT_WIDTH'(score_valid)));
+      assert (!(sum_valid && held_count <= score_count + COUNT_WIDTH'(valid_core)));
     end
   end
 

@@ -78,6 +78,7 @@ module ingress
   logic start_ready;
   logic beat0_ready;
   logic tready_next;
+  logic tready_core;
 
   logic [DATA_WIDTH-1:0] beat0_data;
   logic [TAG_WIDTH-1:0] beat0_tag;
@@ -86,7 +87,7 @@ module ingress
   logic load_drop_event;
 
   // classify the beat
-  assign beat_taken = s_axis_tvalid & s_axis_tready;
+  assign beat_taken = s_axis_tvalid & tready_core;
   assign load_beat = beat_taken & s_axis_tdest;
   assign doc_beat = beat_taken & ~s_axis_tdest;
   assign beat0_taken = doc_beat & (state == EXPECT_BEAT0) & ~s_axis_tlast;
@@ -137,11 +138,11 @@ module ingress
 
   // The lanes load their features whenever beat 1 may arrive, so that the
   // wide load enables come from flops and not from s_axis_tvalid.
-  assign lane_arm = state[0] & s_axis_tready;
+  assign lane_arm = state[0] & tready_core;
 
   // hold beat 0 and its tag, sampled while beat 0 may arrive
   always_ff @(posedge clk) begin
-    if (state == EXPECT_BEAT0 && s_axis_tready) begin
+    if (state == EXPECT_BEAT0 && tready_core) begin
       beat0_data <= s_axis_tdata;
       beat0_tag <= s_axis_tuser;
     end
@@ -174,10 +175,10 @@ module ingress
   assign load_go = load_waiting & (drain_count == '0);
   assign load_pending_next = load_waiting & ~load_go;
 
-  // Sample every beat that may be taken. A waiting load holds s_axis_tready
+  // Sample every beat that may be taken. A waiting load holds tready_core
   // low, so nothing overwrites it.
   always_ff @(posedge clk) begin
-    if (s_axis_tready) begin
+    if (tready_core) begin
       load_table <= beat_table;
       load_row <= beat_row;
       load_data <= s_axis_tdata;
@@ -228,6 +229,11 @@ module ingress
     end
   end
 
+  // The port register falls as soon as rst_n falls, and drives the port
+  // alone. The logic behind it takes tready_core, the same state without an
+  // asynchronous clear, so that no enable or data of a table write can change
+  // at a time unrelated to clk. The two differ only from the fall of rst_n
+  // until srst acts, where the logic may still take a beat that is offered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
@@ -235,6 +241,14 @@ module ingress
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= tready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      tready_core <= 1'b0;
+    end else begin
+      tready_core <= tready_next;
     end
   end
 
