@@ -32,8 +32,8 @@ FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl 
 FLOW_GRT_INPUTS = flow/config.mk
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl flow/eco/eco_common.tcl flow/eco/eco_route.tcl flow/eco/eco_extract.tcl \
-	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/hooks/port_registers.tcl \
-	build/flow/stamps/eco_settings.txt
+	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/eco/eco_shift_hold.tcl flow/constraints/shift.sdc \
+	flow/hooks/port_registers.tcl build/flow/stamps/eco_settings.txt
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # Stage commands
@@ -54,11 +54,10 @@ FLOW_FINAL_COMMAND = $(FLOW_ORFS) do-finish do-gds
 
 # Placement, the tree, routing and repair give other results at another thread count, so a stage
 # runs only with the count given on the command line or in the environment, and records it.
-# The stages up to the tree take PLACE_THREADS, and ECO 1's synthesis ECO1_SYNTH_THREADS, so that
-# one command can rebuild every release at the counts that made it (doc/release.rst).
+# The stages up to the tree take PLACE_THREADS, so that one command rebuilds the block at the
+# counts that made it (doc/release.rst).
 FLOW_THREADS_PINNED = $(filter command line environment,$(origin FLOW_THREADS) $(origin THREADS))
 PLACE_THREADS ?= $(FLOW_THREADS)
-ECO1_SYNTH_THREADS ?= $(FLOW_THREADS)
 STAGE_THREADS = $(FLOW_THREADS)
 platform synth floorplan place place-timing cts: STAGE_THREADS = $(PLACE_THREADS)
 

@@ -97,9 +97,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The flow's scan swap replaces these flops by new instances and would leave exceptions that name
 # the plain ones empty, so the exceptions are set once the registers are scan flops. The swap reads
 # this file again.
-set ring_to_core [get_cells -quiet -filter "ref_name =~ SDFH*" {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
+set ring_to_core [get_cells -quiet -filter "ref_name =~ SDFH*" {u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
 set core_to_ring [get_cells -quiet -filter "ref_name =~ SDFH*" {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
 if {[llength $ring_to_core] > 0} {
+    # The crossing copy of the configuration request has an asynchronous clear, so it stays out of
+    # the scan swap and is taken by name.
+    set ring_to_core [concat $ring_to_core [get_cells {u_config_ring.cfg_req$_*}]]
     # Levels and held words need only settle within one core period, well inside the two synchronizer edges.
     set_max_delay $clk_period -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
     # Same bound towards the ring.

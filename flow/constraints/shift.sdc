@@ -72,20 +72,15 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings
 # The tester runs clk and ring_clk in phase from one test clock, so paths between them are timed
-# as synchronous here, and no chain crosses between them. The configuration and status words still
-# cross as four-phase handshakes: each request and acknowledge level enters a two-flop synchronizer,
-# and each held word stays stable from before its request rises until its acknowledge falls. Only
-# these registers launch across, and they keep the functional mode's bounds.
+# as synchronous here, for hold as well, and no chain crosses between them. A capture pulse clocks
+# both sides at once, and the clk tree arrives later than the ring_clk tree, so the paths from
+# ring_clk to clk are repaired for hold in this mode. Only these registers launch across.
 set ring_to_core [get_cells {u_config_ring.cfg_req$_* u_config_ring.cfg_hold$_* u_config_ring.status_ack$_*}]
 set core_to_ring [get_cells {u_config_ring.cfg_ack$_* u_config_ring.status_req$_* u_config_ring.status_hold[*]$_*}]
-# Levels and held words need only settle within one core period, well inside the two synchronizer edges.
+# Levels and held words keep a bound of one clk period for setup.
 set_max_delay $clk_period -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
 # Same bound towards the ring.
 set_max_delay $clk_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
-# The synchronizer takes the metastability and the held word is stable when copied, so no hold check applies.
-set_false_path -hold -from $ring_to_core -to [get_clocks clk]
-# Same towards the ring.
-set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 
 # On-chip variation
 set_timing_derate -cell_delay -early 0.95

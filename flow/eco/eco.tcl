@@ -117,8 +117,10 @@ set ::env(ECO_EXTRACT_SPEF) $before_spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
 
 # Time the routed block
-eco_read_constraints
+# The SPEF comes first, since the SDC's port budgets count from the register nearest the mean
+# clock arrival, which at_mean_arrival picks as the SDC is read.
 eco_read_spef $before_spef
+eco_read_constraints
 set before [eco_timing_figures before]
 
 # Hold the scan enable tree
@@ -393,6 +395,80 @@ puts $channel [join [lsort -unique $hold_skipped] \n]
 close $channel
 puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -unique $hold_skipped]] endpoints left"
 
+# Repair hold from ring_clk to clk in the shift mode
+# The tester clocks clk and ring_clk in phase there, and the clk tree arrives some 250 ps after the
+# ring_clk tree, so the three registers that launch from ring_clk into clk miss hold in that mode,
+# while the functional mode has no hold check on them. A session of its own times the block in
+# shift (eco_shift_hold.tcl), and delay buffers go ahead of each endpoint that misses, at the
+# slowest delay per buffer that the corners give, until every corner meets the hold margin. The
+# functional mode's bound on the same pins is checked after each round.
+set shift_db $::env(OBJECTS_DIR)/5_4_eco_shift.odb
+set shift_figures $::env(OBJECTS_DIR)/5_4_eco_shift.tcl
+set shift_steps [eco_setting ECO_SHIFT_STEPS {slow 20 fast 10}]
+set shift_buffers {}
+set shift_before {}
+for {set round 1} {$round <= 5} {incr round} {
+    write_db $shift_db
+    set ::env(ECO_SHIFT_INPUT) $shift_db
+    set ::env(ECO_SHIFT_SPEF) $before_spef
+    set ::env(ECO_SHIFT_FIGURES) $shift_figures
+    file delete $shift_figures
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_shift_hold.tcl >@ stdout 2>@ stderr
+    if {![file exists $shift_figures]} {
+        utl::error FLW 742 "The shift hold session wrote no figures to $shift_figures."
+    }
+    source $shift_figures
+    if {$round == 1} {
+        set shift_before $shift_hold
+    }
+
+    # Count the buffers each missing endpoint needs at its worst corner
+    set need [dict create]
+    foreach entry $shift_hold {
+        lassign $entry corner pin_name slack
+        set short [expr {$hold_margin - $slack}]
+        if {$short > 0} {
+            set count [expr {int(ceil($short / [dict get $shift_steps $corner]))}]
+            if {![dict exists $need $pin_name] || $count > [dict get $need $pin_name]} {
+                dict set need $pin_name $count
+            }
+        }
+    }
+    if {![dict size $need]} {
+        break
+    }
+    if {$round == 5} {
+        utl::error FLW 745 "Shift mode hold from ring_clk to clk still misses after four rounds of buffers: $shift_hold"
+    }
+
+    # Chain the buffers ahead of each endpoint
+    dict for {pin_name count} $need {
+        set pin [get_pins $pin_name]
+        set load [sta::sta_to_db_pin $pin]
+        lassign [[$load getInst] getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            while {[$block findInst eco_shift_$serial] ne "NULL" || [$block findNet eco_shift_${serial}_net] ne "NULL"} {
+                incr serial
+            }
+            set name eco_shift_$serial
+            incr serial
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            if {[$block findInst $name] eq "NULL"} {
+                utl::error FLW 743 "insert_buffer did not create $name before $pin_name."
+            }
+            lappend shift_buffers $name
+        }
+        set setup_slack [get_property $pin slack_max]
+        puts [format "eco: shift round %d, %d buffers before %s, functional setup slack %.1f ps" \
+                  $round $count $pin_name $setup_slack]
+        if {$setup_slack < $setup_margin} {
+            utl::error FLW 744 [format "The shift hold buffers before %s leave %.1f ps of functional setup slack." $pin_name $setup_slack]
+        }
+    }
+}
+puts "eco: [llength $shift_buffers] shift hold buffers"
+
 puts "eco: after repair, changed nets estimated from global routes"
 set repaired [eco_timing_figures repaired]
 
@@ -554,6 +630,18 @@ if {[file exists $freed_file]} {
     set freed_nets [split [string trim [read $channel]] \n]
     close $channel
 }
+
+# Time the routed block in the shift mode from ring_clk to clk
+set ::env(ECO_SHIFT_INPUT) $routed_db
+set ::env(ECO_SHIFT_SPEF) $::env(OBJECTS_DIR)/5_4_eco_after.spef
+set ::env(ECO_SHIFT_FIGURES) $shift_figures
+file delete $shift_figures
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_shift_hold.tcl >@ stdout 2>@ stderr
+if {![file exists $shift_figures]} {
+    utl::error FLW 746 "The shift hold session wrote no figures for the routed block."
+}
+source $shift_figures
+set shift_after $shift_hold
 set total_time [expr {[clock seconds] - $start_time}]
 
 # Judge and report
@@ -568,6 +656,12 @@ foreach corner $::env(CORNERS) {
 foreach check {slew capacitance} {
     if {[dict get $after $check] > 0} {
         lappend misses "max $check"
+    }
+}
+foreach entry $shift_after {
+    lassign $entry corner pin_name slack
+    if {$slack < 0} {
+        lappend misses "shift hold at $corner ($pin_name)"
     }
 }
 if {$route_violations != 0} {
@@ -602,6 +696,7 @@ foreach entry $freed_nets {
     puts $channel "freed on DRT-1231: $kind net $net ($pin)"
 }
 puts $channel "hold endpoints left unbuffered: [llength [lsort -unique $hold_skipped]] (5_4_eco_hold_skipped.rpt)"
+puts $channel "shift hold buffers from ring_clk to clk: [llength $shift_buffers]"
 puts $channel [format "time: %.1f min repair, %.1f min in all" [expr {$repair_time / 60.0}] [expr {$total_time / 60.0}]]
 puts $channel ""
 puts $channel [format "%-8s %-6s %-10s %14s %14s %14s" corner check figure before repaired routed]
@@ -617,6 +712,18 @@ foreach corner $::env(CORNERS) {
 foreach check {slew capacitance} {
     puts $channel [format "%-8s %-6s %-10s %14d %14d %14d" all max $check \
                        [dict get $before $check] [dict get $repaired $check] [dict get $after $check]]
+}
+puts $channel ""
+puts $channel [format "%-8s %-44s %10s %10s" corner "shift hold, ring_clk to clk" before routed]
+foreach entry $shift_after {
+    lassign $entry corner pin_name slack
+    set first ""
+    foreach old_entry $shift_before {
+        if {[lindex $old_entry 0] eq $corner && [lindex $old_entry 1] eq $pin_name} {
+            set first [format "%.3f" [lindex $old_entry 2]]
+        }
+    }
+    puts $channel [format "%-8s %-44s %10s %10.3f" $corner $pin_name $first $slack]
 }
 puts $channel ""
 puts $channel "eco: $verdict"

@@ -36,9 +36,12 @@ proc eco_load {database} {
     }
 }
 
-proc eco_read_constraints {} {
+proc eco_read_constraints {{sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::env(BORAX_SDC)
+    }
     set ::clock_tree_built 1
-    source $::env(BORAX_SDC)
+    source $sdc
     set_propagated_clock [all_clocks]
 }
 

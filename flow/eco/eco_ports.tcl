@@ -24,8 +24,8 @@ set ::env(ECO_EXTRACT_INPUT) $renamed_db
 set ::env(ECO_EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
 
-eco_read_constraints
 eco_read_spef $spef
+eco_read_constraints
 source [file join $eco_dir .. hooks port_registers.tcl]
 source [file join $eco_dir port_trim.tcl]
 set registers [port_registers::find]

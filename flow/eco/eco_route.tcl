@@ -118,9 +118,9 @@ puts "eco: wrote $::env(ECO_ROUTE_OUTPUT)"
 
 # Time the routed block
 # This block is extracted only after it is saved, since extraction reorders its wires.
-eco_read_constraints
 eco_extract $::env(OBJECTS_DIR)/5_4_eco_after.spef
 eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+eco_read_constraints
 set after [eco_timing_figures routed]
 foreach corner $::env(CORNERS) {
     report_check_types -scenes $corner -max_slew -max_capacitance -violators \
