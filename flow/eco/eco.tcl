@@ -372,10 +372,12 @@ for {set round 1} {$round <= 3} {incr round} {
             lassign [[$load getInst] getLocation] x y
             set placement [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
         }
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net {*}$placement
-        if {[$block findInst $name] eq "NULL"} {
+        # insert_buffer may add a suffix to the name, so the name is taken from the new instance
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net {*}$placement]
+        if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
             utl::error FLW 717 "insert_buffer did not create $name before $pin_name."
         }
+        set name [get_full_name $buffer]
         set setup_slack [get_property $pin slack_max]
         if {$setup_slack < $setup_margin} {
             remove_buffers [get_cells $name]
@@ -395,19 +397,29 @@ puts $channel [join [lsort -unique $hold_skipped] \n]
 close $channel
 puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -unique $hold_skipped]] endpoints left"
 
-# Repair hold from ring_clk to clk in the shift mode
-# The tester clocks clk and ring_clk in phase there, and the clk tree arrives some 250 ps after the
+# Balance ring_clk against clk for the shift mode
+# The tester clocks clk and ring_clk in phase there, and the clk tree arrives some 300 ps after the
 # ring_clk tree, so the three registers that launch from ring_clk into clk miss hold in that mode,
-# while the functional mode has no hold check on them. A session of its own times the block in
-# shift (eco_shift_hold.tcl), and delay buffers go ahead of each endpoint that misses, at the
-# slowest delay per buffer that the corners give, until every corner meets the hold margin. The
-# functional mode's bound on the same pins is checked after each round.
+# while the functional mode has no hold check on them. Delay buffers on those data paths alone
+# would break their functional bound of one clk period at SS, so a chain of buffers goes ahead of
+# the ring_clk tree first. It moves every ring_clk register alike and scales with the corner as the
+# clk tree does. The ring ports count from the mean ring_clk arrival, and the paths inside the ring
+# domain share the chain, so neither moves. The chain must leave the 18 paths from clk into ring_clk
+# their hold, so it aims at the middle of the window that both directions give, or shift_guard inside
+# the clk to ring_clk side where the window is shut. Delay buffers then go ahead of the ring_clk to
+# clk endpoints that still miss. A session of its own times both directions in shift
+# (eco_shift_hold.tcl) each round, and the delay per buffer comes from the last chain round.
 set shift_db $::env(OBJECTS_DIR)/5_4_eco_shift.odb
 set shift_figures $::env(OBJECTS_DIR)/5_4_eco_shift.tcl
 set shift_steps [eco_setting ECO_SHIFT_STEPS {slow 20 fast 10}]
-set shift_buffers {}
+set shift_guard [eco_setting ECO_SHIFT_GUARD 20]
+set chain_buffers {}
+set data_buffers {}
 set shift_before {}
-for {set round 1} {$round <= 5} {incr round} {
+set chain_done 0
+set last_short {}
+set last_count 0
+for {set round 1} {$round <= 8} {incr round} {
     write_db $shift_db
     set ::env(ECO_SHIFT_INPUT) $shift_db
     set ::env(ECO_SHIFT_SPEF) $before_spef
@@ -422,42 +434,124 @@ for {set round 1} {$round <= 5} {incr round} {
         set shift_before $shift_hold
     }
 
-    # Count the buffers each missing endpoint needs at its worst corner
-    set need [dict create]
+    # Find each corner's window, and each ring_clk to clk endpoint's miss
+    set short [dict create]
+    set room [dict create]
+    set pin_short [dict create]
     foreach entry $shift_hold {
-        lassign $entry corner pin_name slack
-        set short [expr {$hold_margin - $slack}]
-        if {$short > 0} {
-            set count [expr {int(ceil($short / [dict get $shift_steps $corner]))}]
-            if {![dict exists $need $pin_name] || $count > [dict get $need $pin_name]} {
-                dict set need $pin_name $count
+        lassign $entry corner direction pin_name slack
+        if {$direction eq "ring_to_core"} {
+            set value [expr {$hold_margin - $slack}]
+            if {![dict exists $short $corner] || $value > [dict get $short $corner]} {
+                dict set short $corner $value
+            }
+            if {$value > 0} {
+                dict set pin_short $pin_name $corner $value
+            }
+        } else {
+            set value [expr {$slack - $hold_margin}]
+            if {![dict exists $room $corner] || $value < [dict get $room $corner]} {
+                dict set room $corner $value
             }
         }
     }
-    if {![dict size $need]} {
-        break
+
+    # Take each corner's delay per buffer from the last chain round
+    if {$last_count != 0} {
+        foreach corner $::env(CORNERS) {
+            set step [expr {([dict get $last_short $corner] - [dict get $short $corner]) / double($last_count)}]
+            if {$step > 1.0} {
+                dict set shift_steps $corner $step
+            }
+        }
     }
-    if {$round == 5} {
-        utl::error FLW 745 "Shift mode hold from ring_clk to clk still misses after four rounds of buffers: $shift_hold"
+    set last_count 0
+    foreach corner $::env(CORNERS) {
+        puts [format "eco: shift round %d at %s: ring_clk to clk %.1f ps short, clk to ring_clk %.1f ps of room, %.1f ps a buffer" \
+                  $round $corner [dict get $short $corner] [dict get $room $corner] [dict get $shift_steps $corner]]
     }
 
-    # Chain the buffers ahead of each endpoint
-    dict for {pin_name count} $need {
+    # Move the chain towards the window at every corner
+    if {!$chain_done} {
+        set change ""
+        foreach corner $::env(CORNERS) {
+            set low [dict get $short $corner]
+            set high [dict get $room $corner]
+            if {$low <= 0 && $high >= 0} {
+                set target 0
+            } elseif {$low <= $high} {
+                set target [expr {($low + $high) / 2.0}]
+            } else {
+                set target [expr {$high - $shift_guard}]
+            }
+            set count [expr {int(floor($target / [dict get $shift_steps $corner]))}]
+            if {$change eq "" || $count < $change} {
+                set change $count
+            }
+        }
+        if {$change != 0 && $round < 8} {
+            set last_short $short
+            set last_count $change
+            set port_net [[$block findBTerm ring_clk] getNet]
+            if {$change > 0} {
+                lassign [[[lindex [$port_net getITerms] 0] getInst] getLocation] x y
+                for {set i 0} {$i < $change} {incr i} {
+                    set name eco_ring_clk_$serial
+                    incr serial
+                    set root_pins {}
+                    foreach iterm [$port_net getITerms] {
+                        lappend root_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    }
+                    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $root_pins \
+                                    -buffer_name $name -net_name ${name}_net \
+                                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+                    if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
+                        utl::error FLW 743 "insert_buffer did not create $name on ring_clk."
+                    }
+                    lappend chain_buffers [get_full_name $buffer]
+                }
+            } else {
+                for {set i 0} {$i < -$change && [llength $chain_buffers]} {incr i} {
+                    remove_buffers [get_cells [lindex $chain_buffers end]]
+                    set chain_buffers [lrange $chain_buffers 0 end-1]
+                }
+            }
+            puts "eco: shift round $round, [llength $chain_buffers] buffers ahead of the ring_clk tree"
+            continue
+        }
+        set chain_done 1
+    }
+
+    # Delay the ring_clk to clk endpoints that still miss
+    foreach corner $::env(CORNERS) {
+        if {[dict get $room $corner] < 0} {
+            utl::error FLW 745 [format "Shift hold from clk into ring_clk misses by %.1f ps at %s with the chain in place." \
+                                    [expr {-[dict get $room $corner]}] $corner]
+        }
+    }
+    if {![dict size $pin_short]} {
+        break
+    }
+    if {$round == 8} {
+        utl::error FLW 746 "Shift mode hold between ring_clk and clk still misses after seven rounds: $shift_hold"
+    }
+    dict for {pin_name corners} $pin_short {
+        set count 0
+        dict for {corner value} $corners {
+            set count [expr {max($count, int(ceil($value / [dict get $shift_steps $corner])))}]
+        }
         set pin [get_pins $pin_name]
         set load [sta::sta_to_db_pin $pin]
         lassign [[$load getInst] getLocation] x y
         for {set i 0} {$i < $count} {incr i} {
-            while {[$block findInst eco_shift_$serial] ne "NULL" || [$block findNet eco_shift_${serial}_net] ne "NULL"} {
-                incr serial
-            }
             set name eco_shift_$serial
             incr serial
-            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            if {[$block findInst $name] eq "NULL"} {
+            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name \
+                            -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
                 utl::error FLW 743 "insert_buffer did not create $name before $pin_name."
             }
-            lappend shift_buffers $name
+            lappend data_buffers [get_full_name $buffer]
         }
         set setup_slack [get_property $pin slack_max]
         puts [format "eco: shift round %d, %d buffers before %s, functional setup slack %.1f ps" \
@@ -467,7 +561,8 @@ for {set round 1} {$round <= 5} {incr round} {
         }
     }
 }
-puts "eco: [llength $shift_buffers] shift hold buffers"
+set shift_buffers [concat $chain_buffers $data_buffers]
+puts "eco: [llength $chain_buffers] buffers ahead of the ring_clk tree, [llength $data_buffers] ahead of ring_clk to clk endpoints"
 
 puts "eco: after repair, changed nets estimated from global routes"
 set repaired [eco_timing_figures repaired]
@@ -631,14 +726,14 @@ if {[file exists $freed_file]} {
     close $channel
 }
 
-# Time the routed block in the shift mode from ring_clk to clk
+# Time the routed block in the shift mode between ring_clk and clk
 set ::env(ECO_SHIFT_INPUT) $routed_db
 set ::env(ECO_SHIFT_SPEF) $::env(OBJECTS_DIR)/5_4_eco_after.spef
 set ::env(ECO_SHIFT_FIGURES) $shift_figures
 file delete $shift_figures
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_shift_hold.tcl >@ stdout 2>@ stderr
 if {![file exists $shift_figures]} {
-    utl::error FLW 746 "The shift hold session wrote no figures for the routed block."
+    utl::error FLW 747 "The shift hold session wrote no figures for the routed block."
 }
 source $shift_figures
 set shift_after $shift_hold
@@ -659,7 +754,7 @@ foreach check {slew capacitance} {
     }
 }
 foreach entry $shift_after {
-    lassign $entry corner pin_name slack
+    lassign $entry corner direction pin_name slack
     if {$slack < 0} {
         lappend misses "shift hold at $corner ($pin_name)"
     }
@@ -696,7 +791,7 @@ foreach entry $freed_nets {
     puts $channel "freed on DRT-1231: $kind net $net ($pin)"
 }
 puts $channel "hold endpoints left unbuffered: [llength [lsort -unique $hold_skipped]] (5_4_eco_hold_skipped.rpt)"
-puts $channel "shift hold buffers from ring_clk to clk: [llength $shift_buffers]"
+puts $channel "shift hold: [llength $chain_buffers] buffers ahead of the ring_clk tree, [llength $data_buffers] ahead of ring_clk to clk endpoints"
 puts $channel [format "time: %.1f min repair, %.1f min in all" [expr {$repair_time / 60.0}] [expr {$total_time / 60.0}]]
 puts $channel ""
 puts $channel [format "%-8s %-6s %-10s %14s %14s %14s" corner check figure before repaired routed]
@@ -714,16 +809,16 @@ foreach check {slew capacitance} {
                        [dict get $before $check] [dict get $repaired $check] [dict get $after $check]]
 }
 puts $channel ""
-puts $channel [format "%-8s %-44s %10s %10s" corner "shift hold, ring_clk to clk" before routed]
+puts $channel [format "%-8s %-13s %-48s %10s %10s" corner "shift hold" endpoint before routed]
 foreach entry $shift_after {
-    lassign $entry corner pin_name slack
+    lassign $entry corner direction pin_name slack
     set first ""
     foreach old_entry $shift_before {
-        if {[lindex $old_entry 0] eq $corner && [lindex $old_entry 1] eq $pin_name} {
-            set first [format "%.3f" [lindex $old_entry 2]]
+        if {[lindex $old_entry 0] eq $corner && [lindex $old_entry 2] eq $pin_name} {
+            set first [format "%.3f" [lindex $old_entry 3]]
         }
     }
-    puts $channel [format "%-8s %-44s %10s %10.3f" $corner $pin_name $first $slack]
+    puts $channel [format "%-8s %-13s %-48s %10s %10.3f" $corner $direction $pin_name $first $slack]
 }
 puts $channel ""
 puts $channel "eco: $verdict"
