@@ -11,12 +11,8 @@ REPORTS = build/flow/reports/asap7/borax_tse/base
 FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
 include flow/handoff/views.mk
-include flow/eco1/eco1.mk
-include flow/r12/r12.mk
-include flow/r12/r12_views.mk
-include flow/r12/complement_selftest.mk
 
-.PHONY: test ci model-test cases bench function engines xprop selftest early early-eco1 check-chains check-place signoff picture
+.PHONY: test ci model-test cases bench function engines xprop load-hold reset-checks selftest early shift-hold check-chains check-place signoff picture
 
 # The test command: what CI runs
 test ci:
@@ -46,20 +42,32 @@ xprop:
 	scripts/xprop_sim.sh
 	scripts/xprop_sim.sh --selftest --work build/xprop_selftest
 
+# The load path holds between load beats, and a corrupted expected word is caught
+load-hold:
+	tests/eco1/run_load_hold.sh --rtl rtl --work build/load_hold/rtl
+	tests/eco1/run_load_hold.sh --selftest --rtl rtl --work build/load_hold/selftest
+
+# Resets and crossings: the ring and core reset cases in simulation, the fan-out of the
+# asynchronously cleared registers, and each against the RTL without its mends
+reset-checks: platform
+	tests/reset/run_reset_cases.sh
+	tests/reset/run_reset_cases.sh --selftest
+	tests/reset/async_fanout.sh
+	tests/reset/async_fanout.sh --selftest
+
 # Own checks against their bad inputs
-selftest: platform-refuses-stock check-views-selftest r12-complement-selftest
+selftest: platform-refuses-stock check-views-selftest
 	$(OPENROAD_PYTHON) scripts/check_layout.py selftest --work build/check_layout
 	$(PYTHON) scripts/scan_shift_sim.py --selftest --work build/scan_sim_selftest
-	$(OPENROAD_PYTHON) scripts/cell_goal.py --selftest --work build/cell_goal_selftest
-	$(OPENROAD_PYTHON) scripts/spare_cells.py --selftest --work build/spare_cells_selftest
 
-# Constraints and taps on the placed design, and ECO 1's constraints on its synthesized netlist
+# Constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 4
 
-early-eco1: eco1-synth
-	signoff run signoff/borax_tse_eco1.toml --early build/flow/results/asap7/borax_tse/eco1/1_2_yosys.v \
-	    --out build/signoff/early_eco1 -j 4
+# Hold from ring_clk to clk is timed in the shift mode, and the cut constraints are caught
+shift-hold: synth
+	tests/reset/shift_hold.sh
+	tests/reset/shift_hold.sh --selftest
 
 check-chains: place
 	$(OPENROAD_PYTHON) scripts/check_layout.py chains --odb $(RESULTS)/3_3_place_gp.odb --chains $(REPORTS)/scan_chains.txt
@@ -75,11 +83,11 @@ check-place: place
 	fi; \
 	echo "check-place: PASS"
 
-# Rebuild every level to GDS, then sign each off with its own checks
+# Rebuild the block to GDS, then sign it off with its own checks
 # Give the thread counts of the release recipe (doc/release.rst), since the flow's stages repeat
 # exactly only at the counts that made them.
-signoff: final eco1-final eco1-rtl r12-final r12-rtl
-	THREADS=$(THREADS) scripts/signoff_levels.sh
+signoff: final
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 # The README's picture, from the latest placed or routed database
 PICTURE_DB ?= $(RESULTS)/3_6_place_repair_timing.odb

@@ -174,10 +174,13 @@ design and the test that covers it are given.
        or a macro input moves inside its setup window.
      - serious
      - Fixed. Every register that feeds a clock-gate enable or a macro input
-       register is cleared only by the synchronous reset copy. Only
-       ``s_axis_tready``, ``score_valid`` and ``ring_out_frame`` keep an
-       asynchronous clear.
-     - ``core_reset``, ``ring_reset``
+       register is cleared only by the synchronous reset copy. The port
+       registers ``s_axis_tready``, ``score_valid`` and ``ring_out_frame``
+       keep an asynchronous clear and drive their ports alone, the core's
+       logic taking copies without it (``tready_core``, ``valid_core``). The
+       ring's crossing request ``cfg_req`` also has one and feeds only a
+       synchronizer.
+     - ``core_reset``, ``ring_reset``, ``make reset-checks``
    * - S2
      - The load hold of 27 cycles is short. With documents back to back and a
        load after the last, its engine write lands near edge 30 while that

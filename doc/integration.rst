@@ -191,7 +191,9 @@ Reset sequencing
 low, assert asynchronously and may be released at any time, since each is
 synchronized inside. Keep each clock running while its reset is low, and hold
 each reset low for at least four edges of its own clock, because the logic is
-cleared on the third edge.
+cleared on the third edge. A reset may be asserted again at any time after its
+release, with the outcome given in the Resets section of the Borax-TSE
+interface document.
 
 At power-up you assert both resets and release them in either order. The
 ingress accepts beats once both domains are out of reset and the first

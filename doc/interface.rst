@@ -367,16 +367,23 @@ Flow control
 
 * while the core is in reset (it falls at once when ``rst_n`` falls),
 * after a core reset, until the first configuration copy has been applied,
-* while the applied ENABLE bit is 0.
+* while the applied ENABLE bit is 0, apart from the edge after the boundary
+  at which it is applied and the beat 1 of a document begun on that edge
+  (Ordering rules).
 
 Otherwise the ingress lowers ``s_axis_tready`` when the lanes, the egress
 credits or a load drain require it, and the testbench must not depend on when
-it does. Two rules are fixed, because the throughput and latency bounds rest on
-them. With no loads and ``score_ready`` high, back-to-back documents are
-accepted one in DOC_INTERVAL cycles (16 at eight engines). Beat 0 is
-accepted only when beat 1 could start the lanes on the next edge, and the score
-is in the output register on the 50th edge after the one that accepts beat 1
-(at eight engines with ``score_ready`` high).
+it does. With ENABLE 1 applied and ``score_ready`` high, every offered beat is
+accepted within TPE + 26 cycles (42 at eight engines).
+
+Two rules are fixed, because the throughput and latency bounds rest on them.
+With no loads and ``score_ready`` high, back-to-back documents are accepted one
+in DOC_INTERVAL cycles (16 at eight engines). Beat 0 is accepted only when
+beat 1 could start the lanes on the next edge, with two exceptions. When a load
+to table 0 to 3 goes on the load bus on edge A, a beat 0 accepted on edge A + 1
+has its beat 1 wait one edge, until A + 3. While the egress credits are used
+up, a beat 0 can still be accepted, and its beat 1 waits until a score is
+taken. The score then follows as Score output rule 3 gives.
 
 Ordering rules
 ==============
@@ -402,6 +409,8 @@ rule says the order is free, the testbench must accept either outcome.
    * - A ring write of ``CONTROL`` during traffic
      - Applied at the next document boundary, an edge on which no beat 0 is
        held. Documents already admitted are not affected and are scored.
+       When the copy sets ENABLE to 0, a beat 0 may still be accepted on the
+       edge after that boundary, and its document then completes.
        Whether a document offered while the write crosses is accepted before
        or after the change is free.
    * - ENABLE written 0 and a waiting load beat
@@ -412,12 +421,14 @@ rule says the order is free, the testbench must accept either outcome.
        of a drop it falls on is free.
    * - A core reset and a load in flight
      - A load beat accepted before ``rst_n`` fell is written whole or not at
-       all, and a row that is not written keeps its old contents. No other row
-       changes. A load is certain to be written only when it was accepted at
-       least TPE + 26 cycles (42 at eight engines) before ``rst_n`` fell,
-       because a load may wait that long for a document to drain. Which of the
-       later loads are written is free, and you reload them after such a
-       reset.
+       all, and a row that is not written keeps its old contents. A load beat
+       offered on the first ``clk`` edge after ``rst_n`` falls is not
+       accepted, because ``s_axis_tready`` is already low, but it may still be
+       written whole. No other row changes. A load is certain to be written
+       only when it was accepted on an edge at least TPE + 26 ``clk`` periods
+       (42 at eight engines) before ``rst_n`` fell, because a load may wait
+       that long for a document to drain. Which of the later loads are written
+       is free, and you reload them after such a reset.
 
 The ingress enforces the load rules by delaying the load with
 ``s_axis_tready``. For information, since the testbench checks only the
@@ -446,8 +457,10 @@ Score output
      - Once ``score_valid`` is high, it stays high and ``score_data`` stays
        unchanged until the score is taken.
    * - 3
-     - The next score can be shown in the cycle after a score is taken, and
-       scores can leave on consecutive edges.
+     - A score is in the output register on edge S + 31 + TPE + L, where S is
+       the edge that accepts its document's beat 1 and L = clog2(ENGINES)
+       (S + 50 at eight engines), or on the edge that takes the score before
+       it if that is later. Scores can leave on consecutive edges.
    * - 4
      - Each admitted document gives one score, taken once, and scores leave
        in the order in which their documents were admitted.
@@ -583,7 +596,8 @@ two synchronizer stages and one register on each side in each direction). A
 ``CONTROL`` write therefore reaches the core within two rounds, and a status
 read lags the core's counter by at most two rounds. The testbench allows 20
 ``ring_clk`` cycles for either, and for a ``CONTROL`` write also the wait for a
-document boundary.
+document boundary. The cycles are counted from the edge that samples byte 2 of
+the frame, over cycles in which neither domain is in reset.
 
 Resets
 ======
@@ -593,6 +607,8 @@ edges of the domain's clock, the logic is cleared on the third edge after the
 reset input falls and runs again from the fifth edge, where edge 1 is the first
 edge that samples the reset input high. The clock must run
 during reset. No port accepts a transfer while the logic behind it is in reset.
+A reset may be asserted again at any time after its release. The logic then
+runs from the fifth edge after the release until the new reset acts.
 
 .. list-table::
    :header-rows: 1
@@ -629,13 +645,22 @@ during reset. No port accepts a transfer while the logic behind it is in reset.
        is applied within one round of the release, at a document boundary
    * - ``DOC_DROPS``, ``LOAD_DROPS``
      - old values until the next snapshot, then the cleared counts
-     - 0 until the next snapshot, then the core's counts
+     - 0 until the next snapshot, which arrives at most 20 ``ring_clk``
+       cycles after the fifth edge of the release. Then the core's counts
    * - ``ring_in``
      - served as normal
      - ignored. Frames in progress are lost
    * - ``ring_out_frame``, ``ring_out``
      - as normal
      - ``ring_out_frame`` low at once, ``ring_out`` 0 from the third edge
+
+From the fall of ``ring_rst_n`` the node forwards no frame and starts no copy
+of ``CONTROL`` to the core, because ``ring_out_frame`` and the request of its
+``CONTROL`` handshake to the core are cleared at once. A frame in progress is
+lost, a ``CONTROL`` write among them. A copy whose request the core had already
+seen before the fall still completes with the value held before the fall.
+The core keeps its last copy until the default arrives after the release. The
+node's registers take their reset values on the third edge after the fall.
 
 Because the core only starts once a configuration copy has arrived,
 ``s_axis_tready`` stays low after a core reset for as long as the ring is held
@@ -657,7 +682,9 @@ First access after a reset
      - stream
      - A beat may be offered from the first cycle after ``rst_n`` rises. It
        is accepted once ``s_axis_tready`` rises, within about one round after
-       the fifth edge, and is taken as beat 0 or as a load.
+       the fifth edge, and is taken as beat 0 or as a load. A beat may also be
+       offered while ``rst_n`` is low. It is not accepted before
+       ``s_axis_tready`` rises.
    * - Core
      - score
      - ``score_ready`` may be high throughout. ``score_valid`` stays low until
@@ -684,4 +711,6 @@ tied to 0. The reset synchronizer flops and the first stage of every
 synchronizer are left out of the chains. ``scan_en`` drives the test enable of
 each clock gate, and the gated clocks run while it is 1. In ``func`` it must be
 held at 0. In ``shift`` it is 1, both clocks run at 10 ns, and ``rst_n`` and
-``ring_rst_n`` must be held high.
+``ring_rst_n`` must be held high. Shift clocks the macros and their input
+registers with the gates held open, so a shift session leaves the tables and
+all registers unknown. You apply both resets and load the model after it.

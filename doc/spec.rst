@@ -241,13 +241,20 @@ walk slot t.
 
 In general the score reaches the output register on edge S + 31 + TPE + L,
 where L = clog2(ENGINES). The ingress takes beat 0 only when its beat 1 could
-start the lanes on the next edge. A held beat 0 therefore waits for nothing
-but its beat 1. The latency from the edge that accepts beat 0 to the first edge
-with ``score_valid`` high is 51 cycles at eight engines when the
-beats come back to back and ``score_ready`` is high. The specification's bound
-is 56. The 5 cycles left cover the one cycle that a copy of the code slots in
-each engine column would add (latency 52), should placed timing show that the
-code bus must be pipelined.
+start the lanes on the next edge, with two exceptions. A lane table write lands
+two edges after its load goes on the load bus, and no lane start may fall on
+that edge. When a load to table 0 to 3 goes on the bus on edge A, a beat 0
+accepted on edge A + 1 therefore has its beat 1 wait one edge, and the lanes
+start on A + 3 at the earliest. While the egress credits are used up, a held
+beat 0 waits for a score to be taken. Otherwise a held beat 0 waits for nothing
+but its beat 1.
+
+The latency from the edge that accepts beat 0 to the first edge with
+``score_valid`` high is 51 cycles at eight engines when the beats come back to
+back and ``score_ready`` is high, and 52 cycles when beat 0 falls on the edge
+after a lane table load. The specification's bound is 56. The cycles left
+cover the one cycle that a copy of the code slots in each engine column would
+add, should placed timing show that the code bus must be pipelined.
 
 Throughput
 ==========
@@ -365,13 +372,21 @@ third edge after the reset input falls, and the logic runs again from the fifth
 edge, where edge 1 is the first edge that samples the reset input high.
 
 The synchronous copy clears the logic. Synchronizer stages and the macros'
-write-data registers have no reset. Three port registers are also cleared
-asynchronously, because no port may offer or accept a transfer while the logic
-behind it is in reset: ``s_axis_tready`` and ``score_valid`` in the core and
-``ring_out_frame`` in the ring node. No other register has an asynchronous
-clear. In particular the registers that feed a clock-gate enable or a macro
-input must not have one, because an asynchronous edge close to the clock can
-cut a gated clock pulse short or move a macro input inside its setup window.
+write-data registers have no reset. The reset synchronizers clear four
+registers at once, because no port may offer or accept a transfer while the
+logic behind it is in reset, and a ring node in reset must not send the core a
+request. These are the port registers ``s_axis_tready`` and ``score_valid`` in
+the core, ``ring_out_frame`` in the ring node, and the ring's request to the
+core (``cfg_req``). No other register outside the reset synchronizers has an
+asynchronous clear. In particular the registers that feed a clock-gate enable
+or a macro input must not have one, because an asynchronous edge close to the
+clock can cut a gated clock pulse short or move a macro input inside its setup
+window. Each core port register therefore drives its port alone, and the logic
+behind it takes a copy that is cleared by ``srst`` only (``tready_core``,
+``valid_core``), so that no register enable and no data of a table write
+changes at a time unrelated to ``clk``. A port register and its copy differ
+from the fall of ``rst_n`` until ``srst`` acts, and in that window the ingress
+can still take an offered beat.
 
 A core reset alone drops the documents and scores in flight, keeps the tables
 and the ring registers, and clears the drop counters. A ring reset alone
@@ -454,10 +469,14 @@ latency and serves frames of three bytes (hop count, write bit and address,
 data) addressed to it. It holds three registers, ``CONTROL`` (bit 0 ENABLE,
 default 1), ``DOC_DROPS`` and ``LOAD_DROPS``. ``CONTROL`` crosses to the core
 in a repeating four-phase handshake, and the core applies its copy only at a
-document boundary. The drop counters come back the same way as snapshots.
-Because the transfers repeat, a ring reset's defaults reach the core within one
-round whatever came before. The frame format, the register map and the timing
-of the crossing are given in the Borax-TSE interface document.
+document boundary. The drop counters come back the same way as snapshots. A
+core reset clears the counters and leaves this handshake alone. The core's
+request is the inverse of the synchronized acknowledge and has no reset, and
+the ring holds its acknowledge high while it is in reset, so the held word
+changes only while the ring cannot be copying it. Because the transfers repeat,
+a ring reset's defaults reach the core within one round whatever came before.
+The frame format, the register map and the timing of the crossing are given in
+the Borax-TSE interface document.
 
 Floorplan
 =========
@@ -1120,14 +1139,14 @@ subtree table is two macros.
 Load path hold (release 1.1)
 ============================
 
-Release 1.1 is release 1.0's routed block with one logic change, made as a
-functional ECO. The RTL of release 1.0 stays in ``rtl/``, and the change is
-the patch ``eco/load_hold.patch``, which the flow applies to a copy. In release
-1.0 the load path follows every accepted beat, although the tables are written
-only between documents. ``load_data`` samples ``s_axis_tdata`` on every beat
-that may be taken, and the column load stages and the wrappers' write data
-registers copy it on every edge. After the patch, every register beyond
-``load_data``, ``load_table`` and ``load_row`` moves only on a load beat.
+In release 1.0 the load path follows every accepted beat, although the tables
+are written only between documents. ``load_data`` samples ``s_axis_tdata`` on
+every beat that may be taken, and the column load stages and the wrappers'
+write data registers copy it on every edge. Every register beyond
+``load_data``, ``load_table`` and ``load_row`` now moves only on a load beat.
+Release 1.1 made this change as a functional ECO on release 1.0's routed block
+(``eco/load_hold.patch``, built at commit ``b8082a6``). The change is part of
+``rtl/``, and release 1.1.2 is built with it from the start of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -1263,9 +1282,11 @@ Release 1.2 recovery
 ====================
 
 Release 1.2 implements the function of release 1.1 again from the start of the
-flow, as its own flow variant and sign-off level, ``borax_tse_r12``. Its RTL is
-release 1.1's, that is ``rtl/`` with ``eco/load_hold.patch`` applied, with one
-change in the ingress, ``eco/tready_copy.patch``, which gives the clock-gate
+flow, as its own flow variant and sign-off level, ``borax_tse_r12``, built at
+commit ``b8082a6``. It does not carry the reset and crossing mends of release
+1.1.2. Its RTL is release 1.1's, that is ``rtl/`` of that commit with
+``eco/load_hold.patch`` applied, with one change in the ingress,
+``eco/tready_copy.patch``, which gives the clock-gate
 enables a copy of ``s_axis_tready`` without an asynchronous clear (see "Reset
 and loads" below). It drops into the chip in place of release 1.0. The outline,
 the pins (names, layers, shapes and places), the keep-out, the macro placement,

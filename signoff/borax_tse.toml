@@ -72,7 +72,7 @@ reason = "request and acknowledge levels, each through a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.cfg_hold", "u_config_ring.status_hold"]
-reason = "held from before the request rises until the acknowledge falls, and copied on the edge the synchronized request is first seen high"
+reason = "each word changes only on the edge its request rises and is copied on the edge the synchronized request is first seen high, and neither reset lets it change while a copy may be under way: the core reset leaves the status handshake alone, the ring holds its status acknowledge high while in reset, and the ring reset clears at once only the crossing copy of the configuration request, so cfg_hold keeps its value"
 
 # hand-off views committed under handoff/ by make views-update, compared with the ones that
 # make views rebuilds into build/handoff from the routed block
