@@ -298,10 +298,13 @@ puts "eco: $swapped cells swapped to a faster flavour ([dict get $swap_count R] 
 set swapped_report [list $swapped [dict get $swap_count R] [dict get $swap_count L] $undone \
                         [expr {100.0 * $slvt_cells / $flavour_cells}]]
 
-# Give repair no cell of the scan enable tree
+# Give repair no net or buffer of the scan enable tree
+# The flops and gates on it stay free during the slew and capacitance repair, since a register's
+# output can drive other registers' scan inputs alone, and with every load held the repair stops
+# on RSZ-3006 (run 27, as in release 1.2's ECO).
 set_dont_touch $scan_enable_sta_nets
-set_dont_touch [get_cells -of_objects $scan_enable_sta_nets]
-puts "eco: holding [dict size $scan_enable_names] scan enable nets and the [dict size $scan_enable_cells] cells on them"
+set_dont_touch $tree_buffers
+puts "eco: holding [dict size $scan_enable_names] scan enable nets and their buffers"
 
 # Start the incremental global route
 # Nets that the repair changes fall back to estimates from their global routes, and the SPEF is read
@@ -313,6 +316,10 @@ eco_read_spef $before_spef
 # Repair slew and capacitance
 puts "eco: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
+
+# Hold the flops and gates on the scan enable from here to the hold repair
+set_dont_touch [get_cells -of_objects $scan_enable_sta_nets]
+puts "eco: holding the [dict size $scan_enable_cells] cells on the scan enable nets"
 
 # Repair setup by sizing and pin swaps
 # Buffering moves stop with RSZ-0074 on a routed block, because they rebuild nets from global
