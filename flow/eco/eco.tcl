@@ -413,12 +413,14 @@ puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -uni
 # clk tree does. The ring ports count from the mean ring_clk arrival, and the paths inside the ring
 # domain share the chain, so neither moves. The chain must leave the 18 paths from clk into ring_clk
 # their hold, so it aims at the middle of the window that both directions give, or shift_guard inside
-# the clk to ring_clk side where the window is shut. Delay buffers then go ahead of the ring_clk to
-# clk endpoints that still miss. A session of its own times both directions in shift
-# (eco_shift_hold.tcl) each round, and the delay per buffer comes from the last chain round.
+# the clk to ring_clk side where the window is shut. The chain only grows, since taking a buffer out
+# of the clock net stops the incremental global route (GRT-0013), so the first round counts from a
+# delay per buffer above the kit's. Delay buffers then go ahead of the ring_clk to clk endpoints
+# that still miss. A session of its own times both directions in shift (eco_shift_hold.tcl) each
+# round, and the delay per buffer comes from the last chain round.
 set shift_db $::env(OBJECTS_DIR)/5_4_eco_shift.odb
 set shift_figures $::env(OBJECTS_DIR)/5_4_eco_shift.tcl
-set shift_steps [eco_setting ECO_SHIFT_STEPS {slow 20 fast 10}]
+set shift_steps [eco_setting ECO_SHIFT_STEPS {slow 25 fast 13}]
 set shift_guard [eco_setting ECO_SHIFT_GUARD 20]
 set chain_buffers {}
 set data_buffers {}
@@ -496,32 +498,25 @@ for {set round 1} {$round <= 8} {incr round} {
                 set change $count
             }
         }
-        if {$change != 0 && $round < 8} {
+        if {$change > 0 && $round < 8} {
             set last_short $short
             set last_count $change
             set port_net [[$block findBTerm ring_clk] getNet]
-            if {$change > 0} {
-                lassign [[[lindex [$port_net getITerms] 0] getInst] getLocation] x y
-                for {set i 0} {$i < $change} {incr i} {
-                    set name eco_ring_clk_$serial
-                    incr serial
-                    set root_pins {}
-                    foreach iterm [$port_net getITerms] {
-                        lappend root_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                    }
-                    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $root_pins \
-                                    -buffer_name $name -net_name ${name}_net \
-                                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-                    if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
-                        utl::error FLW 743 "insert_buffer did not create $name on ring_clk."
-                    }
-                    lappend chain_buffers [get_full_name $buffer]
+            lassign [[[lindex [$port_net getITerms] 0] getInst] getLocation] x y
+            for {set i 0} {$i < $change} {incr i} {
+                set name eco_ring_clk_$serial
+                incr serial
+                set root_pins {}
+                foreach iterm [$port_net getITerms] {
+                    lappend root_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 }
-            } else {
-                for {set i 0} {$i < -$change && [llength $chain_buffers]} {incr i} {
-                    remove_buffers [get_cells [lindex $chain_buffers end]]
-                    set chain_buffers [lrange $chain_buffers 0 end-1]
+                set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $root_pins \
+                                -buffer_name $name -net_name ${name}_net \
+                                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+                if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
+                    utl::error FLW 743 "insert_buffer did not create $name on ring_clk."
                 }
+                lappend chain_buffers [get_full_name $buffer]
             }
             puts "eco: shift round $round, [llength $chain_buffers] buffers ahead of the ring_clk tree"
             continue
