@@ -212,7 +212,8 @@ The block goes to chip integration as a hard macro for one of the 32 tile
 slots. Every view is written from the routed database by ``make views``, in
 OpenROAD sessions that each hold exactly one corner, so that no view mixes the
 delays of two corners. Release 1.1 is ECO 1 on release 1.0's routed block,
-and ``make eco1-views`` writes its views with the same scripts. The figures
+and at commit ``b8082a6`` ``make eco1-views`` wrote its views with the same
+scripts. The figures
 in this section come from the views of run 16 (release 1.0.1, built from
 run 15's routed block) unless a figure or table names another release or
 run. Run 19 built the views of release 1.1.
@@ -975,11 +976,12 @@ Checks of the views
 
 ``make check-views`` runs ``scripts/check_views.py`` on ``build/handoff``, the
 stack check of ``scripts/check_layout.py`` on the hand-off GDS and
-``scripts/check_notes.py`` on these notes. ``VIEWS_RELEASE`` names the
-release whose tables the notes check reads (1.0.1 by default), and
-``make eco1-check-views`` runs the same checks on ``build/handoff_eco1``
-with ``VIEWS_RELEASE=1.1``. Every check fails when a file, a table of the
-release or a report line is missing or cannot be read.
+``scripts/check_notes.py`` on these notes, and holds the abstract to release
+1.1's (``handoff/eco1/borax_tse.lef``) as a drop-in. ``VIEWS_RELEASE`` names
+the release whose tables the notes check reads (1.0.1 by default). At commit
+``b8082a6`` ``make eco1-check-views`` ran the same checks on
+``build/handoff_eco1`` with ``VIEWS_RELEASE=1.1``. Every check fails when a
+file, a table of the release or a report line is missing or cannot be read.
 
 .. list-table::
    :header-rows: 1

@@ -707,8 +707,10 @@ Scan
 There are eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``. The chains are
 stitched after placement. In the RTL ``scan_in`` is unused and ``scan_out`` is
-tied to 0. The reset synchronizer flops and the first stage of every
-synchronizer are left out of the chains. ``scan_en`` drives the test enable of
+tied to 0. The reset synchronizer flops, the first stage of every
+synchronizer and the four registers with an asynchronous clear
+(``s_axis_tready``, ``score_valid``, ``ring_out_frame`` and the ring's request
+to the core) are left out of the chains. ``scan_en`` drives the test enable of
 each clock gate, and the gated clocks run while it is 1. In ``func`` it must be
 held at 0. In ``shift`` it is 1, both clocks run at 10 ns, and ``rst_n`` and
 ``ring_rst_n`` must be held high. Shift clocks the macros and their input

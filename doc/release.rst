@@ -1,17 +1,61 @@
 Borax-TSE releases
 ==================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.1.2 (in progress)
+---------------------------
+
+Release 1.1.2 is release 1.1's function with four reset and crossing defects
+mended, built from the start of the flow on release 1.0's outline, pins,
+keep-out, macro placement, feed points and grid. It replaces release 1.1 in
+the chip. What changed against release 1.1 (run 27):
+
+- ``rtl/`` holds release 1.1's load hold (``eco/load_hold.patch`` applied).
+- Ring node: the request of the ``CONTROL`` handshake that crosses to the core
+  (``cfg_req``) is cleared at once by the ring reset synchronizer, so a node
+  in reset starts no copy (interface, Resets).
+- Ingress and egress: ``s_axis_tready`` and ``score_valid`` drive their ports
+  alone, and the logic behind them takes ``tready_core`` and ``valid_core``,
+  which have no asynchronous clear. A load beat offered on the first edge
+  after ``rst_n`` falls may still be written whole (interface, Ordering
+  rules).
+- Status crossing: the core reset leaves the drop-count handshake alone, and
+  the ring holds its acknowledge high while in reset.
+- ``shift.sdc`` times hold between ``clk`` and ``ring_clk``, and the ECO puts
+  a chain of buffers ahead of the ``ring_clk`` tree, so the ``ring_clk``
+  insertion will be later than release 1.1's.
+- The ECO reads each SPEF before the SDC.
+- Documents: the interface states the ring node's behaviour from the fall of
+  ``ring_rst_n`` and ten clarifications of the ports.
+
+The RTL, its tests and the constraints are done: CI passed on a clean clone of
+``0e12a64`` (14 steps). The layout is not done. Run 27 built the block from
+an empty ``build/`` to a routed block with no violation, and its ECO stopped on
+the router's pin access error (DRT-1231) after three route sessions (run
+record ``runs/r27_release_1_1_2.rst``). Nothing of release 1.1.2 is signed
+off, and its views are not built. ``handoff/`` still holds release 1.0.1's
+views.
+
+The recipe will be, from a clean checkout with an empty ``build/``:
+
+.. code-block:: text
+
+   make signoff THREADS=6 FLOW_THREADS=14 PLACE_THREADS=10 VIEWS_THREADS=4
+
+Release 1.2 (deferred)
+----------------------
+
+The releases from here on were built at commit ``b8082a6`` or earlier, and
+their recipes run at that commit.
 
 Release 1.2 implements release 1.1's function again from the start of the
 flow, as the flow variant ``r12`` and the sign-off level ``borax_tse_r12``,
 to recover power and area (specification, Release 1.2 recovery; design
 review R12-1 to R12-9). It keeps release 1.0's outline, pins, keep-out,
 macro placement, feed points and grid, so that the chip can take it in place
-of release 1.1. Its RTL is ``rtl/`` with ``eco/load_hold.patch`` and
-``eco/tready_copy.patch``. It is not signed off yet, and releases 1.0 and 1.1
-are unchanged.
+of release 1.1. Its RTL is ``rtl/`` of commit ``b8082a6`` with
+``eco/load_hold.patch`` and ``eco/tready_copy.patch``, and it builds at that
+commit. It is not signed off, its work is deferred, and it does not carry
+release 1.1.2's mends.
 
 The measures, as built so far:
 

@@ -290,3 +290,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 63,963 with 650 spares
      -
+   * - 27 release 1.1.2: reset and crossing mends from the start of the flow
+     - ``2e3516f`` (``rtl/`` with the load hold and the mends)
+     - detailed route, 0 violations; ECO stopped on DRT-1231
+     - +15.0 (global route, estimated)
+     - 0
+     -
+     - 0
+     - 0
+     - 74,911 (global route)
+     -

@@ -9,8 +9,8 @@ VIEWS_SIDES = early late
 VIEWS_COMMITTED = $(FLOW_ROOT)/handoff
 # Release whose tables of the integration notes check-views holds against VIEWS_OUT
 VIEWS_RELEASE ?= 1.0.1
-# Abstract of the release that VIEWS_OUT replaces in the chip, none for release 1.0.1 and 1.1
-VIEWS_DROPIN_REFERENCE ?=
+# Abstract of the release that VIEWS_OUT replaces in the chip
+VIEWS_DROPIN_REFERENCE ?= $(FLOW_ROOT)/handoff/eco1/borax_tse.lef
 
 # Each openroad session holds one corner on one thread
 VIEWS_SESSION = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \

@@ -12,128 +12,108 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 
 ## Status
 
-Four releases stand, all on release 1.0's floorplan (`doc/release.rst`), and
-release 1.2 is built and open on one check:
+**Release 1.1.2** (in progress, run 27) has release 1.1's function and mends
+four reset and crossing defects of releases 1.0 and 1.1 (run record
+`runs/r27_release_1_1_2.rst`):
 
-- **Release 1.0** (RTL `c5cbbdc`, run 15): the block, signed off with
-  `SIGNOFF PASS` for `borax_tse`.
-- **Release 1.0.1** (`24f12c1`, run 16): release 1.0's block with corrected
-  hand-off views and integration notes.
-- **Release 1.1** (run 19, flow at `68088e6`): ECO 1 on release 1.0's routed
-  block, signed off with `SIGNOFF PASS` for `borax_tse_eco1`. Beyond the
-  ingress register, the load path moves only on load beats (specification,
-  Load path hold). `rtl/` is release 1.0's, and the change is the patch
-  `eco/load_hold.patch`, which make applies to a copy. Power at SS in the
-  workload is 149.949 mW, 1.144 mW below release 1.0. It meets the floor of
-  1.0 mW set before the ECO and the goal of 149.983 mW, which was corrected
-  after run 18 had failed the first goal of 149.554 mW (specification,
-  Power saving and Power floor).
-- **Release 1.1.1** (run 20): the corrections of the review of release 1.1
-  (design review R19-1 to R19-8), with no database changed. `make signoff`
-  now rebuilds and signs off every released level, and run 20 gave
-  `SIGNOFF PASS` for `borax_tse` and `borax_tse_eco1` in one run, with the
-  `6_final.odb` of runs 15 and 19.
-- **Release 1.2** (runs 21 to 25, flow at `02d2556`, not signed off): a new
-  implementation of release 1.1 for power and area, drop-in at the chip in
-  its abstract, with 41 register clock gates, 5,417 registers that store their
-  complement in place of flop output inverters, hold cells in place of hold
-  buffers, and 650 spare cells (specification, Release 1.2 recovery; design
-  review R12-1 to R12-9). Run 25 gives `SIGNOFF OPEN` for `borax_tse_r12`:
-  28 checks pass, among them slack (setup +11.5 ps at SS, hold +8.3 ps at FF),
-  goals (140.93 mW against at most 145.0 mW, and 63,313 placed cells besides
-  the spares against at most 68,000), DRC, LVS and `equiv`, and every own and
-  view check passes. The `rtl` check stays open on `tool:` rows, since it
-  cannot pair a register with the inverse of its RTL register, and on a copy
-  with those registers turned back it proves the block equal to the RTL. Its layout is
-  `doc/layout_r12.png`.
+- A ring reset no longer lets the core take a copy of `CONTROL` on the first
+  two `ring_clk` edges after `ring_rst_n` falls.
+- No enable or data of a table write comes from a register that `rst_n`
+  clears asynchronously, so a core reset cannot tear a load beat.
+- A core reset no longer changes the drop-count word while the ring copies it.
+- The `shift` mode times hold between `ring_clk` and `clk`, and the ECO
+  repairs it by a chain of buffers ahead of the `ring_clk` tree.
 
-Run 20 (record `runs/r20_release_1_1_1.rst`) ran
+It is built from the start of the flow with release 1.0's flow, outline,
+pins, keep-out, macro placement, feed points and grid, so the chip can take it
+in place of release 1.1. `rtl/` now holds release 1.1's load hold itself. The
+RTL, its tests and the constraints are done and pass CI. The layout is not
+signed off: run 27, from an empty `build/`, reached a routed block with no
+violation, and its ECO stopped on the router's pin access error (DRT-1231)
+after three route sessions. Until it is, releases 1.0 and 1.1 below are the
+signed-off blocks, and both have the four defects.
 
-    make signoff THREADS=6 FLOW_THREADS=14 PLACE_THREADS=10 ECO1_SYNTH_THREADS=4 VIEWS_THREADS=4
+Earlier releases, built at commit `b8082a6` with the scripts and patches that
+this tree keeps outside its build and CI:
 
-at `7554881` in a clean checkout whose `build/` held run 18's and run
-19's databases. Every stage up to ECO 1's final database was up to date
-except the ECO 1 stage, whose mapper had changed (R19-7); it ran again and
-wrote run 19's database. Both levels were then signed off side by side.
-The figures below are from run 15 (release 1.0) and run 19 (release 1.1),
-which run 20 reproduced. `runs/signoff.csv` holds both levels.
+- **Release 1.0** (RTL `c5cbbdc`, run 15) and **1.0.1** (run 16, corrected
+  views): `SIGNOFF PASS` for `borax_tse`.
+- **Release 1.1** (run 19): ECO 1 on release 1.0's routed block
+  (`eco/load_hold.patch`, `flow/eco1/`), `SIGNOFF PASS` for `borax_tse_eco1`.
+  Its views are in `handoff/eco1/`. **Release 1.1.1** (run 20) corrected how
+  it is checked and handed over.
+- **Release 1.2** (runs 21 to 26, not signed off): a new implementation of
+  release 1.1 for power and area (`flow/r12/`, `eco/tready_copy.patch`), with
+  `SIGNOFF OPEN` on `tool:` rows of the `rtl` check in run 25. Its work is
+  deferred. It does not carry release 1.1.2's mends, and its views in
+  `handoff/r12/` are of run 25.
+
+To rebuild one of them, check out `b8082a6` and follow `doc/release.rst` of
+that commit. At this commit `make` no longer includes `flow/eco1/eco1.mk` or
+`flow/r12/*.mk`, and their patches do not apply to `rtl/`.
 
 ### Checks and what they ran on
 
-| Check | Ran on | Release 1.0 (`borax_tse`) | Release 1.1 (`borax_tse_eco1`) |
-|---|---|---|---|
-| Locked testbench, coverage, mutants (sign-off) | RTL: `rtl/`, and for 1.1 its patched copy `build/eco1/rtl` | pass, 100% lines and branches | pass, 100% lines and branches |
-| Testbench on netlists (sign-off `gatesim`) | synthesized netlist (`1_2_yosys.v`) and the netlist of `6_final.odb` | pass | pass |
-| Equivalence (sign-off `equiv`, `rtl`) | netlist of `6_final.odb` against the synthesized netlist, and against the RTL | pass | pass |
-| Crossings, structure (sign-off) | netlist of `6_final.odb` | pass | pass |
-| Frozen (sign-off) | `6_final.odb` against release 1.0's `6_final.odb` | - | 3,549 added (at most 7,580), 0 removed, 2 resized, 0 moved |
-| Timing, clocks, electrical (sign-off) | `6_final.odb` with sign-off's extraction | setup SS +9.8 ps, hold FF +2.6 ps | setup SS +5.7 ps, hold FF +5.0 ps |
-| Power, IR drop (sign-off) | `6_final.odb`, activity of the `workload` run on the netlist | 151.093 mW; 1.54% VDD, 1.83% VSS | 149.949 mW; 1.53% VDD, 1.80% VSS |
-| Placement, routing, DRC, LVS (sign-off) | `6_final.odb` and `6_final.gds` | pass | pass |
-| Views rebuilt equal to the committed ones (sign-off `rebuilt`) | views written from `6_final.odb` | 20 of 20 | 20 of 20 |
-| View checks, notes against views (`check-views`) | views in `build/handoff` and `build/handoff_eco1` | pass (notes of 1.0.1) | pass (notes of 1.1) |
-| Abstract's test top (`check-abstract`) | the LEF of each level's views | pass | pass |
-| Feed currents | sign-off's IR drop output | pass | pass |
-| SLVT share, utilization, keep-out, feed points, track use, scan chains | `6_final.odb` (starting utilization: release 1.0's `2_floorplan.odb`) | pass | pass |
-| Stack | `6_final.gds` | pass | pass |
-| Scan shift simulation | netlist of `6_final.odb`, chains of release 1.0's tree stage | pass | pass |
-| Four-state reset simulation | RTL (1.1: the patched copy) | pass | pass |
-| Load-hold test | patched RTL copy | - | pass |
-| Load-hold test on the routed netlist, and its fault | netlist of ECO 1's `6_final.odb`, and a copy with one hold cell tied to take | - | pass; the fault is caught |
+What ran on release 1.1.2 (commits `2e3516f` to `0e12a64`, CI on a clean
+clone of `0e12a64`, and run 27):
+
+| Check | Ran on | Result |
+|---|---|---|
+| Locked testbench, coverage, mutants (sign-off `bench`, `coverage`, `mutants`) | RTL `rtl/` | pass |
+| Testbench at 6 and 10 engines | RTL | pass |
+| Four-state reset simulation, and its deliberate bug | RTL | pass, bug caught |
+| Load-hold test, and its corrupted expected word | RTL | pass, corruption caught |
+| Reset cases (ring reset alone, both resets, status snapshot monitor) | RTL at 6, 8 and 10 engines (CI: 8) | pass; the unmended RTL fails 2, 3, 117 and 29 of 16, 16, 160 and 72 phases |
+| Fan-out of the asynchronously cleared registers | RTL | pass; the unmended RTL gives 170 paths |
+| Shift mode times hold between the clocks | synthesized netlist with `shift.sdc` | pass; the cut constraints leave 6 paths untimed |
+| Placed design: constraints, endpoints, macros, supplies; floorplan; chains | run 27's and CI's placed databases | pass |
+| `signoff run --early` | run 27's placed database | pass (constraints, exceptions, taps) |
+| Layout sign-off, views and their checks, own layout checks | routed block of run 27 | not run yet |
+
+Releases 1.0 and 1.1 were checked as the release note gives, at `b8082a6`.
 
 What is open:
 
-- CI's early check on ECO 1's synthesized netlist leaves one item open as a
-  `tool:` row of `signoff/pending`, for the early run only: on a netlist
-  without scan flops the command judges whether the scan ports' false
-  paths match a path, which its help says it leaves out while chains are
-  unstitched. The early run on release 1.0's placed database reads the same
-  constraints with the chains stitched and matches both. The full sign-off
-  of both levels has nothing pending. Tried again in this release's work
-  (`make early-eco1`), the command judged the item as before.
-- ECO 1's power goal was corrected after the run that missed it, and the
-  corrected derivation is an estimate: it charges the hold cells 0.013 mW
-  where sign-off gives ECO 1's cells 0.024 mW, and keeps the gates behind
-  the held registers' quiet pins at release 1.0's activity. Release 1.1
-  meets the goal by 0.034 mW and the floor by 0.144 mW.
-- The frozen check's bound on resized cells (5,660) is loose.
-- Release 1.0's ECO stage names its global route's congestion reports, which
-  the router writes to a garbage-named file. It is left as it is, since a
-  change would rebuild release 1.0.
-- Release 1.0's ECO (`flow/eco/`), which ECO 1 uses too, reads the SDC
-  before the SPEF, so its port budgets count from a register picked on
-  unextracted wires (run 25). Both levels pass sign-off's hold as built, and
-  the scripts are left as they are, since a change would rebuild release 1.0.
+- Release 1.1.2 is not signed off. Run 27 reached a routed block with no
+  violation (global route overflow 0, WNS +15.0 ps estimated), and its ECO
+  stopped in its route sessions on the router's pin access error DRT-1231 at
+  scan pins of lane and engine flops, a new pin in each of three sessions. The
+  ECO, the final stage, the hand-off views and `make signoff` remain, and with
+  them the routed block's shift-mode hold, which only the layout shows. On
+  the routed block's extracted wires, with estimates for the changed nets, the
+  ECO's shift-mode balance took 16 buffers ahead of the `ring_clk` tree and 31
+  ahead of the three endpoints. It left 9 ps over the hold margin at FF from
+  `ring_clk` to `clk`, 32.6 ps of room at SS from `clk` into `ring_clk`, and
+  443 ps or more of the functional bound on the three endpoints.
+- The integration notes and `handoff/` still give release 1.0.1's views and
+  tables beside release 1.1's. Release 1.1.2's come from its views once the
+  layout is done, and `VIEWS_RELEASE` then moves to 1.1.2. `make
+  check-views` already holds the abstract to release 1.1's as a drop-in.
+- A load beat offered on the first `clk` edge after `rst_n` falls, while
+  `s_axis_tready` is already low, may still be written whole (interface,
+  Ordering rules). Simulation shows it for a lane table and not for an engine
+  table.
+- The reset cases are zero-delay: they show the status word changing while
+  the ring may copy it, not torn bits. The fan-out check reads the RTL, not the
+  netlist.
+- The functional constraints' crossing exceptions take `cfg_req` by name, and
+  the name also matches the tie cell of its set pin, which starts no path.
+- The gate-level load-hold test (`tests/eco1/load_hold_gates.py`) finds ECO
+  1's hold cells by name and is not run on release 1.1.2.
+- Release 1.2 is deferred and does not carry the mends. It stays open on
+  `tool:` rows of the `rtl` check at `b8082a6`.
 - The lock check has nothing to compare in a checkout outside the project's
-  folder (runs 15, 16, 19 and 20); it passed on the working tree.
-- The gate-level load-hold test is two-state and zero-delay, with cell
-  models from the kit's Liberty functions, and faults one hold cell.
-- Release 1.2 (`borax_tse_r12`) is not signed off (run 25,
-  `runs/r25_r12_port_hold.rst`). Sign-off's `rtl` check pairs registers by
-  name or by equal function, not with an inverse, so the 5,417 complement
-  registers and what they feed fail it. Three `tool:` rows in
-  `signoff/pending` hold the items open. The own check `complement-rtl`
-  stands in: the same check on a copy of the routed block in which an
-  inverter at D and one at QN turn each complement register back
-  (`scripts/decomplement.py`) proves every output, register and macro input
-  against the RTL, and it fails when one register is left complemented. Also
-  open: the SRAM read paths are still repaired for hold before routing.
-  Release 1.2 alone was rebuilt from an empty `build/` at `9b2ce06` and gave
-  run 25's block again (run 26, `runs/r26_r12_rebuild.rst`), but the release
-  run, `make signoff` over the three levels from an empty `build/`, was not
-  made.
-  `make signoff` takes the three levels and fails while release 1.2 is open.
-  Its clock insertion is 60.5 ps later than release 1.1's at SS, so a chip
-  must use its own views.
+  folder; it passed on the working tree.
 
-RTL freeze: the RTL is frozen at commit `c5cbbdc`. A later change to `rtl/`
+RTL freeze: the RTL was frozen at commit `c5cbbdc`. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, recorded in `runs/`.
-Releases 1.1 and 1.2 leave `rtl/` as it is and carry their changes as patches.
+Release 1.1.2's changes are recorded in run 27.
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (run and commit named), or from
-the testbench on commit `c5cbbdc`. Timing is extracted, at SS, 0.63 V, 100 C
+The figures below are release 1.0's. Release 1.1.2's will come from its
+sign-off. Figures come from the run records in `runs/` (run and commit named),
+or from the testbench on commit `c5cbbdc`. Timing is extracted, at SS, 0.63 V, 100 C
 for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Result | Source |
@@ -157,7 +137,7 @@ for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 | Clock pin slew | at most 60 ps at TT | 55.0 ps | run 15, sign-off |
 | Port skew | within 45.45 ps of the mean arrival | 38.0 ps at SS, 36.8 ps at TT, 36.2 ps at FF | run 15, sign-off |
 
-The three levels side by side, from sign-off (own checks where named):
+The three levels built at `b8082a6`, side by side, from sign-off (own checks where named):
 
 | Figure | Release 1.0 (`borax_tse`, run 15) | Release 1.1 (`borax_tse_eco1`, run 19) | Release 1.2 (`borax_tse_r12`, run 25) |
 |---|---|---|---|
@@ -180,45 +160,46 @@ The test command, which CI runs, is
 It runs the reference model's own tests, checks that the generated cases match
 their generator, runs the testbench, coverage and mutants through the sign-off
 command, simulates the design at 6 and 10 engines, runs the four-state reset
-simulation and the self-tests of the project's own checks, takes the flow
-through global placement, checks the placed design (constraints that match
-nothing, unconstrained endpoints, macro legality, supply pins), runs
-`signoff run --early` on it and on ECO 1's synthesized netlist, checks ECO
-1's patched RTL, and holds the placed design to its floorplan and scan
-targets. It ends with `N passed, N failed` and took 31 minutes on 8 threads
-at `7554881`, beside other runs.
+simulation, the load-hold test, the reset checks (the ring and core reset
+cases in simulation and the fan-out of the asynchronously cleared registers)
+and the self-tests of the project's own checks, takes the flow through global
+placement, checks that the `shift` mode times hold between the clocks, checks
+the placed design (constraints that match nothing, unconstrained endpoints,
+macro legality, supply pins), runs `signoff run --early` on it, and holds the
+placed design to its floorplan and scan targets. It ends with `N passed, N
+failed` and took 56 minutes on 8 threads at `0e12a64`, beside run 27's detailed route.
 
-    make signoff THREADS=6 FLOW_THREADS=14 PLACE_THREADS=10 ECO1_SYNTH_THREADS=4 VIEWS_THREADS=4
+    make signoff THREADS=6 FLOW_THREADS=14 PLACE_THREADS=10 VIEWS_THREADS=4
 
-rebuilds every released level from this checkout to GDS, release 1.0 and then
-ECO 1 on its routed block, and signs them off side by side, each with its own
-configuration (`signoff/borax_tse.toml`, `signoff/borax_tse_eco1.toml`), its
-hand-off views and their checks, and the project's own checks (scan shift
-simulation, four-state reset simulation, SLVT share, utilization, keep-out,
-feed points, layers above M7, track use, scan chains, the abstract's test
-top, the current of each feed column, and for ECO 1 the load-hold tests). It
-prints one verdict line a level and fails when any level fails. It runs
-outside CI. The thread counts are those of the release recipe and are part of
-the result: the stages up to the tree run at `PLACE_THREADS`, ECO 1's
-synthesis at `ECO1_SYNTH_THREADS`, and the rest of the flow at
+rebuilds the block from this checkout to GDS and signs it off with
+`signoff/borax_tse.toml`, its hand-off views and their checks, and the
+project's own checks (scan shift simulation, four-state reset simulation, the
+load-hold test, the reset checks and the shift-mode constraint check, SLVT
+share, utilization, keep-out, feed points, layers above M7, track use, scan
+chains, the abstract's test top and the current of each feed column). It
+prints the verdict last and fails when any check fails. It runs outside CI.
+The thread counts are those of the release recipe and are part of the result:
+the stages up to the tree run at `PLACE_THREADS` and the rest of the flow at
 `FLOW_THREADS`. A stage that must run refuses to start unless `FLOW_THREADS`
-is on the command line, and records the count it ran at. `THREADS` is each
-level's sign-off command, and `VIEWS_THREADS` each level's view sessions. From
-an empty `build/` the flow takes about 4.5 hours (run 15: the tree 18 minutes,
-global routing 31, detailed routing 85, the ECO 62, ECO 1 46), and the two
-sign-offs about 50 minutes side by side. `make signoff
-SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, one level after the other.
+is on the command line, and records the count it ran at. `THREADS` is the
+sign-off command's, and `VIEWS_THREADS` the view sessions'. Run 27 took
+3.4 hours from an empty `build/` to the routed block (detailed route 117
+minutes, beside CI for an hour), and its ECO about 55 minutes a try. `make signoff
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 `make synth`, `floorplan`, `place`, `place-timing`, `cts`, `grt`, `route`,
 `eco` and `final` stop at a stage, and each stage reruns when the content of
 its inputs changes. The `eco` stage repairs slew, setup and hold on the
-extracted routed block, routes the changed nets in fresh sessions and writes
-`5_4_eco.rpt`. Ahead of the repair it trims the port register balance:
-balance buffers of leaves more than 40 ps behind the mean clock arrival are
-taken out and their nets routed (`5_4_eco_ports.rpt`). It fails on a router violation or a timing miss, so a block
-that does not yet close can be signed as it stands with `make signoff
-ECO_ACCEPT_MISS=1`, which still reports the miss and is never part of a
-release recipe.
+extracted routed block, balances `ring_clk` against `clk` for hold in the
+`shift` mode (a chain of buffers ahead of the `ring_clk` tree and delay
+buffers ahead of the endpoints that still miss), routes the changed nets in
+fresh sessions and writes `5_4_eco.rpt`. Ahead of the repair it trims the
+port register balance: balance buffers of leaves more than 40 ps behind the
+mean clock arrival are taken out and their nets routed
+(`5_4_eco_ports.rpt`). It fails on a router violation or a timing miss, in
+either mode, so a block that does not yet close can be signed as it stands
+with `make signoff ECO_ACCEPT_MISS=1`, which still reports the miss and is
+never part of a release recipe.
 
 `make views` writes the hand-off views (GDS, LEF, early and late Liberty for
 each mode at SS, TT and FF, SDC for each mode and corner, netlist, SPEF, the
@@ -226,34 +207,6 @@ stack scripts and the M5 to M7 track table) into `build/handoff/`, `make
 check-views` and `make check-abstract` check them, and `make views-update`
 copies the small ones into `handoff/` for commit. The integration notes
 (`doc/integration.rst`) describe each view.
-
-ECO 1 (release 1.1) has stages of its own, which start from release 1.0's
-routed block and leave it as it is: `make eco1-rtl` copies `rtl/` to
-`build/eco1/rtl` and applies `eco/load_hold.patch`, `make eco1-synth`
-synthesizes the copy, `make eco1` maps the difference onto release 1.0's
-`6_final.odb` and places, routes and repairs it (`5_4_eco1.rpt`), and `make
-eco1-final` writes its final database and GDS. `make eco1-signoff THREADS=10
-FLOW_THREADS=14` builds all of it with release 1.0 first where needed, builds
-and checks ECO 1's views (`build/handoff_eco1/`, committed under
-`handoff/eco1/` by `make eco1-views-update`), and runs the sign-off command
-with `signoff/borax_tse_eco1.toml` and the own checks, the load-hold test
-among them. `make eco1-function` and `make eco1-hold`, which CI runs, check
-the patched RTL with the locked testbench, its coverage and mutants, and the
-new behaviour, and `make eco1-hold-gates` runs the load-hold test and its
-fault on the netlist of ECO 1's routed block.
-
-Release 1.2 has its own flow variant in `flow/r12/`, with stages from
-`make r12-rtl` (the patched copy in `build/r12/rtl`) through `r12-synth`,
-`r12-floorplan`, `r12-place`, `r12-resize`, `r12-cts`, `r12-grt`,
-`r12-route`, `r12-eco` and `r12-final`. The stages up to the placement repair
-take `R12_PLACE_THREADS` (8 in runs 22 and 23) and the later ones
-`FLOW_THREADS` (14). `make r12-function` runs the locked testbench, coverage
-and mutants on the patched RTL, and `make r12-signoff` builds the views in
-`build/handoff_r12` and signs the level off with `signoff/borax_tse_r12.toml`
-and its own checks (besides release 1.0's: the spare cells, the load-hold
-test, the complement proof, the rtl check on the block with its complement
-registers turned back and its fault, and the cell goal). `make signoff` now takes all three levels, so it fails
-while release 1.2 is open.
 
 `build/` holds every generated file and may be a link to a folder elsewhere.
 
@@ -274,7 +227,8 @@ time. No file of the PDK is kept here.
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | the Python reference model and the case generator |
 | `tb/`, `tests/` | the testbench, its cases, and the short checks |
-| `flow/` | platform script, constraints, floorplan, power grid, scan and flow settings |
+| `flow/` | platform script, constraints, floorplan, power grid, scan and flow settings; `flow/eco1/` and `flow/r12/` run at `b8082a6` |
+| `eco/` | the patches of ECO 1 and release 1.2, which run at `b8082a6` |
 | `scripts/` | the project's own checks, the picture and the CI steps |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, design review, integration notes and release note |
