@@ -210,6 +210,12 @@ nets for the next session, as it does. A new pin came up in each of the three
 sessions, so the stage failed. The estimated hold at FF after the repair
 (-8.0 ps, 16 endpoints) was not judged, since the routed timing decides.
 
+A fourth session, run by hand from the third ECO's last database with the
+same script, passed pin access this time, routed down to 485 violations and
+stopped on DRT-1231 at the D pin of ``gen_engine[6].u_engine.top_nodes[1][14]``.
+A fifth had not ended when the session closed. More sessions alone therefore
+do not look like the fix.
+
 What was not reached in this run: the routed ECO figures, the final stage,
 the hand-off views, ``make signoff`` and every layout-level own check.
 Next, the ECO's route sessions must get past DRT-1231 on the scan pins (the
