@@ -317,7 +317,7 @@ eco_read_spef $before_spef
 puts "eco: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
 
-# Hold the flops and gates on the scan enable from here to the hold repair
+# Hold the flops and gates on the scan enable through the setup repair
 set_dont_touch [get_cells -of_objects $scan_enable_sta_nets]
 puts "eco: holding the [dict size $scan_enable_cells] cells on the scan enable nets"
 
@@ -327,82 +327,10 @@ puts "eco: holding the [dict size $scan_enable_cells] cells on the scan enable n
 puts "eco: repairing setup, margin $setup_margin ps"
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
 
-# Free the flops and clock gates for hold repair
-# Hold repair only adds buffers ahead of their inputs, which leaves the scan enable pins alone.
+# Free the flops and clock gates for the shift balance and the hold repair
+# Both only add buffers ahead of inputs, which leaves the scan enable pins alone.
 unset_dont_touch [get_cells -of_objects $scan_enable_sta_nets]
 set_dont_touch $tree_buffers
-
-puts "eco: repairing hold, margin $hold_margin ps"
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-
-# Buffer the hold misses that repair_timing left (RSZ-0064)
-# A buffer goes only where the endpoint has a setup check with room for it, and stays only if
-# setup still meets its margin. The HB delay cells are barred by the dont-use list, so the
-# slow flavour of BUFx2 serves instead.
-set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-set buffer_delay 25
-set hold_buffers {}
-set hold_skipped {}
-set serial 0
-for {set round 1} {$round <= 3} {incr round} {
-    set misses {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
-                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {[$path_end slack] < 0} {
-            lappend misses [$path_end pin]
-        }
-    }
-    if {![llength $misses]} {
-        break
-    }
-    puts "eco: round $round, [llength $misses] hold misses left after repair_timing"
-    set inserted 0
-    foreach pin $misses {
-        set pin_name [get_full_name $pin]
-        set setup_slack [get_property $pin slack_max]
-        if {$setup_slack eq "" || $setup_slack eq "INF" || $setup_slack > 1e6} {
-            lappend hold_skipped "$pin_name: no setup check"
-            continue
-        }
-        if {$setup_slack < $setup_margin + $buffer_delay} {
-            lappend hold_skipped [format "%s: setup slack %.1f ps" $pin_name $setup_slack]
-            continue
-        }
-        while {[$block findInst eco_hold_$serial] ne "NULL" || [$block findNet eco_hold_${serial}_net] ne "NULL"} {
-            incr serial
-        }
-        set name eco_hold_$serial
-        incr serial
-        set placement {}
-        set load [sta::sta_to_db_pin $pin]
-        if {$load ne "NULL"} {
-            lassign [[$load getInst] getLocation] x y
-            set placement [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-        }
-        # insert_buffer may add a suffix to the name, so the name is taken from the new instance
-        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net {*}$placement]
-        if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
-            utl::error FLW 717 "insert_buffer did not create $name before $pin_name."
-        }
-        set name [get_full_name $buffer]
-        set setup_slack [get_property $pin slack_max]
-        if {$setup_slack < $setup_margin} {
-            remove_buffers [get_cells $name]
-            lappend hold_skipped [format "%s: buffer removed, setup slack %.1f ps" $pin_name $setup_slack]
-            continue
-        }
-        puts "eco: $name before $pin_name"
-        lappend hold_buffers $name
-        incr inserted
-    }
-    if {$inserted == 0} {
-        break
-    }
-}
-set channel [open $::env(REPORTS_DIR)/5_4_eco_hold_skipped.rpt w]
-puts $channel [join [lsort -unique $hold_skipped] \n]
-close $channel
-puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -unique $hold_skipped]] endpoints left"
 
 # Balance ring_clk against clk for the shift mode
 # The tester clocks clk and ring_clk in phase there, and the clk tree arrives some 300 ps after the
@@ -411,13 +339,18 @@ puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -uni
 # would break their functional bound of one clk period at SS, so a chain of buffers goes ahead of
 # the ring_clk tree first. It moves every ring_clk register alike and scales with the corner as the
 # clk tree does. The ring ports count from the mean ring_clk arrival, and the paths inside the ring
-# domain share the chain, so neither moves. The chain must leave the 18 paths from clk into ring_clk
+# domain share the chain, so neither moves by more than the chain's slew changes the tree; the
+# ring_in registers lost up to 8 ps of hold at FF that way (run 27), so the hold repair comes after
+# the balance. The chain must leave the 18 paths from clk into ring_clk
 # their hold, so it aims at the middle of the window that both directions give, or shift_guard inside
 # the clk to ring_clk side where the window is shut. The chain only grows, since taking a buffer out
 # of the clock net stops the incremental global route (GRT-0013), so the first round counts from a
 # delay per buffer above the kit's. Delay buffers then go ahead of the ring_clk to clk endpoints
 # that still miss. A session of its own times both directions in shift (eco_shift_hold.tcl) each
-# round, and the delay per buffer comes from the last chain round.
+# round, and the delay per buffer comes from the last chain round. The HB delay cells are barred by
+# the dont-use list, so the slow flavour of BUFx2 serves as the delay cell here and for hold.
+set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set serial 0
 set shift_db $::env(OBJECTS_DIR)/5_4_eco_shift.odb
 set shift_figures $::env(OBJECTS_DIR)/5_4_eco_shift.tcl
 set shift_steps [eco_setting ECO_SHIFT_STEPS {slow 25 fast 13}]
@@ -566,6 +499,75 @@ for {set round 1} {$round <= 8} {incr round} {
 set shift_buffers [concat $chain_buffers $data_buffers]
 puts "eco: [llength $chain_buffers] buffers ahead of the ring_clk tree, [llength $data_buffers] ahead of ring_clk to clk endpoints"
 
+puts "eco: repairing hold, margin $hold_margin ps"
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Buffer the hold misses that repair_timing left (RSZ-0064)
+# A buffer goes only where the endpoint has a setup check with room for it, and stays only if
+# setup still meets its margin.
+set buffer_delay 25
+set hold_buffers {}
+set hold_skipped {}
+for {set round 1} {$round <= 3} {incr round} {
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$path_end slack] < 0} {
+            lappend misses [$path_end pin]
+        }
+    }
+    if {![llength $misses]} {
+        break
+    }
+    puts "eco: round $round, [llength $misses] hold misses left after repair_timing"
+    set inserted 0
+    foreach pin $misses {
+        set pin_name [get_full_name $pin]
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack eq "" || $setup_slack eq "INF" || $setup_slack > 1e6} {
+            lappend hold_skipped "$pin_name: no setup check"
+            continue
+        }
+        if {$setup_slack < $setup_margin + $buffer_delay} {
+            lappend hold_skipped [format "%s: setup slack %.1f ps" $pin_name $setup_slack]
+            continue
+        }
+        while {[$block findInst eco_hold_$serial] ne "NULL" || [$block findNet eco_hold_${serial}_net] ne "NULL"} {
+            incr serial
+        }
+        set name eco_hold_$serial
+        incr serial
+        set placement {}
+        set load [sta::sta_to_db_pin $pin]
+        if {$load ne "NULL"} {
+            lassign [[$load getInst] getLocation] x y
+            set placement [list -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        }
+        # insert_buffer may add a suffix to the name, so the name is taken from the new instance
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net {*}$placement]
+        if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
+            utl::error FLW 717 "insert_buffer did not create $name before $pin_name."
+        }
+        set name [get_full_name $buffer]
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack < $setup_margin} {
+            remove_buffers [get_cells $name]
+            lappend hold_skipped [format "%s: buffer removed, setup slack %.1f ps" $pin_name $setup_slack]
+            continue
+        }
+        puts "eco: $name before $pin_name"
+        lappend hold_buffers $name
+        incr inserted
+    }
+    if {$inserted == 0} {
+        break
+    }
+}
+set channel [open $::env(REPORTS_DIR)/5_4_eco_hold_skipped.rpt w]
+puts $channel [join [lsort -unique $hold_skipped] \n]
+close $channel
+puts "eco: [llength $hold_buffers] hold buffers of our own, [llength [lsort -unique $hold_skipped]] endpoints left"
+
 puts "eco: after repair, changed nets estimated from global routes"
 set repaired [eco_timing_figures repaired]
 
@@ -696,6 +698,27 @@ foreach net $scan_enable_nets {
     }
 }
 
+# Free every wire where the route scope is the whole block
+# The detailed router reroutes a net in a box whose edge runs through one of its pins, and stops on
+# DRT-1231 where every access point of that pin lies outside the box. Incremental sessions on this
+# block met it on a new pin in each of five sessions (run 27), some of them scan enable pins. A
+# full detailed route from the kept global routes met it on none, so the scope "all" frees every
+# signal and clock wire and the router starts from the guides alone; "changed" routes only the
+# nets freed above and those that the sessions free on DRT-1231.
+set route_scope [eco_setting ECO_ROUTE_SCOPE all]
+if {$route_scope eq "all"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[eco_signal_net $net] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: route scope all, $cleared more wires freed"
+} elseif {$route_scope ne "changed"} {
+    utl::error FLW 748 "ECO_ROUTE_SCOPE is $route_scope, not all or changed."
+}
+
 # List the nets that the router will route
 # repair_timing drops the wires of every net that it tries a move on, kept or not, so this list
 # is longer than the list of changed nets.
@@ -786,7 +809,7 @@ if {$port_trim_on == 1} {
     puts $channel "port balance: not trimmed (ECO_PORT_TRIM is $port_trim_on)"
 }
 puts $channel "legalization: [llength $unpadded] cells placed without padding, displacement $displacement um"
-puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again"
+puts $channel "nets: $renamed renamed, [dict size $touched] changed, [llength $open_nets] routed again (route scope $route_scope)"
 puts $channel "route sessions: $attempt, router violations: $route_violations"
 foreach entry $freed_nets {
     lassign $entry net kind pin
