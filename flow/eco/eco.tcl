@@ -744,6 +744,23 @@ if {![file exists $after_file]} {
     utl::error FLW 722 "The route session wrote no figures to $after_file."
 }
 source $after_file
+
+# Swap the drivers of slew and capacitance misses left after routing to a faster flavour, in a
+# session of its own (eco_slew.tcl). The swaps keep every shape, so no net is routed again.
+set slew_figures $::env(OBJECTS_DIR)/5_4_eco_slew.tcl
+file delete $slew_figures
+set slew_swaps {}
+set slew_refused {}
+if {[dict get $after slew] + [dict get $after capacitance] > 0} {
+    set ::env(ECO_SLEW_INPUT) $routed_db
+    set ::env(ECO_SLEW_SPEF) $::env(OBJECTS_DIR)/5_4_eco_after.spef
+    set ::env(ECO_SLEW_FIGURES) $slew_figures
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_slew.tcl >@ stdout 2>@ stderr
+    if {![file exists $slew_figures]} {
+        utl::error FLW 751 "The slew session wrote no figures to $slew_figures."
+    }
+    source $slew_figures
+}
 set freed_nets {}
 if {[file exists $freed_file]} {
     set channel [open $freed_file]
@@ -814,6 +831,14 @@ puts $channel "route sessions: $attempt, router violations: $route_violations"
 foreach entry $freed_nets {
     lassign $entry net kind pin
     puts $channel "freed on DRT-1231: $kind net $net ($pin)"
+}
+puts $channel "slew repair after routing: [llength $slew_swaps] drivers swapped to a faster flavour, [llength $slew_refused] refused"
+foreach entry $slew_swaps {
+    lassign $entry inst old new load
+    puts $channel "  $inst $old to $new for $load"
+}
+foreach line $slew_refused {
+    puts $channel "  refused: $line"
 }
 puts $channel "hold endpoints left unbuffered: [llength [lsort -unique $hold_skipped]] (5_4_eco_hold_skipped.rpt)"
 puts $channel "shift hold: [llength $chain_buffers] buffers ahead of the ring_clk tree, [llength $data_buffers] ahead of ring_clk to clk endpoints"
