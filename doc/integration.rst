@@ -72,7 +72,7 @@ of each clock pin. Each release has its own insertion, and you balance to the
 figures of the release that you place. The earliest and latest register clock
 paths are given for reference only, since the budgets count from the mean.
 
-.. list-table:: Clock insertion of release 1.0.1, run 16 (ps, under the sign-off derates)
+.. list-table:: Clock insertion of release 1.1.2, run 28 (ps, under the sign-off derates)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -81,21 +81,21 @@ paths are given for reference only, since the budgets count from the mean.
      - TT
      - FF
    * - ``clk`` insertion (port registers' mean)
-     - 464.9
-     - 359.6
-     - 299.5
+     - 495.1
+     - 382.4
+     - 318.3
    * - ``clk`` earliest and latest register
-     - 269.2 and 563.7
-     - 215.6 and 431.0
-     - 184.8 and 358.2
+     - 272.4 and 576.9
+     - 218.8 and 451.3
+     - 188.2 and 380.9
    * - ``ring_clk`` insertion (port registers' mean)
-     - 53.9
-     - 42.2
-     - 35.8
+     - 446.2
+     - 309.2
+     - 230.0
    * - ``ring_clk`` earliest and latest register
-     - 49.0 and 59.0
-     - 38.0 and 46.4
-     - 32.0 and 39.6
+     - 413.4 and 479.8
+     - 286.7 and 332.5
+     - 213.4 and 247.5
 
 .. list-table:: Clock insertion of release 1.1, run 19 (ps, under the sign-off derates)
    :header-rows: 1
@@ -148,18 +148,19 @@ SS. A chip that takes release 1.2 must balance to its own views. The hold
 cells that the ECO puts on the ingress data inputs leave them 12.7 ps of
 setup at SS and 9.3 ps of hold at FF at the budgets (run 25).
 
-ECO 1's changes to the routed block move the clock arrival of release 1.1.
-The insertion of ``clk`` rises by 2.4 ps at SS (464.94 to 467.36 ps), 2.1 ps
-at TT and 1.9 ps at FF, and that of ``ring_clk`` falls by less than 0.05 ps.
-The late reference arrival of the hand-off SDC rises from 519.0 to 524.0 ps
-at SS, so every ``-max`` port delay on ``clk`` moves by 5.0 ps at SS, 0.7 ps
-at TT and 2.0 ps at FF, and every ``-min`` delay by -0.1, 3.2 and 1.8 ps
-(Constraints). The worst ingress setup slack at SS falls from 16.0 to 10.0 ps
-(Timing model). A chip that balances release 1.1 to release 1.0.1's 464.9 ps
-is 2.4 ps off at SS, which moves the setup or hold slack of every ``clk`` port
-by that amount against the tables. You must therefore balance to the
-insertion of the release that you place, and time it with that release's own
-views and SDC.
+Release 1.1.2 is a new layout of release 1.1's function, not an ECO on its
+routed block, and its clocks arrive later. The insertion of ``clk`` is 27.7 ps
+later than release 1.1's at SS (467.4 to 495.1 ps), 20.8 ps at TT and 16.8 ps
+at FF. ``ring_clk`` arrives some 390 ps later at SS (53.9 to 446.2 ps), 267.0
+ps at TT and 194.2 ps at FF, because a chain of 16 buffers ahead of its tree
+puts it in phase with ``clk`` for the ``shift`` mode, where the tester drives
+both clocks from one test clock. The late reference arrival of the hand-off
+SDC moves from 524.0 to 552.7 ps at SS for ``clk`` and from 73.2 to 487.4 ps
+for ``ring_clk``. A chip that balances release 1.1.2 to release 1.1's figures
+is off by these amounts. You must therefore balance to the insertion of the
+release that you place, and time it with that release's own views and SDC.
+The ingress pins of release 1.1.2 also lie in another order than release
+1.1's (Abstract).
 
 In sign-off's clocks group the port registers lie within the following
 distances of their mean, against the specification's 5% of the period
@@ -213,10 +214,9 @@ slots. Every view is written from the routed database by ``make views``, in
 OpenROAD sessions that each hold exactly one corner, so that no view mixes the
 delays of two corners. Release 1.1 is ECO 1 on release 1.0's routed block,
 and at commit ``b8082a6`` ``make eco1-views`` wrote its views with the same
-scripts. The figures
-in this section come from the views of run 16 (release 1.0.1, built from
-run 15's routed block) unless a figure or table names another release or
-run. Run 19 built the views of release 1.1.
+scripts. The figures in this section come from the views of run 28 (release
+1.1.2) unless a figure or table names another release or run. Run 19 built
+the views of release 1.1.
 
 Rebuilding the views
 --------------------
@@ -224,7 +224,7 @@ Rebuilding the views
 ``make views`` brings the flow up to date through ``final`` and then writes
 the views into ``build/handoff``. It runs its 18 OpenROAD sessions (six port
 timing and twelve model sessions) on one thread each, ``VIEWS_THREADS`` at a
-time, which took 8 minutes at 8 in run 16. To build the views of another
+time, which took 10 minutes at 12 in run 28. To build the views of another
 routed block, point ``VIEWS_RESULTS`` at its results folder, which must hold
 ``6_final.odb``, ``6_final.spef`` and ``6_final.gds``. The flow is then not
 run::
@@ -335,7 +335,8 @@ around the block on those layers.
    * - Monitor keep-out
      - x 285.004 to 320.004, y 232.03 to 267.03
    * - Ingress pins ``s_axis_*``
-     - west edge, y 102.336 to 163.032
+     - west edge, y 102.048 to 161.112 (release 1.1.2); releases 1.0 to
+       1.2: y 102.336 to 163.032
    * - Egress pins ``score_*``
      - south edge, x 154.848 to 161.112
    * - North pins ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
@@ -347,6 +348,15 @@ apart from the strap cut-outs on M7, because the block's straps cross it. The
 east edge has no pins, and no pin lies on the edges of the keep-out.
 ``make check-views`` compares this table with the abstract and fails where
 they differ.
+
+Release 1.1.2's ingress pins are on the same edge and layer as release 1.1's,
+but 288 of the 291 ``s_axis_*`` pins lie on other tracks, over a span that
+starts 0.288 um lower and ends 1.920 um lower: the pin placer of run 28 chose
+their order within the ingress region afresh, where release 1.1 keeps release
+1.0's order. The egress and north pins, the outline, the keep-out and the
+supply straps are release 1.1's exactly. A chip that replaces release 1.1 by
+release 1.1.2 must route the ingress wires of the tile again, so release 1.1.2
+is not a drop-in on the west edge, and ``make check-views`` fails on it.
 
 ``make check-abstract`` shows from the abstract alone that a chip router can
 reach every pin. It places the block as a fixed macro in a small test top,
@@ -396,15 +406,14 @@ and you tie them to the supplies.
 
 With the outside taking exactly its budget, sign-off leaves the following
 slack at the worst port of each group, as the port timing reports of each
-release's views give it (run 16 on run 15's block for release 1.0.1, run 19
-for release 1.1). In ``shift`` the core ports are timed at the 10 ns test
+release's views give it (run 28 for release 1.1.2, run 19 for release 1.1). In ``shift`` the core ports are timed at the 10 ns test
 clock. The scan ports carry data only in ``shift``, and ``func`` holds
 ``scan_en`` at 0. The resets have no hold check. Timing the views in a chip
-netlist with the hand-off SDC reproduces every port's slack within 8.9 ps in
-release 1.0.1 (``make check-views``, run 16) and within the check's 10 ps in
+netlist with the hand-off SDC reproduces every port's slack within 9.5 ps in
+release 1.1.2 (``make check-views``, run 28) and within the check's 10 ps in
 release 1.1 (``make eco1-check-views``, run 19).
 
-.. list-table:: Port slack of release 1.0.1 at the budgets, run 16 (ps, SS / TT / FF)
+.. list-table:: Port slack of release 1.1.2 at the budgets, run 28 (ps, SS / TT / FF)
    :header-rows: 1
    :widths: 34 10 28 28
 
@@ -414,84 +423,84 @@ release 1.1 (``make eco1-check-views``, run 19).
      - ``shift``
    * - Ingress ``s_axis_*`` inputs
      - setup
-     - 16.0 / 151.5 / 214.6
-     - 9107.0 / 9242.5 / 9305.6
+     - 35.7 / 165.0 / 230.3
+     - 9126.7 / 9256.0 / 9321.3
    * - Ingress ``s_axis_*`` inputs
      - hold
-     - 67.0 / 38.1 / 19.8
-     - 67.0 / 38.1 / 19.8
+     - 49.8 / 26.0 / 8.4
+     - 49.8 / 26.0 / 8.4
    * - Ingress ``s_axis_tready``
      - setup
-     - 174.2 / 265.4 / 317.2
-     - 9265.2 / 9356.4 / 9408.2
+     - 273.6 / 337.3 / 372.2
+     - 9364.6 / 9428.3 / 9463.2
    * - Ingress ``s_axis_tready``
      - hold
-     - 252.6 / 179.3 / 135.8
-     - 252.6 / 179.3 / 135.8
+     - 170.5 / 120.3 / 90.9
+     - 170.5 / 120.3 / 90.9
    * - Egress ``score_*`` outputs
      - setup
-     - 147.3 / 214.5 / 253.9
-     - 9238.3 / 9305.5 / 9344.9
+     - 167.6 / 233.6 / 269.2
+     - 9258.6 / 9324.6 / 9360.2
    * - Egress ``score_*`` outputs
      - hold
-     - 139.1 / 103.3 / 79.5
-     - 139.1 / 103.3 / 79.5
+     - 127.5 / 94.0 / 74.4
+     - 127.5 / 94.0 / 74.4
    * - Egress ``score_ready``
      - setup
-     - 29.3 / 147.6 / 208.9
-     - 9120.3 / 9238.6 / 9299.9
+     - 63.4 / 164.3 / 218.4
+     - 9154.4 / 9255.3 / 9309.4
    * - Egress ``score_ready``
      - hold
-     - 73.3 / 39.6 / 19.4
-     - 73.3 / 39.6 / 19.4
+     - 39.6 / 17.0 / 4.7
+     - 39.6 / 17.0 / 4.7
    * - Ring ``ring_in``, ``ring_in_frame``
      - setup
-     - 5578.3 / 5705.8 / 5776.6
-     - 5578.3 / 5705.8 / 5776.6
+     - 5504.1 / 5659.5 / 5743.2
+     - 5504.1 / 5659.5 / 5743.2
    * - Ring ``ring_in``, ``ring_in_frame``
      - hold
-     - 37.3 / 23.3 / 13.2
-     - 37.3 / 23.3 / 13.2
+     - 31.3 / 16.7 / 7.2
+     - 31.3 / 16.7 / 7.2
    * - Ring ``ring_out``, ``ring_out_frame``
      - setup
-     - 5828.9 / 5874.5 / 5900.3
-     - 5828.9 / 5874.5 / 5900.3
+     - 5827.8 / 5874.3 / 5900.7
+     - 5827.8 / 5874.3 / 5900.7
    * - Ring ``ring_out``, ``ring_out_frame``
      - hold
-     - 101.7 / 69.2 / 50.4
-     - 101.7 / 69.2 / 50.4
+     - 101.7 / 69.6 / 51.0
+     - 101.7 / 69.6 / 51.0
    * - Reset ``rst_n``
      - setup
-     - 384.6 / 508.4 / 577.0
-     - 9475.6 / 9599.4 / 9668.0
+     - 343.7 / 479.8 / 554.8
+     - 9434.7 / 9570.8 / 9645.8
    * - Reset ``ring_rst_n``
      - setup
-     - 9921.7 / 9942.5 / 9953.3
-     - 9921.7 / 9942.5 / 9953.3
+     - 9506.6 / 9660.4 / 9748.7
+     - 9506.6 / 9660.4 / 9748.7
    * - Scan ``scan_in``
      - setup
      - not timed
-     - 5641.8 / 5734.9 / 5776.2
+     - 5667.3 / 5752.8 / 5795.4
    * - Scan ``scan_in``
      - hold
      - not timed
-     - 64.3 / 36.0 / 18.7
+     - 38.0 / 19.4 / 9.0
    * - Scan ``scan_out``
      - setup
      - not timed
-     - 5649.0 / 5748.5 / 5805.4
+     - 5661.5 / 5750.9 / 5798.9
    * - Scan ``scan_out``
      - hold
      - not timed
-     - 112.9 / 74.1 / 52.2
+     - 129.8 / 85.9 / 59.9
    * - Scan ``scan_en``
      - setup
      - held at 0
-     - 4623.5 / 4985.5 / 5172.2
+     - 4589.0 / 4965.9 / 5157.9
    * - Scan ``scan_en``
      - hold
      - held at 0
-     - 94.6 / 55.1 / 32.3
+     - 29.3 / 20.0 / 11.5
 
 .. list-table:: Port slack of release 1.1 at the budgets, run 19 (ps, SS / TT / FF)
    :header-rows: 1
@@ -690,7 +699,7 @@ taken from output delays. These arrivals include the ``BUFx4_ASAP7_75t_R``
 driver on the clock ports, as the SDC sets it, and differ by corner, so there
 is one file for each mode and corner.
 
-.. list-table:: Reference arrivals of release 1.0.1 in the hand-off SDC, run 16 (ps, early and late)
+.. list-table:: Reference arrivals of release 1.1.2 in the hand-off SDC, run 28 (ps, early and late)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -699,13 +708,13 @@ is one file for each mode and corner.
      - TT
      - FF
    * - ``clk``
-     - 453.7 and 519.0
-     - 345.5 and 397.9
-     - 284.9 and 330.2
+     - 480.2 and 552.7
+     - 367.1 and 421.6
+     - 303.5 and 348.8
    * - ``ring_clk``
-     - 62.1 and 73.2
-     - 46.7 and 54.9
-     - 38.5 and 45.1
+     - 423.1 and 487.4
+     - 293.2 and 336.4
+     - 218.1 and 249.3
 
 .. list-table:: Reference arrivals of release 1.1 in the hand-off SDC, run 19 (ps, early and late)
    :header-rows: 1
@@ -978,7 +987,10 @@ Checks of the views
 stack check of ``scripts/check_layout.py`` on the hand-off GDS and
 ``scripts/check_notes.py`` on these notes, and holds the abstract to release
 1.1's (``handoff/eco1/borax_tse.lef``) as a drop-in. ``VIEWS_RELEASE`` names
-the release whose tables the notes check reads (1.0.1 by default). At commit
+the release whose tables the notes check reads (1.1.2 by default). Release
+1.1.2 fails the drop-in check on 288 ingress pins (Abstract), and since
+``make check-views`` stops at that check, the notes check runs after it only
+by hand (``scripts/check_notes.py --release 1.1.2``, which passed in run 28). At commit
 ``b8082a6`` ``make eco1-check-views`` ran the same checks on
 ``build/handoff_eco1`` with ``VIEWS_RELEASE=1.1``. Every check fails when a
 file, a table of the release or a report line is missing or cannot be read.
@@ -1160,7 +1172,7 @@ them. The stack scripts derive the reduced stack from the installed kit at
 build time. They only remove layers, and the kit's rule decks still apply. The
 grid and the signals share M1 to M7, with M7 the top routing and supply layer.
 In the routed block the grid takes 12.9% of the M7 tracks, 14.0% of the M6
-tracks and 13.1% of the M5 tracks, and signal wires take 5.6%, 15.5% and
-14.0% of the tracks left free (``track_use.txt``, run 15). Chip routes pass
+tracks and 13.1% of the M5 tracks, and signal wires take 5.1%, 15.2% and
+13.8% of the tracks left free (``track_use.txt``, run 28). Chip routes pass
 around the block on M1 to M3 and M6, and reach its pins through the openings
 in the abstract.

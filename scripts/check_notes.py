@@ -121,9 +121,17 @@ def finish(misses, what):
 
 # Block geometry against the abstract
 
-def numbers(text, axis):
-    match = re.search(rf"\b{axis} (-?[\d.]+) to (-?[\d.]+)", text)
-    return (float(match.group(1)), float(match.group(2))) if match else None
+def numbers(text, axis, release=None):
+    """The span on one axis. A span followed by "(release R)" holds for that release alone, and
+    one without it for every release that has no span of its own."""
+    spans = re.findall(rf"\b{axis} (-?[\d.]+) to (-?[\d.]+)(?: \(release ([\w.]+)\))?", text)
+    for low, high, tag in spans:
+        if tag and tag == release:
+            return (float(low), float(high))
+    for low, high, tag in spans:
+        if not tag:
+            return (float(low), float(high))
+    return None
 
 
 def pin_span(pins, patterns, axis):
@@ -138,7 +146,7 @@ def pin_span(pins, patterns, axis):
     return (min(box[low] for box in boxes), max(box[low + 2] for box in boxes))
 
 
-def check_geometry(notes, lef):
+def check_geometry(notes, lef, release=None):
     (width, height), pins = read_lef(lef)
     misses = []
     _, rows = read_table(notes, CAPTION, 2)
@@ -162,7 +170,7 @@ def check_geometry(notes, lef):
                 continue
             expected = {axis: span}
         for axis, (low, high) in expected.items():
-            stated = numbers(place, axis)
+            stated = numbers(place, axis, release)
             if stated is None:
                 misses.append(f"{feature}: no '{axis} A to B' in '{place}'")
             elif abs(stated[0] - low) > TOLERANCE_UM or abs(stated[1] - high) > TOLERANCE_UM:
@@ -371,7 +379,7 @@ def check_slack(notes, release, views, misses):
 
 
 def check(notes, lef, release, views):
-    check_geometry(notes, lef)
+    check_geometry(notes, lef, release)
     misses = []
     for part in (check_insertion, check_references, check_slack):
         try:
@@ -437,7 +445,7 @@ def swap_tables(text, release, other):
 
 def selftest(work):
     notes = os.path.join(ROOT, "doc", "integration.rst")
-    releases = {"1.0.1": os.path.join(ROOT, "handoff"), "1.1": os.path.join(ROOT, "handoff", "eco1")}
+    releases = {"1.1.2": os.path.join(ROOT, "handoff"), "1.1": os.path.join(ROOT, "handoff", "eco1")}
     if os.path.isdir(work):
         shutil.rmtree(work)
     os.makedirs(work)
@@ -453,32 +461,35 @@ def selftest(work):
     # Edit the notes for each bad case
     keepout = re.search(r"(\* - Monitor keep-out\n\s+- x )([\d.]+)", text)
     north = re.search(r"(north edge, west of the keep-out, x )([\d.]+)", text)
-    insertion = re.search(rf"(list-table:: {INSERTION} of release 1\.1\b.*?``clk`` insertion[^\n]*\n\s+- )([\d.]+)",
+    tagged = re.search(r"( to [\d.]+) \(release 1\.1\.2\)", text)
+    insertion = re.search(rf"(list-table:: {INSERTION} of release 1\.1(?=[ ,(]).*?``clk`` insertion[^\n]*\n\s+- )([\d.]+)",
                           text, re.S)
-    ingress = re.search(rf"(list-table:: {SLACK} of release 1\.1\b.*?``s_axis_\*`` inputs\n\s+- setup\n\s+- )([\d.]+)",
+    ingress = re.search(rf"(list-table:: {SLACK} of release 1\.1(?=[ ,(]).*?``s_axis_\*`` inputs\n\s+- setup\n\s+- )([\d.]+)",
                         text, re.S)
-    if not keepout or not north or not insertion or not ingress:
+    if not keepout or not north or not tagged or not insertion or not ingress:
         raise Miss("the notes lack the rows that the bad cases edit")
     nudged = f"{float(ingress.group(2)) + 0.2:.1f}"
     cases = {
-        "good_1.0.1": (text, "1.0.1", None),
+        "good_1.1.2": (text, "1.1.2", None),
         "good_1.1": (text, "1.1", None),
         "keepout_from_plan": (text.replace(keepout.group(0), keepout.group(1) + "281.8"), "1.1", "Monitor keep-out"),
         "pins_from_plan": (text.replace(north.group(0), north.group(1) + "153.5"), "1.1", "the abstract 154.848"),
+        "span_of_other_release": (text.replace(tagged.group(0), tagged.group(1) + " (release 1.0.9)"), "1.1.2",
+                                  "the abstract 102.048 to 161.112"),
         "no_table": (text.replace(f".. list-table:: {CAPTION}", ".. list-table:: Geometry"), "1.1", "tables captioned"),
         "insertion_wrong": (text.replace(insertion.group(0), insertion.group(1) + "464.9"), "1.1",
                             "clk insertion at SS: notes give 464.9"),
-        "figures_of_1.0.1_as_1.1": (swap_tables(text, "1.1", "1.0.1"), "1.1",
-                                    ("clk insertion at SS: notes give 464.9", "clk late reference at SS: notes give 519.0",
-                                     "inputs setup, func SS: notes give 16.0")),
-        "figures_of_1.1_as_1.0.1": (swap_tables(text, "1.0.1", "1.1"), "1.0.1",
+        "figures_of_1.1.2_as_1.1": (swap_tables(text, "1.1", "1.1.2"), "1.1",
+                                    ("clk insertion at SS: notes give 495.1", "clk late reference at SS: notes give 552.7",
+                                     "inputs setup, func SS: notes give 35.7")),
+        "figures_of_1.1_as_1.1.2": (swap_tables(text, "1.1.2", "1.1"), "1.1.2",
                                     ("clk insertion at SS: notes give 467.4", "clk late reference at SS: notes give 524.0",
                                      "inputs setup, func SS: notes give 10.0")),
         "slack_off": (text.replace(ingress.group(0), ingress.group(1) + nudged), "1.1", f"notes give {nudged}"),
         "slack_rounded": (text.replace(ingress.group(0), ingress.group(1) + ingress.group(2).split(".")[0]), "1.1",
                           "is not a figure in ps with one decimal"),
         "release_missing": (text, "9.9", f"tables captioned '{INSERTION} of release 9.9'"),
-        "release_prefix": (text, "1.0", f"tables captioned '{INSERTION} of release 1.0'"),
+        "release_prefix": (text, "1.1.", f"tables captioned '{INSERTION} of release 1.1.'"),
     }
     failures = 0
     for name, (content, release, expected) in cases.items():
