@@ -280,8 +280,11 @@ here are the self-test cases of ``scripts/check_layout.py``.
        nets on global-route estimates under the extracted SPEF, locks every
        other cell with padding and a bounded displacement, routes in fresh
        sessions (freeing only a net that DRT-1231 names), and fails on a
-       router violation or a timing miss unless ``ECO_ACCEPT_MISS=1``.
-     - run 10 (see its record); run 09b shows the fault
+       router violation or a timing miss unless ``ECO_ACCEPT_MISS=1``. Since
+       run 28 it routes the whole block again from the kept global routes by
+       default (``ECO_ROUTE_SCOPE=all``), since incremental sessions met
+       DRT-1231 on a new pin each time.
+     - run 10 (see its record); run 09b shows the fault; run 28
    * - R09-4
      - ``scan_en`` is never timed in sign-off, since ``func`` holds it at 0
        and ``shift`` held it at 1. The flow's ten-cycle multicycle on it

@@ -7,7 +7,7 @@ as one of the 32 tiles of the chip, feed its grid on its M7 straps, and leave
 the monitor keep-out in its northeast corner free for the tile's process and
 thermal monitor. It uses M1 to M7 only. Its die, pins and keep-out are given
 once, in die coordinates, in the Abstract section. It holds 20 SRAM macros and
-71,874 placed cells in release 1.0.1 (run 15, sign-off's count) and 75,423 in
+75,008 placed cells in release 1.1.2 (run 28, sign-off's count) and 75,423 in
 release 1.1 (run 19). The behaviour at the ports is
 given in the Borax-TSE interface document.
 
@@ -172,17 +172,17 @@ distances of their mean, against the specification's 5% of the period
    :widths: 46 27 27
 
    * - Figure
-     - Release 1.0.1 (run 15)
+     - Release 1.1.2 (run 28)
      - Release 1.1 (run 19)
-   * - ``clk``, largest distance of the 1,101 stream and score port
-       registers (SS / TT / FF)
-     - 38.0 / 36.8 / 36.2
+   * - ``clk``, largest distance of the stream and score port registers
+       (1,103 in release 1.1.2, 1,101 in release 1.1; SS / TT / FF)
+     - 19.6 / 18.1 / 16.2
      - 37.4 / 35.5 / 34.2
    * - ``clk``, mean with the driver (SS / TT / FF)
-     - 486.5 / 371.7 / 307.5
+     - 516.5 / 394.3 / 326.1
      - 488.8 / 373.7 / 309.4
    * - ``ring_clk``, largest distance of the 23 ring port registers (SS)
-     - 1.0
+     - 1.9
      - 0.9
 
 Reset sequencing
@@ -1078,13 +1078,13 @@ measured again.
 
 The static drop limit is 3% per rail, 18.9 mV at 0.63 V, measured from the
 feed points, and it is the block's own limit. The drop of the chip's grid up
-to the feed points is not part of it. In the sustained workload at SS, run 15's
-sign-off measured 151.1 mW, a drop of 1.54% on VDD and 1.83% on VSS, and
-239.8 mA a rail. The chip's grid must deliver this current at the feed
-columns as follows (``scripts/feed_currents.py`` on run 15's drop analysis,
+to the feed points is not part of it. In the sustained workload at SS, run 28's
+sign-off measured 150.2 mW, a drop of 1.55% on VDD and 1.71% on VSS, and
+238.5 mA a rail. The chip's grid must deliver this current at the feed
+columns as follows (``scripts/feed_currents.py`` on run 28's drop analysis,
 which ``make signoff`` runs after the sign-off command):
 
-.. list-table:: Current of each feed column in the workload at SS, run 15 (mA)
+.. list-table:: Current of each feed column in the workload at SS, run 28 (mA)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1094,42 +1094,42 @@ which ``make signoff`` runs after the sign-off command):
      - Current
      - Largest feed point, VDD / VSS
    * - 5
-     - 15.04
+     - 14.91
      - 25
-     - 36.90
-     - 1.14 / 2.04
+     - 36.59
+     - 1.05 / 1.92
    * - 45
-     - 40.41
+     - 40.28
      - 65
-     - 36.99
-     - 1.85 / 1.53
+     - 37.19
+     - 1.84 / 1.55
    * - 85
-     - 40.01
+     - 39.62
      - 105
-     - 38.35
-     - 1.72 / 1.83
+     - 37.39
+     - 1.69 / 1.80
    * - 125
-     - 38.70
+     - 38.24
      - 145
-     - 33.35
-     - 1.74 / 1.43
+     - 33.39
+     - 1.72 / 1.44
    * - 165
-     - 19.42
+     - 19.51
      - 185
-     - 18.17
-     - 0.97 / 0.85
+     - 18.21
+     - 0.98 / 0.85
    * - 205
-     - 31.97
+     - 31.90
      - 225
-     - 38.56
-     - 1.54 / 1.78
+     - 38.29
+     - 1.53 / 1.76
    * - 245
-     - 36.99
+     - 36.73
      - 265
-     - 33.73
-     - 1.78 / 1.53
+     - 33.65
+     - 1.77 / 1.54
    * - 285
-     - 17.30
+     - 17.28
      - 305
      - 3.77
      - 1.07 / 0.23

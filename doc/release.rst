@@ -1,13 +1,13 @@
 Borax-TSE releases
 ==================
 
-Release 1.1.2 (in progress)
----------------------------
+Release 1.1.2
+-------------
 
 Release 1.1.2 is release 1.1's function with four reset and crossing defects
 mended, built from the start of the flow on release 1.0's outline, pins,
 keep-out, macro placement, feed points and grid. It replaces release 1.1 in
-the chip. What changed against release 1.1 (run 27):
+the chip. What changed against release 1.1 (runs 27 and 28):
 
 - ``rtl/`` holds release 1.1's load hold (``eco/load_hold.patch`` applied).
 - Ring node: the request of the ``CONTROL`` handshake that crosses to the core
@@ -23,23 +23,121 @@ the chip. What changed against release 1.1 (run 27):
 - ``shift.sdc`` times hold between ``clk`` and ``ring_clk``, and the ECO puts
   a chain of buffers ahead of the ``ring_clk`` tree, so the ``ring_clk``
   insertion will be later than release 1.1's.
-- The ECO reads each SPEF before the SDC.
+- The ECO reads each SPEF before the SDC, repairs hold after the shift
+  balance, routes the whole block again from the kept global routes, and
+  swaps the drivers of slew misses left after routing to a faster flavour.
 - Documents: the interface states the ring node's behaviour from the fall of
   ``ring_rst_n`` and ten clarifications of the ports.
 
-The RTL, its tests and the constraints are done: CI passed on a clean clone of
-``0e12a64`` (14 steps). The layout is not done. Run 27 built the block from
-an empty ``build/`` to a routed block with no violation, and its ECO stopped on
-the router's pin access error (DRT-1231) after three route sessions (run
-record ``runs/r27_release_1_1_2.rst``). Nothing of release 1.1.2 is signed
-off, and its views are not built. ``handoff/`` still holds release 1.0.1's
-views.
+Run 28 signed it off: ``SIGNOFF PASS borax_tse: 29 passed`` at ``a6e4674``,
+with setup +7.0 ps at SS and hold +4.7 ps at FF, 150.241 mW in the workload at
+SS and 75,008 placed cells (run record ``runs/r28_release_1_1_2_eco.rst``).
+``make signoff`` passed 17 of its 18 own and view checks. The one that fails
+is the drop-in check of the abstract against release 1.1's: the pin placer of
+run 27 chose the order of the ingress pins afresh, so 288 of the 291
+``s_axis_*`` pins lie on other tracks of the same edge and layer. Every other
+pin, the outline, the keep-out and the straps are release 1.1's. A chip that
+takes release 1.1.2 in place of release 1.1 must route the ingress wires of
+the tile again and balance its clocks to release 1.1.2's views, whose ``clk``
+insertion is 27.7 ps later at SS and whose ``ring_clk`` insertion is 392 ps
+later (integration notes, Clocks).
 
-The recipe will be, from a clean checkout with an empty ``build/``:
+The block was built in one working build: run 27 from an empty ``build/`` to
+the routed block at ``7d18362``'s flow inputs, then run 28's ECO, final stage,
+views and sign-off at ``8734fd0`` to ``a6e4674``. The ECO stage stopped after
+its route on three slew misses; its slew step (``b7d3899``) was run by hand on
+the stage's own routed database, and the stage's stamp was written for
+``b7d3899`` (run 28). A rebuild from an empty ``build/`` was not run.
+
+The recipe, from a clean checkout with an empty ``build/``:
 
 .. code-block:: text
 
-   make signoff THREADS=6 FLOW_THREADS=14 PLACE_THREADS=10 VIEWS_THREADS=4
+   make signoff THREADS=12 FLOW_THREADS=14 PLACE_THREADS=10 VIEWS_THREADS=12 SIGNOFF_ARGS=--record
+
+It runs every check, sign-off included, and exits with an error because the
+drop-in check in ``make check-views`` fails, as above. Final database ``6_final.odb``: SHA-1
+``60c0cc778f586ce73e7a3eb645f41036cb6cc251``. Views of run 28
+(``build/handoff/manifest.txt``), the small ones committed under
+``handoff/``; a second ``make views`` in ``make signoff`` rebuilt the small
+ones byte for byte. The GDS and the SPEF carry their write date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``borax_tse.gds``
+     - 157,807,808
+     - ``4558a712cf39c7834a7a862a2f9b18dcb1b8b73ad4b10a304f1dde9ef809b52a``
+   * - ``borax_tse.v``
+     - 10,626,201
+     - ``42581d10113ad71b3362f24ab897cee29d7ffda8369cc22f3aa8bb16e14bb040``
+   * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff``)
+     - 197,939,649
+     - ``2a2e60e1ec54e1b6daaad0444440e0a347929856a9c0b0f91b45edcf9205e60c``
+   * - ``borax_tse.lef``
+     - 73,660
+     - ``c2a56642e9ef2586ffd9d8ad0746beeb0975d979826195ba15b61089933a9b92``
+   * - ``borax_tse_func_ff_early.lib``
+     - 259,613
+     - ``03759772b28b445ca6df40d59ec1d6415be2a129411ad2a4c308af5e0c8428f5``
+   * - ``borax_tse_func_ff_late.lib``
+     - 259,609
+     - ``f231330b790380dde8251feda4557a1da21e3d0f3de6ebd20a6638210092b876``
+   * - ``borax_tse_func_ss_early.lib``
+     - 259,850
+     - ``52767243ac297dc3ae5164694caefd466e38f213d0f8d367edf11a335a3a9833``
+   * - ``borax_tse_func_ss_late.lib``
+     - 259,848
+     - ``1d0649310389dc96f314d2c1a723b1335ebb9b49dc0fcb47eeee96450be11f4b``
+   * - ``borax_tse_func_tt_early.lib``
+     - 259,726
+     - ``1e33542ac590b5b1402b3279f979266696057a97c2d5d485b25a4732c57320bf``
+   * - ``borax_tse_func_tt_late.lib``
+     - 259,722
+     - ``cbdc461ae773e0e2e6a2a9fc0894e58b397efadb575cf489c743b9d18fb59ec5``
+   * - ``borax_tse_shift_ff_early.lib``
+     - 272,422
+     - ``d4b50d09d0254e4cb89b7a0400af9bbe1eb3dc5ba8e7dbc911fa25da9e24b0c1``
+   * - ``borax_tse_shift_ff_late.lib``
+     - 272,418
+     - ``6d436fed603302a573a9b05e192309647f14497d56f14d7db568ec33461e9112``
+   * - ``borax_tse_shift_ss_early.lib``
+     - 272,694
+     - ``9046c0e81abb9b46c8752c1e15315fe90f8e336704888866fa486a477f9bbd5f``
+   * - ``borax_tse_shift_ss_late.lib``
+     - 272,700
+     - ``b022e4cb78b1764c45ff500f8b9051e0f346226c7bcbb32bf84a70817784b4b2``
+   * - ``borax_tse_shift_tt_early.lib``
+     - 272,558
+     - ``1ab0aa98d585b705a3d2a92ca4d93b93eb69de0f27e53e823ae0cc89ac58b79c``
+   * - ``borax_tse_shift_tt_late.lib``
+     - 272,554
+     - ``c728f66668081a3605b3d196e91d4aba3dec42e366e6d7d19ea7701d9f781318``
+   * - ``borax_tse_func_ff.sdc``
+     - 6,177
+     - ``7970fb421d9a0e6ef2888fdcf6c3024e17d374dc2b82e5ca128a28cb2dcff574``
+   * - ``borax_tse_func_ss.sdc``
+     - 6,183
+     - ``12b52eb49ef168ca7a2b6a1e98e885652cea025163e9877fad4fb4ab9a15d0be``
+   * - ``borax_tse_func_tt.sdc``
+     - 6,178
+     - ``6321421496be204d47fda63e7b5ef49695df1871eef96b77c81d3c78e6bf1979``
+   * - ``borax_tse_shift_ff.sdc``
+     - 5,261
+     - ``596ce50c4528f9efabbfed67b59f18cf3c57dd1139a4059243e474236bfad820``
+   * - ``borax_tse_shift_ss.sdc``
+     - 5,265
+     - ``b8d409a544271f838afcca71a44f551c40b08cec2061a9a94a04d9ef1ee668bb``
+   * - ``borax_tse_shift_tt.sdc``
+     - 5,261
+     - ``33fe7cfbfa428a8e8d634143cb7db2173c48334d12cb802b24ff28d143aec00b``
+   * - ``track_use.txt``
+     - 553
+     - ``82867ba7d25604c82dbeae685b878b6e91f83f9746bd558287581fd319236087``
 
 Release 1.2 (deferred)
 ----------------------

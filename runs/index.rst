@@ -300,3 +300,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 74,911 (global route)
      -
+   * - 28 release 1.1.2: ECO with a full detailed route, views, sign-off
+     - ``2e3516f`` (``rtl/`` with the load hold and the mends)
+     - SIGNOFF PASS (own check ``check-views`` fails on the drop-in)
+     - +7.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 75,008
+     - 11,377
