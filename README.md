@@ -8,7 +8,7 @@ score with the document's tag. It takes one document every 16 cycles of its
 
 ![Borax-TSE after routing](doc/layout.png)
 
-The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/base/6_final.odb`, run 15 after routing and its ECO, with the grid of four-strap M7 bundles at each feed column) shows the standard cells and fill in green, the SRAM columns in black, the M6 wires and straps in red, the M7 wires and straps in yellow, and the monitor keep-out at the north-east corner.
+The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/base/6_final.odb`, run 28 after routing and its ECO, release 1.1.2, with the grid of four-strap M7 bundles at each feed column) shows the standard cells and fill in green, the SRAM columns in black, the M6 wires and straps in red, the M7 wires and straps in yellow, and the monitor keep-out at the north-east corner.
 
 ## Status
 
@@ -27,7 +27,7 @@ function and mends four reset and crossing defects of releases 1.0 and 1.1
 
 It is built from the start of the flow with release 1.0's flow, outline,
 keep-out, macro placement, feed points and grid, and replaces release 1.1 in
-the chip. `rtl/` holds release 1.1's load hold itself. Its figures below come
+the chip, with its ingress pins in another order (open items). `rtl/` holds release 1.1's load hold itself. Its figures below come
 from run 28 at commit `a6e4674` (flow inputs of `b7d3899`), in the working
 build of run 27, not from a rebuild of an empty `build/`. `make signoff` gave
 `SIGNOFF PASS borax_tse: 29 passed` and 17 of the 18 own and view checks; the
@@ -63,7 +63,7 @@ that commit. At this commit `make` no longer includes `flow/eco1/eco1.mk` or
 | Reset cases (ring reset alone, both resets, status snapshot monitor) | RTL at 6, 8 and 10 engines (CI: 8) | pass; the unmended RTL fails 2, 3, 117 and 29 of 16, 16, 160 and 72 phases |
 | Fan-out of the asynchronously cleared registers | RTL | pass; the unmended RTL gives 170 paths |
 | Shift mode times hold between the clocks | synthesized netlist with `shift.sdc` | pass; the cut constraints leave 6 paths untimed |
-| Placed design, `signoff run --early`, floorplan, chains | CI's placed database (clean clone of `8734fd0`) | pass |
+| Placed design, `signoff run --early`, floorplan, chains | CI's placed database (clean clones of `8734fd0` and `81155b4`) | pass |
 | Sign-off (`signoff run signoff/borax_tse.toml`) | routed block of run 28 | `SIGNOFF PASS`, 29 passed |
 | Hand-off views: ports, LEF, timing in a chip netlist, SDC | views of run 28 | pass |
 | Drop-in of the abstract against release 1.1's | views of run 28 | **fail**: 288 ingress pins on other tracks |
@@ -165,7 +165,7 @@ placement, checks that the `shift` mode times hold between the clocks, checks
 the placed design (constraints that match nothing, unconstrained endpoints,
 macro legality, supply pins), runs `signoff run --early` on it, and holds the
 placed design to its floorplan and scan targets. It ends with `N passed, N
-failed` and took 44 minutes on 8 threads at `8734fd0`, beside run 28's ECO.
+failed` and took 33 minutes on 8 threads on a clean clone of `81155b4`.
 
     make signoff THREADS=6 FLOW_THREADS=14 PLACE_THREADS=10 VIEWS_THREADS=4
 
