@@ -421,10 +421,10 @@ rule says the order is free, the testbench must accept either outcome.
        of a drop it falls on is free.
    * - A core reset and a load in flight
      - A load beat accepted before ``rst_n`` fell is written whole or not at
-       all, and a row that is not written keeps its old contents. A load beat
-       offered on the first ``clk`` edge after ``rst_n`` falls is not
-       accepted, because ``s_axis_tready`` is already low, but it may still be
-       written whole. No other row changes. A load is certain to be written
+       all, and a row that is not written keeps its old contents. A beat
+       offered while ``s_axis_tready`` is low, also on the edges right after
+       ``rst_n`` falls, is not accepted and writes no row. No other row
+       changes. A load is certain to be written
        only when it was accepted on an edge at least TPE + 26 ``clk`` periods
        (42 at eight engines) before ``rst_n`` fell, because a load may wait
        that long for a document to drain. Which of the later loads are written

@@ -221,9 +221,12 @@ module config_ring
     status_req <= ~status_ack_sync;
   end
 
+  // While srst is high the counters are being cleared, and on the first such edge they may still
+  // hold a drop of a beat that the ingress took on an edge where s_axis_tready was already low,
+  // so the word takes the cleared counts then.
   always_ff @(posedge clk) begin
     if (!status_req && !status_ack_sync) begin
-      status_hold <= {doc_drops, load_drops};
+      status_hold <= srst ? '0 : {doc_drops, load_drops};
     end
   end
 

@@ -234,6 +234,9 @@ module ingress
   // asynchronous clear, so that no enable or data of a table write can change
   // at a time unrelated to clk. The two differ only from the fall of rst_n
   // until srst acts, where the logic may still take a beat that is offered.
+  // Nothing that such a beat does is seen afterwards: the table wrappers write
+  // no row while srst is high, the drop-count word takes the cleared counts
+  // while srst is high, and srst clears the rest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;

@@ -37,10 +37,11 @@ module sram_256x128 #(
       end
     end
 
+    // No write lands on an edge where srst is high (as in sram_64x256).
     fakeram_256x128 u_macro (
       .clk     (clk),
       .ce_in   (1'b1),
-      .we_in   (we_q),
+      .we_in   (we_q & ~srst),
       .addr_in (addr_q),
       .wd_in   (wdata_q),
       .rd_out  (rdata)
@@ -69,10 +70,11 @@ module sram_256x128 #(
       bank_q <= addr_q[8];
     end
 
+    // No write lands on an edge where srst is high (as in sram_64x256).
     fakeram_256x128 u_macro_0 (
       .clk     (clk),
       .ce_in   (1'b1),
-      .we_in   (we_q[0]),
+      .we_in   (we_q[0] & ~srst),
       .addr_in (addr_q[7:0]),
       .wd_in   (wdata_q),
       .rd_out  (rdata_0)
@@ -81,7 +83,7 @@ module sram_256x128 #(
     fakeram_256x128 u_macro_1 (
       .clk     (clk),
       .ce_in   (1'b1),
-      .we_in   (we_q[1]),
+      .we_in   (we_q[1] & ~srst),
       .addr_in (addr_q[7:0]),
       .wd_in   (wdata_q),
       .rd_out  (rdata_1)

@@ -32,10 +32,13 @@ module sram_256x256 (
     end
   end
 
+  // No write lands on an edge where srst is high. A load beat that the ingress takes on the two
+  // edges after rst_n falls, while s_axis_tready is already low, reaches the macro no earlier
+  // than the third, where srst has risen, so the beat that the port refused writes no row.
   fakeram7_256x256 u_macro (
     .clk     (clk),
     .ce_in   (1'b1),
-    .we_in   (we_q),
+    .we_in   (we_q & ~srst),
     .addr_in (addr_q),
     .wd_in   (wdata_q),
     .rd_out  (rdata)
