@@ -86,7 +86,7 @@ check-place: place
 # Rebuild the block to GDS, then sign it off with its own checks
 # Give the thread counts of the release recipe (doc/release.rst), since the flow's stages repeat
 # exactly only at the counts that made them.
-signoff: final
+signoff: final synth-mended
 	THREADS=$(THREADS) scripts/signoff_all.sh
 
 # The README's picture, from the latest placed or routed database

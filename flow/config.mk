@@ -11,8 +11,12 @@ export PLATFORM_DIR = $(BORAX_BUILD)/platform/asap7_m7
 export NUM_CORES ?= 8
 
 # RTL, listed once in the design description
+# The layout's synthesis reads a copy of rtl/ without the refused-beat mend (eco/refused_beat.patch
+# taken out by flow/flow.mk), since the eco stage makes that mend in gates on the routed block
+# (flow/eco/eco_mend.tcl), and the sign-off's rtl check proves the final netlist against rtl/.
 BORAX_RTL_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BORAX_ROOT)/design.json)
-export VERILOG_FILES = $(addprefix $(BORAX_ROOT)/,$(BORAX_RTL_FILES))
+BORAX_RTL_BASE = $(BORAX_BUILD)/flow/rtl_base
+export VERILOG_FILES = $(addprefix $(BORAX_RTL_BASE)/,$(BORAX_RTL_FILES))
 export SDC_FILE = $(BORAX_ROOT)/flow/constraints/func.sdc
 export BORAX_SDC = $(SDC_FILE)
 

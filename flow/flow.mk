@@ -21,7 +21,7 @@ FLOW_RTL := $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.loa
 FLOW_PLATFORM_INPUTS = flow/platform/make_platform.py flow/platform/check_platform.py \
 	$(FLOW_KIT)/config.mk $(FLOW_KIT)/setRC.tcl $(FLOW_KIT)/fastroute.tcl $(FLOW_KIT)/openRoad/make_tracks.tcl \
 	$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_KIT)/KLayout/asap7.lyt $(FLOW_KIT)/KLayout/asap7.lyp
-FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) flow/config.mk flow/constraints/func.sdc
+FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) eco/refused_beat.patch flow/config.mk flow/constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.py flow/pdn.tcl flow/config.mk flow/constraints/func.sdc \
 	flow/scan/scan_swap.tcl flow/scan/scan_common.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan/scan_stitch.tcl flow/scan/scan_common.tcl
@@ -32,14 +32,19 @@ FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl 
 FLOW_GRT_INPUTS = flow/config.mk
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl flow/eco/eco_common.tcl flow/eco/eco_route.tcl flow/eco/eco_extract.tcl \
-	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/eco/eco_shift_hold.tcl flow/eco/eco_slew.tcl flow/constraints/shift.sdc \
+	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/eco/eco_shift_hold.tcl flow/eco/eco_slew.tcl flow/eco/eco_mend.tcl \
+	handoff/eco1/borax_tse.lef flow/constraints/shift.sdc \
 	flow/hooks/port_registers.tcl build/flow/stamps/eco_settings.txt
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # Stage commands
 FLOW_PLATFORM_COMMAND = $(FLOW_PYTHON) flow/platform/make_platform.py --source $(FLOW_KIT) --output $(FLOW_PLATFORM) \
 	&& $(FLOW_PYTHON) flow/platform/check_platform.py $(FLOW_PLATFORM)
-FLOW_SYNTH_COMMAND = $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+# The synthesis reads rtl/ without the refused-beat mend, which the eco stage makes in gates
+FLOW_RTL_BASE = $(FLOW_BUILD)/rtl_base
+FLOW_SYNTH_COMMAND = rm -rf $(FLOW_RTL_BASE) && mkdir -p $(FLOW_RTL_BASE)/rtl && cp $(FLOW_RTL) $(FLOW_RTL_BASE)/rtl/ \
+	&& patch --quiet --no-backup-if-mismatch -R -p1 -d $(FLOW_RTL_BASE) < eco/refused_beat.patch \
+	&& $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 FLOW_FLOORPLAN_COMMAND = openroad -python -no_init -exit flow/floorplan.py --odb $(FLOW_RESULTS)/1_synth.odb --output $(FLOW_BUILD)/floorplan \
 	&& $(FLOW_ORFS) do-floorplan
 FLOW_PLACE_COMMAND = $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -80,7 +85,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: platform synth floorplan place place-timing cts grt route eco final platform-refuses-stock check-floorplan
+.PHONY: platform synth floorplan place place-timing cts grt route eco final synth-mended platform-refuses-stock check-floorplan
 
 platform:
 	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_PLATFORM_COMMAND))
@@ -123,6 +128,17 @@ eco: route
 
 final: eco
 	$(call flow_stage,final,eco,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_COMMAND))
+
+# Synthesis of rtl/ with the refused-beat mend, the reference of the sign-off's equiv check
+# (flow variant mended). The layout makes the mend in gates in the eco stage.
+FLOW_MENDED_RESULTS = $(FLOW_BUILD)/results/asap7/borax_tse/mended
+FLOW_MENDED_INPUTS = design.json $(FLOW_RTL) flow/config.mk flow/constraints/func.sdc
+FLOW_MENDED_COMMAND = $(FLOW_ORFS) FLOW_VARIANT=mended VERILOG_FILES="$(addprefix $(FLOW_ROOT)/,$(FLOW_RTL))" \
+	do-yosys-canonicalize do-yosys
+synth-mended: STAGE_THREADS = $(PLACE_THREADS)
+
+synth-mended: platform
+	$(call flow_stage,synth-mended,platform,$(FLOW_MENDED_INPUTS),$(FLOW_MENDED_COMMAND))
 
 # The platform check must refuse the installed kit, which still has M8 and M9
 platform-refuses-stock:

@@ -7,7 +7,8 @@ patience = 4
 lef = ["build/platform/asap7_m7/lef/asap7_tech_m7.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
 [files]
-synth = "build/flow/results/asap7/borax_tse/base/1_2_yosys.v"
+# the synthesis of rtl/ itself, since the eco stage makes the refused-beat mend in gates
+synth = "build/flow/results/asap7/borax_tse/mended/1_2_yosys.v"
 odb = "build/flow/results/asap7/borax_tse/base/6_final.odb"
 gds = "build/flow/results/asap7/borax_tse/base/6_final.gds"
 

@@ -313,6 +313,18 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_spef $before_spef
 
+# Make the refused-beat mend in gates and put the pins where release 1.1 has them
+# The synthesis read rtl/ without eco/refused_beat.patch, and the sign-off's equiv check proves the
+# result against the synthesis of rtl/ itself. The pins come from release 1.1's abstract, so that
+# the block drops into release 1.1's place.
+source [file join $eco_dir eco_mend.tcl]
+set srst_nets [eco_mend_inverted_srst $block]
+set mend_enables [eco_mend_write_enables $block $srst_nets]
+set mend_status [eco_mend_status_word $block $srst_nets]
+set mend_pin_nets [eco_mend_pins $block [file join $eco_dir .. .. handoff eco1 borax_tse.lef]]
+puts "eco: mend: $mend_enables macro write enables gated with srst, $mend_status status word bits cleared under srst,\
+      [llength $mend_pin_nets] pins moved to release 1.1's places"
+
 # Repair slew and capacitance
 puts "eco: repairing slew and capacitance, slew margin $slew_margin %"
 repair_design -slew_margin $slew_margin -verbose
@@ -664,6 +676,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net $mend_pin_nets {
+    dict set touched [$net getName] 1
+}
 foreach net [$block getNets] {
     if {![eco_signal_net $net]} {
         continue
@@ -816,6 +831,7 @@ puts $channel "Borax-TSE post-route timing ECO"
 puts $channel ""
 puts $channel "input $input"
 puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
+puts $channel "mend: $mend_enables macro write enables gated with srst, $mend_status status word bits cleared under srst, [llength $mend_pin_nets] pins moved to release 1.1's places"
 puts $channel "cells: $new_cells new ([llength $hold_buffers] of them hold buffers of our own), $resized_cells resized, $moved_cells moved"
 puts $channel [format "flavour swaps: %d cells (%d RVT to LVT, %d LVT to SLVT), %d undone for hold, SLVT share %.1f%%" {*}$swapped_report]
 if {$port_trim_on == 1} {
