@@ -587,11 +587,382 @@ module reset_cases_tb;
     if (table_row(table_number) !== new_data) phase_fail($sformatf("table %0d: the beat taken after the reset was not written", table_number));
   endtask
 
+  // Beats offered by hand
+  // A beat is driven after an edge and held until the master counts it taken.
+
+  task automatic send_beat(input logic dest, input logic last, input logic [31:0] user, input logic [255:0] data);
+    longint accepted_before;
+    int waited;
+    accepted_before = beats_accepted;
+    s_axis_tvalid = 1'b1;
+    s_axis_tdest = dest;
+    s_axis_tlast = last;
+    s_axis_tuser = user;
+    s_axis_tdata = data;
+    waited = 0;
+    while (beats_accepted == accepted_before && waited < 4000) begin
+      next_cycle();
+      waited++;
+    end
+    s_axis_tvalid = 1'b0;
+    if (beats_accepted == accepted_before) phase_fail("a beat was not accepted within 4000 cycles");
+  endtask
+
+  task automatic offer_beat(input logic dest, input logic last, input logic [31:0] user, input logic [255:0] data);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdest = dest;
+    s_axis_tlast = last;
+    s_axis_tuser = user;
+    s_axis_tdata = data;
+  endtask
+
+  // Random model
+  // Every row of every table is written, so that no score depends on an
+  // unwritten row. The bench keeps the lane tables to pick the rows under test.
+
+  localparam int TABLES = borax_pkg::table_count(ENGINES);
+
+  logic [255:0] lane_rows [4][256];
+
+  function automatic int rows_of(input int table_number);
+    if (table_number < 4) return table_number % 2 == 1 ? 256 : 64;
+    return table_number % 2 == 1 ? borax_pkg::subtree_rows(ENGINES) : 64;
+  endfunction
+
+  task automatic load_model();
+    logic [255:0] data;
+    longint first;
+    stream_mode = STREAM_MANUAL;
+    first = cycle;
+    for (int table_number = 0; table_number < TABLES; table_number++) begin
+      for (int row = 0; row < rows_of(table_number); row++) begin
+        data = random_data();
+        if (table_number < 4) lane_rows[table_number][row] = data;
+        send_beat(1'b1, 1'b0, {18'h0, 5'(table_number), 9'(row)}, data);
+      end
+    end
+    repeat (60) next_cycle();
+    $display("reset_cases: %s: model of %0d tables loaded in %0d cycles", test_case, TABLES, cycle - first);
+  endtask
+
+  function automatic logic [255:0] lane_table_row(input int table_number, input int row);
+    case (table_number)
+      0: return dut.u_lane0.u_coarse.u_macro.memory[row];
+      1: return dut.u_lane0.u_fine.u_macro.memory[row];
+      2: return dut.u_lane1.u_coarse.u_macro.memory[row];
+      default: return dut.u_lane1.u_fine.u_macro.memory[row];
+    endcase
+  endfunction
+
+  // Entry 0 of a boundary row is never compared.
+  function automatic int bucket(input logic [255:0] row, input logic [15:0] value);
+    int count;
+    count = 0;
+    for (int index = 1; index < 16; index++) begin
+      if (row[16*index +: 16] <= value) count++;
+    end
+    return count;
+  endfunction
+
+  // Move the bucket of value to the far end of the row
+  function automatic logic [255:0] far_row(input logic [255:0] old_row, input logic [15:0] value);
+    logic [255:0] row;
+    logic [31:0] draw;
+    bit to_top;
+    to_top = bucket(old_row, value) < 8;
+    row = random_data();
+    for (int index = 1; index < 16; index++) begin
+      draw = next_random();
+      row[16*index +: 16] = to_top ? 16'(draw % (32'(value) + 1)) : 16'(32'(value) + 1 + draw % (32'hffff - 32'(value)));
+    end
+    return row;
+  endfunction
+
+  // Documents and their scores
+
+  localparam int DOCUMENTS = 12;
+
+  logic [255:0] document_beat0 [DOCUMENTS];
+  logic [255:0] document_beat1 [DOCUMENTS];
+  logic [31:0] document_tag [DOCUMENTS];
+  logic [63:0] scored [DOCUMENTS];
+  logic [63:0] scores_q [$];
+
+  // Sample mid-cycle, where score_valid and score_data are settled for the next edge
+  always @(negedge clk) begin
+    if (score_valid === 1'b1 && score_ready) scores_q.push_back(score_data);
+  end
+
+  task automatic score_documents(input string what);
+    int waited;
+    scores_q.delete();
+    for (int index = 0; index < DOCUMENTS; index++) begin
+      send_beat(1'b0, 1'b0, document_tag[index], document_beat0[index]);
+      send_beat(1'b0, 1'b1, next_random(), document_beat1[index]);
+    end
+    waited = 0;
+    while (scores_q.size() < DOCUMENTS && waited < 4000) begin
+      next_cycle();
+      waited++;
+    end
+    if (scores_q.size() != DOCUMENTS)
+      phase_fail($sformatf("%s: %0d of %0d scores came out", what, scores_q.size(), DOCUMENTS));
+    for (int index = 0; index < DOCUMENTS; index++) begin
+      scored[index] = index < scores_q.size() ? scores_q[index] : 64'hx;
+      if ($isunknown(scored[index]) || scored[index][63:32] !== document_tag[index]) begin
+        phase_fail($sformatf("%s: document %0d came out as %h, tag %h expected", what, index, scored[index], document_tag[index]));
+        break;
+      end
+    end
+  endtask
+
+  // Refused load beat
+  // rst_n falls fall_ps after edge E0, so s_axis_tready is low on E1 and E2
+  // while the core may still take a beat on them. The beat is offered after
+  // E0 or after E1 and dropped after its last edge while rst_n is low. Every
+  // document reads the row under test, and its scores must be those of the old
+  // row. The new row is then loaded through the port to see whether the
+  // scores tell the two rows apart.
+
+  task automatic refused_row(input int table_number, input int offered_edge, input int held_edges,
+                             input int fall_ps, input int reset_edges, output bit taken, output bit told_apart);
+    int lane;
+    int index;
+    int row;
+    int differ;
+    int first_differ;
+    logic [15:0] value;
+    logic [31:0] user;
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    logic [63:0] reference [DOCUMENTS];
+
+    stream_mode = STREAM_MANUAL;
+    taken = 0;
+    told_apart = 0;
+
+    // pick a row that every document reads
+    lane = table_number / 2;
+    index = int'(next_random() % 16);
+    value = 16'(next_random() % 32'hffff);
+    row = table_number % 2 == 0 ? index : 16 * index + bucket(lane_rows[2 * lane][index], value);
+    old_row = lane_rows[table_number][row];
+    new_row = far_row(old_row, value);
+    user = {18'h0, 5'(table_number), 9'(row)};
+    for (int document = 0; document < DOCUMENTS; document++) begin
+      document_tag[document] = next_random();
+      document_beat0[document] = random_data();
+      document_beat1[document] = random_data();
+      if (lane == 0) document_beat0[document][16*index +: 16] = value;
+      else document_beat1[document][16*index +: 16] = value;
+    end
+
+    // score the documents with the old row
+    score_documents("before the cut");
+    reference = scored;
+
+    // offer the new row around the fall of rst_n
+    next_cycle();
+    if (!s_axis_tready) phase_fail("s_axis_tready is low before the cut");
+    @(posedge clk);
+    fork
+      begin
+        #(fall_ps / 1000.0);
+        rst_n = 1'b0;
+      end
+      begin
+        if (offered_edge == 1) begin
+          #(DRIVE_DELAY);
+          offer_beat(1'b1, 1'b0, user, new_row);
+        end
+      end
+    join
+    @(negedge clk);
+    if (s_axis_tready !== 1'b0) phase_fail("s_axis_tready is not low before E1");
+    if (dut.u_ingress.load_beat === 1'b1) taken = 1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    if (offered_edge == 2) offer_beat(1'b1, 1'b0, user, new_row);
+    else if (held_edges == 1) s_axis_tvalid = 1'b0;
+    @(negedge clk);
+    if (s_axis_tready !== 1'b0) phase_fail("s_axis_tready is not low before E2");
+    if (dut.u_ingress.load_beat === 1'b1) taken = 1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    s_axis_tvalid = 1'b0;
+    repeat (reset_edges - 2) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+
+    // score the documents again from the first cycle after the reset
+    score_documents("after the reset");
+    differ = 0;
+    first_differ = -1;
+    for (int document = 0; document < DOCUMENTS; document++) begin
+      if (scored[document] !== reference[document]) begin
+        differ++;
+        if (first_differ < 0) first_differ = document;
+      end
+    end
+    if (differ != 0)
+      phase_fail($sformatf("%0d of %0d scores differ from those with the old row, document %0d scored %h, expected %h",
+                           differ, DOCUMENTS, first_differ, scored[first_differ], reference[first_differ]));
+    if (lane_table_row(table_number, row) !== old_row)
+      phase_fail($sformatf("table %0d row %0d no longer holds the old row after the reset", table_number, row));
+
+    // load the new row through the port and score once more
+    send_beat(1'b1, 1'b0, user, new_row);
+    lane_rows[table_number][row] = new_row;
+    score_documents("with the new row");
+    for (int document = 0; document < DOCUMENTS; document++) begin
+      if (scored[document] !== reference[document]) told_apart = 1;
+    end
+  endtask
+
+  // Refused drop
+  // DOC_DROPS holds 39 and LOAD_DROPS 5 when rst_n falls between E0 and E1,
+  // with a one-beat document or a load to a missing table offered after E0.
+  // E0 is drawn from the 16 clk edges after the status request falls in the
+  // ring, which include the edge three before the one on which status_hold
+  // takes the counters. Every ring read, and every value that the ring's copy
+  // takes, must give the old count and then 0.
+
+  localparam logic [7:0] DOC_DROPS_BEFORE = 8'd39;
+  localparam logic [7:0] LOAD_DROPS_BEFORE = 8'd5;
+  localparam logic [4:0] MISSING_TABLE = 5'd31;
+
+  bit drops_watched = 0;
+  logic [7:0] doc_drops_copies [$];
+  logic [7:0] load_drops_copies [$];
+
+  always @(dut.u_config_ring.ring_doc_drops) begin
+    if (drops_watched) doc_drops_copies.push_back(dut.u_config_ring.ring_doc_drops);
+  end
+
+  always @(dut.u_config_ring.ring_load_drops) begin
+    if (drops_watched) load_drops_copies.push_back(dut.u_config_ring.ring_load_drops);
+  end
+
+  task automatic check_drop_value(input string name, input string what, input logic [7:0] value,
+                                  input logic [7:0] old_count, inout bit cleared);
+    if (value === 8'h00) begin
+      cleared = 1;
+    end else if (value !== old_count || cleared) begin
+      phase_fail($sformatf("%s %s %0d, expected %0d until the next snapshot and then 0",
+                           name, what, value, old_count));
+    end
+  endtask
+
+  task automatic refused_drop(input bit load_kind, input int edge_offset, input int fall_ps, input int held_edges,
+                              input int reset_edges, input int read_delay, output bit taken, output bit on_copy_edge);
+    logic [7:0] value;
+    bit ok;
+    bit seen;
+    bit doc_cleared;
+    bit load_cleared;
+
+    stream_mode = STREAM_MANUAL;
+    taken = 0;
+    on_copy_edge = 0;
+
+    // count the drops and see them reach the ring
+    for (int count = 0; count < DOC_DROPS_BEFORE; count++) send_beat(1'b0, 1'b1, next_random(), random_data());
+    for (int count = 0; count < LOAD_DROPS_BEFORE; count++)
+      send_beat(1'b1, 1'b0, {18'h0, MISSING_TABLE, 9'(next_random())}, random_data());
+    seen = 0;
+    for (int attempt = 0; attempt < 6 && !seen; attempt++) begin
+      ring_read(DOC_DROPS, value, ok);
+      seen = ok && value == DOC_DROPS_BEFORE;
+    end
+    if (!seen) phase_fail($sformatf("DOC_DROPS did not reach %0d before the core reset", DOC_DROPS_BEFORE));
+    ring_read(LOAD_DROPS, value, ok);
+    if (ok && value != LOAD_DROPS_BEFORE)
+      phase_fail($sformatf("LOAD_DROPS reads %0d before the core reset, expected %0d", value, LOAD_DROPS_BEFORE));
+
+    // watch the ring copies from the fall of the status request
+    doc_drops_copies.delete();
+    load_drops_copies.delete();
+    doc_cleared = 0;
+    load_cleared = 0;
+    @(negedge dut.u_config_ring.status_req_sync);
+    drops_watched = 1;
+    fork
+      begin
+        // drop rst_n after E0 with the beat on the port
+        repeat (edge_offset) @(posedge clk);
+        fork
+          begin
+            #(fall_ps / 1000.0);
+            rst_n = 1'b0;
+          end
+          begin
+            #(DRIVE_DELAY);
+            if (load_kind) offer_beat(1'b1, 1'b0, {18'h0, MISSING_TABLE, 9'(next_random())}, random_data());
+            else offer_beat(1'b0, 1'b1, next_random(), random_data());
+          end
+        join
+        @(negedge clk);
+        if (s_axis_tready !== 1'b0) phase_fail("s_axis_tready is not low before E1");
+        if (dut.u_ingress.beat_taken === 1'b1) taken = 1;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        if (held_edges == 1) s_axis_tvalid = 1'b0;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        s_axis_tvalid = 1'b0;
+        @(negedge clk);
+        on_copy_edge = dut.u_config_ring.status_req === 1'b0 && dut.u_config_ring.status_ack_sync === 1'b0;
+        repeat (reset_edges - 2) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+      end
+      begin
+        // read both counters back to back
+        ring_wait(read_delay);
+        for (int count = 0; count < 6; count++) begin
+          ring_read(count % 2 == 0 ? DOC_DROPS : LOAD_DROPS, value, ok);
+          if (ok && count % 2 == 0) check_drop_value("DOC_DROPS", "reads", value, DOC_DROPS_BEFORE, doc_cleared);
+          if (ok && count % 2 == 1) check_drop_value("LOAD_DROPS", "reads", value, LOAD_DROPS_BEFORE, load_cleared);
+        end
+      end
+    join
+
+    // read the cleared counts
+    ring_wait(SETTLE_RING_CYCLES);
+    ring_read(DOC_DROPS, value, ok);
+    if (ok && value != 8'h00) phase_fail($sformatf("DOC_DROPS reads %0d once settled after the core reset, expected 0", value));
+    ring_read(LOAD_DROPS, value, ok);
+    if (ok && value != 8'h00) phase_fail($sformatf("LOAD_DROPS reads %0d once settled after the core reset, expected 0", value));
+    drops_watched = 0;
+
+    // check every copy the ring took
+    doc_cleared = 0;
+    load_cleared = 0;
+    foreach (doc_drops_copies[index])
+      check_drop_value("DOC_DROPS", "in the ring took", doc_drops_copies[index], DOC_DROPS_BEFORE, doc_cleared);
+    foreach (load_drops_copies[index])
+      check_drop_value("LOAD_DROPS", "in the ring took", load_drops_copies[index], LOAD_DROPS_BEFORE, load_cleared);
+  endtask
+
   // Runs
 
   initial begin
     string outcome;
     string where;
+    string kind;
+    int table_order [4];
+    int table_number;
+    int fall_ps;
+    int held_edges;
+    int reset_edges;
+    int phases_taken;
+    int phases_told_apart;
+    int phases_on_copy_edge;
+    int failed_by_kind [2];
+    int run_by_kind [2];
+    bit taken;
+    bit told_apart;
+    bit on_copy_edge;
     void'($value$plusargs("case=%s", test_case));
     $display("reset_cases: case %s, ENGINES %0d", test_case, ENGINES);
 
@@ -639,6 +1010,80 @@ module reset_cases_tb;
           $display("NOTE load_cut: rst_n fell 50 ps before E1, load beat to table %0d (%s) offered from E%0d and held: row %s before the port took it",
                    4 * table_index, where, edge_number, outcome);
         end
+      end
+    end else if (test_case == "refused_row") begin
+      phase_begin();
+      load_model();
+      phase_end("model load");
+      table_order = '{0, 2, 1, 3};
+      phases_taken = 0;
+      phases_told_apart = 0;
+      failed_by_kind = '{0, 0};
+      run_by_kind = '{0, 0};
+      for (int round = 0; round < 8; round++) begin
+        for (int table_index = 0; table_index < 4; table_index++) begin
+          for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+            table_number = table_order[table_index];
+            fall_ps = 1 + int'(next_random() % 300);
+            held_edges = edge_number == 1 ? 1 + int'(next_random() % 2) : 1;
+            reset_edges = 4 + int'(next_random() % 6);
+            phase_begin();
+            refused_row(table_number, edge_number, held_edges, fall_ps, reset_edges, taken, told_apart);
+            outcome = "taken by the core";
+            if (!taken) outcome = "not taken by the core";
+            where = "rows told apart";
+            if (!told_apart) where = "rows not told apart";
+            phase_end($sformatf("phase %0d (table %0d, beat from E%0d held %0d edges, rst_n falls %0d ps after E0 and stays low %0d edges, %s, %s)",
+                                8 * round + 2 * table_index + edge_number - 1, table_number, edge_number, held_edges,
+                                fall_ps, reset_edges, outcome, where));
+            phases_taken += taken;
+            phases_told_apart += told_apart;
+            run_by_kind[edge_number - 1]++;
+            if (phase_errors != 0) failed_by_kind[edge_number - 1]++;
+          end
+        end
+      end
+      $display("NOTE refused_row: the core took the refused beat in %0d of %0d phases and the scores told the two rows apart in %0d",
+               phases_taken, run_by_kind[0] + run_by_kind[1], phases_told_apart);
+      $display("NOTE refused_row: %0d of %0d phases with the beat from E1 failed, and %0d of %0d with the beat from E2",
+               failed_by_kind[0], run_by_kind[0], failed_by_kind[1], run_by_kind[1]);
+      if (phases_told_apart == 0) begin
+        $display("reset_cases: refused_row: FAIL, no phase had scores that tell the two rows apart");
+        phases_failed++;
+      end
+    end else if (test_case == "refused_drop") begin
+      phases_taken = 0;
+      phases_on_copy_edge = 0;
+      failed_by_kind = '{0, 0};
+      run_by_kind = '{0, 0};
+      for (int step = 0; step < 256; step++) begin
+        int edge_offset;
+        int read_delay;
+        edge_offset = 1 + int'(next_random() % 16);
+        fall_ps = 1 + int'(next_random() % 300);
+        held_edges = 1 + int'(next_random() % 2);
+        reset_edges = 4 + int'(next_random() % 6);
+        read_delay = int'(next_random() % 4);
+        if (step % 2 == 1) kind = "load to table 31";
+        else kind = "one-beat document";
+        phase_begin();
+        refused_drop(step % 2 == 1, edge_offset, fall_ps, held_edges, reset_edges, read_delay, taken, on_copy_edge);
+        where = "";
+        if (on_copy_edge) where = ", status_hold loads on E3";
+        phase_end($sformatf("phase %0d (%s held %0d edges, E0 %0d edges after the status request fell, rst_n falls %0d ps after E0 and stays low %0d edges%s)",
+                            step, kind, held_edges, edge_offset, fall_ps, reset_edges, where));
+        phases_taken += taken;
+        phases_on_copy_edge += on_copy_edge;
+        run_by_kind[step % 2]++;
+        if (phase_errors != 0) failed_by_kind[step % 2]++;
+      end
+      $display("NOTE refused_drop: the core took the refused beat in %0d of %0d resets, and status_hold loaded on E3 in %0d",
+               phases_taken, run_by_kind[0] + run_by_kind[1], phases_on_copy_edge);
+      $display("NOTE refused_drop: %0d of %0d phases with a document drop failed, and %0d of %0d with a load drop",
+               failed_by_kind[0], run_by_kind[0], failed_by_kind[1], run_by_kind[1]);
+      if (phases_on_copy_edge == 0) begin
+        $display("reset_cases: refused_drop: FAIL, status_hold never loaded on E3");
+        phases_failed++;
       end
     end else begin
       $display("reset_cases: unknown case %s", test_case);
