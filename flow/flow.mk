@@ -32,7 +32,7 @@ FLOW_CTS_INPUTS = flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl 
 FLOW_GRT_INPUTS = flow/config.mk
 FLOW_ROUTE_INPUTS = flow/config.mk
 FLOW_ECO_INPUTS = flow/config.mk flow/eco/eco.tcl flow/eco/eco_common.tcl flow/eco/eco_route.tcl flow/eco/eco_extract.tcl \
-	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/eco/eco_shift_hold.tcl flow/eco/eco_slew.tcl flow/eco/eco_mend.tcl \
+	flow/eco/eco_ports.tcl flow/eco/port_trim.tcl flow/eco/eco_shift_hold.tcl flow/eco/eco_slew.tcl flow/eco/eco_mend.tcl flow/eco/eco_mend_session.tcl \
 	handoff/eco1/borax_tse.lef flow/constraints/shift.sdc \
 	flow/hooks/port_registers.tcl build/flow/stamps/eco_settings.txt
 FLOW_FINAL_INPUTS = flow/config.mk

@@ -102,6 +102,27 @@ if {$port_trim_on == 1} {
     }
 }
 
+# Make the refused-beat mend in gates and put the pins where release 1.1 has them, in a session of
+# its own (eco_mend_session.tcl). Netlist edits inside this session leave the parasitics estimator
+# inconsistent (EST-0104) and a second incremental global route breaks the routes of untouched nets
+# (RSZ-0074), so the ECO starts again from the mended block. The synthesis read rtl/ without
+# eco/refused_beat.patch, and the sign-off's equiv check proves the result against the synthesis of
+# rtl/ itself. The pins come from release 1.1's abstract, so that the block drops into its place.
+set mended_db $::env(OBJECTS_DIR)/5_4_eco_mended.odb
+set mend_figures $::env(OBJECTS_DIR)/5_4_eco_mend.tcl
+set ::env(ECO_MEND_INPUT) $input
+set ::env(ECO_MEND_OUTPUT) $mended_db
+set ::env(ECO_MEND_FIGURES) $mend_figures
+set ::env(ECO_MEND_ABSTRACT) [file join $eco_dir .. .. handoff eco1 borax_tse.lef]
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $eco_dir/eco_mend_session.tcl \
+    > $::env(OBJECTS_DIR)/5_4_eco_mend.log 2>@ stderr
+if {![file exists $mend_figures] || ![file exists $mended_db]} {
+    utl::error FLW 771 "The mend session wrote no block or no figures (5_4_eco_mend.log)."
+}
+source $mend_figures
+puts "eco: mend: $mend_enables write enables gated, $mend_status status bits, $mend_pins pins moved, $mend_cells cells added"
+set input $mended_db
+
 eco_load $input
 set block [ord::get_db_block]
 
@@ -313,17 +334,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_spef $before_spef
 
-# Make the refused-beat mend in gates and put the pins where release 1.1 has them
-# The synthesis read rtl/ without eco/refused_beat.patch, and the sign-off's equiv check proves the
-# result against the synthesis of rtl/ itself. The pins come from release 1.1's abstract, so that
-# the block drops into release 1.1's place.
-source [file join $eco_dir eco_mend.tcl]
-set srst_nets [eco_mend_inverted_srst $block]
-set mend_enables [eco_mend_write_enables $block $srst_nets]
-set mend_status [eco_mend_status_word $block $srst_nets]
-set mend_pin_nets [eco_mend_pins $block [file join $eco_dir .. .. handoff eco1 borax_tse.lef]]
-puts "eco: mend: $mend_enables macro write enables gated with srst, $mend_status status word bits cleared under srst,\
-      [llength $mend_pin_nets] pins moved to release 1.1's places"
 
 # Repair slew and capacitance
 puts "eco: repairing slew and capacitance, slew margin $slew_margin %"
@@ -676,9 +686,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net $mend_pin_nets {
-    dict set touched [$net getName] 1
-}
 foreach net [$block getNets] {
     if {![eco_signal_net $net]} {
         continue
@@ -831,7 +838,7 @@ puts $channel "Borax-TSE post-route timing ECO"
 puts $channel ""
 puts $channel "input $input"
 puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin %"
-puts $channel "mend: $mend_enables macro write enables gated with srst, $mend_status status word bits cleared under srst, [llength $mend_pin_nets] pins moved to release 1.1's places"
+puts $channel "mend: $mend_enables macro write enables gated with srst, $mend_status status word bits cleared under srst, $mend_pins pins moved to release 1.1's places, $mend_cells cells added (5_4_eco_mend.log)"
 puts $channel "cells: $new_cells new ([llength $hold_buffers] of them hold buffers of our own), $resized_cells resized, $moved_cells moved"
 puts $channel [format "flavour swaps: %d cells (%d RVT to LVT, %d LVT to SLVT), %d undone for hold, SLVT share %.1f%%" {*}$swapped_report]
 if {$port_trim_on == 1} {

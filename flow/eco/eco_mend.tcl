@@ -67,6 +67,7 @@ proc eco_mend_cell {block master_name name location connections} {
 # Gate every table macro's write enable with the inverted srst
 # rtl/sram_*.sv: the macro takes we_q & ~srst, so no row is written on an edge where srst is high.
 proc eco_mend_write_enables {block srst_nets} {
+    global eco_mend_touched
     set gated 0
     foreach inst [$block getInsts] {
         if {![string match fakeram* [[$inst getMaster] getName]]} {
@@ -84,10 +85,11 @@ proc eco_mend_write_enables {block srst_nets} {
         set location [[$driver getInst] getLocation]
         set name eco_mend_we_$gated
         set gated_net [odb::dbNet_create $block ${name}_net]
+        set srst_net [eco_mend_nearest $srst_nets {*}$location]
         $enable disconnect
         $enable connect $gated_net
-        eco_mend_cell $block AND2x2_ASAP7_75t_R $name $location \
-            [dict create A $net B [eco_mend_nearest $srst_nets {*}$location] Y $gated_net]
+        eco_mend_cell $block AND2x2_ASAP7_75t_R $name $location [dict create A $net B $srst_net Y $gated_net]
+        lappend eco_mend_touched $net $srst_net $gated_net
         incr gated
     }
     if {$gated != 20} {
@@ -101,6 +103,7 @@ proc eco_mend_write_enables {block srst_nets} {
 # word's flops take D = load ? counts : word, so D is ANDed with ~(load & srst), which is
 # NAND2(~status_req, ~status_ack_sync) OR the inverted srst.
 proc eco_mend_status_word {block srst_nets} {
+    global eco_mend_touched
     set request [$block findInst {u_config_ring.status_req$_DFF_P_}]
     set acknowledge [$block findInst {u_config_ring.u_status_ack_sync.q$_DFF_P_}]
     if {$request eq "NULL" || $acknowledge eq "NULL"} {
@@ -123,8 +126,10 @@ proc eco_mend_status_word {block srst_nets} {
     eco_mend_cell $block NAND2x1_ASAP7_75t_R eco_mend_status_load $location \
         [dict create A $request_net B $acknowledge_net Y $load_net]
     set keep_net [odb::dbNet_create $block eco_mend_status_keep_net]
+    set srst_net [eco_mend_nearest $srst_nets {*}$location]
     eco_mend_cell $block OR2x2_ASAP7_75t_R eco_mend_status_keep $location \
-        [dict create A $load_net B [eco_mend_nearest $srst_nets {*}$location] Y $keep_net]
+        [dict create A $load_net B $srst_net Y $keep_net]
+    lappend eco_mend_touched $request_net $acknowledge_net $load_net $srst_net $keep_net
 
     # Put an AND gate ahead of each flop's D
     set bit 0
@@ -137,14 +142,13 @@ proc eco_mend_status_word {block srst_nets} {
         $data connect $new_net
         eco_mend_cell $block AND2x2_ASAP7_75t_R $name [$flop getLocation] \
             [dict create A $old_net B $keep_net Y $new_net]
+        lappend eco_mend_touched $old_net $new_net
         incr bit
     }
     return [llength $flops]
 }
 
 # Move the signal pins that lie elsewhere than in release 1.1's abstract, and return their nets
-# Each moved pin's net loses one pin and takes it back, so that the incremental global route
-# takes the net for changed.
 proc eco_mend_pins {block abstract} {
     set channel [open $abstract]
     set pins [dict create]
@@ -204,14 +208,8 @@ proc eco_mend_pins {block abstract} {
             odb::dbBox_create $bpin [[ord::get_db_tech] findLayer [lindex $shape 0]] {*}[lrange $shape 1 4]
             $bpin setPlacementStatus PLACED
         }
-        set net [$bterm getNet]
-        if {$net ne "NULL"} {
-            set load [lindex [$net getITerms] 0]
-            if {$load ne ""} {
-                $load disconnect
-                $load connect $net
-            }
-            lappend moved $net
+        if {[$bterm getNet] ne "NULL"} {
+            lappend moved [$bterm getNet]
         }
     }
     if {$ports != [dict size $pins]} {
