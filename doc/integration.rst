@@ -72,7 +72,7 @@ of each clock pin. Each release has its own insertion, and you balance to the
 figures of the release that you place. The earliest and latest register clock
 paths are given for reference only, since the budgets count from the mean.
 
-.. list-table:: Clock insertion of release 1.1.2, run 28 (ps, under the sign-off derates)
+.. list-table:: Clock insertion of release 1.1.3, run 29 (ps, under the sign-off derates)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -81,21 +81,21 @@ paths are given for reference only, since the budgets count from the mean.
      - TT
      - FF
    * - ``clk`` insertion (port registers' mean)
-     - 495.1
-     - 382.4
-     - 318.3
+     - 496.2
+     - 383.6
+     - 319.5
    * - ``clk`` earliest and latest register
-     - 272.4 and 576.9
-     - 218.8 and 451.3
-     - 188.2 and 380.9
+     - 273.2 and 578.0
+     - 219.6 and 452.5
+     - 189.0 and 382.1
    * - ``ring_clk`` insertion (port registers' mean)
      - 446.2
-     - 309.2
-     - 230.0
+     - 309.1
+     - 229.9
    * - ``ring_clk`` earliest and latest register
-     - 413.4 and 479.8
-     - 286.7 and 332.5
-     - 213.4 and 247.5
+     - 413.8 and 479.3
+     - 287.0 and 332.0
+     - 213.6 and 246.9
 
 .. list-table:: Clock insertion of release 1.1, run 19 (ps, under the sign-off derates)
    :header-rows: 1
@@ -148,19 +148,17 @@ SS. A chip that takes release 1.2 must balance to its own views. The hold
 cells that the ECO puts on the ingress data inputs leave them 12.7 ps of
 setup at SS and 9.3 ps of hold at FF at the budgets (run 25).
 
-Release 1.1.2 is a new layout of release 1.1's function, not an ECO on its
-routed block, and its clocks arrive later. The insertion of ``clk`` is 27.7 ps
-later than release 1.1's at SS (467.4 to 495.1 ps), 20.8 ps at TT and 16.8 ps
-at FF. ``ring_clk`` arrives some 390 ps later at SS (53.9 to 446.2 ps), 267.0
-ps at TT and 194.2 ps at FF, because a chain of 16 buffers ahead of its tree
+Release 1.1.3 is a new layout of release 1.1's function, not an ECO on its
+routed block, and its clocks arrive later. The insertion of ``clk`` is 28.8 ps
+later than release 1.1's at SS (467.4 to 496.2 ps), 22.0 ps at TT and 18.0 ps
+at FF. ``ring_clk`` arrives some 390 ps later at SS (53.9 to 446.2 ps), 266.9
+ps at TT and 194.1 ps at FF, because a chain of 16 buffers ahead of its tree
 puts it in phase with ``clk`` for the ``shift`` mode, where the tester drives
 both clocks from one test clock. The late reference arrival of the hand-off
-SDC moves from 524.0 to 552.7 ps at SS for ``clk`` and from 73.2 to 487.4 ps
-for ``ring_clk``. A chip that balances release 1.1.2 to release 1.1's figures
+SDC moves from 524.0 to 552.4 ps at SS for ``clk`` and from 73.2 to 487.3 ps
+for ``ring_clk``. A chip that balances release 1.1.3 to release 1.1's figures
 is off by these amounts. You must therefore balance to the insertion of the
 release that you place, and time it with that release's own views and SDC.
-The ingress pins of release 1.1.2 also lie in another order than release
-1.1's (Abstract).
 
 In sign-off's clocks group the port registers lie within the following
 distances of their mean, against the specification's 5% of the period
@@ -335,8 +333,7 @@ around the block on those layers.
    * - Monitor keep-out
      - x 285.004 to 320.004, y 232.03 to 267.03
    * - Ingress pins ``s_axis_*``
-     - west edge, y 102.048 to 161.112 (release 1.1.2); releases 1.0 to
-       1.2: y 102.336 to 163.032
+     - west edge, y 102.336 to 163.032
    * - Egress pins ``score_*``
      - south edge, x 154.848 to 161.112
    * - North pins ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
@@ -349,14 +346,10 @@ east edge has no pins, and no pin lies on the edges of the keep-out.
 ``make check-views`` compares this table with the abstract and fails where
 they differ.
 
-Release 1.1.2's ingress pins are on the same edge and layer as release 1.1's,
-but 288 of the 291 ``s_axis_*`` pins lie on other tracks, over a span that
-starts 0.288 um lower and ends 1.920 um lower: the pin placer of run 28 chose
-their order within the ingress region afresh, where release 1.1 keeps release
-1.0's order. The egress and north pins, the outline, the keep-out and the
-supply straps are release 1.1's exactly. A chip that replaces release 1.1 by
-release 1.1.2 must route the ingress wires of the tile again, so release 1.1.2
-is not a drop-in on the west edge, and ``make check-views`` fails on it.
+Every pin of release 1.1.3 has the name, layer, shape and place that it has
+in release 1.1, and ``make check-views`` compares the abstract with release
+1.1's. Release 1.1.2 had 288 of its ingress pins on other tracks of the same
+edge and is replaced by release 1.1.3.
 
 ``make check-abstract`` shows from the abstract alone that a chip router can
 reach every pin. It places the block as a fixed macro in a small test top,
@@ -413,7 +406,7 @@ netlist with the hand-off SDC reproduces every port's slack within 9.5 ps in
 release 1.1.2 (``make check-views``, run 28) and within the check's 10 ps in
 release 1.1 (``make eco1-check-views``, run 19).
 
-.. list-table:: Port slack of release 1.1.2 at the budgets, run 28 (ps, SS / TT / FF)
+.. list-table:: Port slack of release 1.1.3 at the budgets, run 29 (ps, SS / TT / FF)
    :header-rows: 1
    :widths: 34 10 28 28
 
@@ -423,84 +416,84 @@ release 1.1 (``make eco1-check-views``, run 19).
      - ``shift``
    * - Ingress ``s_axis_*`` inputs
      - setup
-     - 35.7 / 165.0 / 230.3
-     - 9126.7 / 9256.0 / 9321.3
+     - 15.0 / 144.9 / 215.1
+     - 9106.0 / 9235.9 / 9306.1
    * - Ingress ``s_axis_*`` inputs
      - hold
-     - 49.8 / 26.0 / 8.4
-     - 49.8 / 26.0 / 8.4
+     - 49.6 / 25.9 / 10.5
+     - 49.6 / 25.9 / 10.5
    * - Ingress ``s_axis_tready``
      - setup
-     - 273.6 / 337.3 / 372.2
-     - 9364.6 / 9428.3 / 9463.2
+     - 265.3 / 333.4 / 369.6
+     - 9356.3 / 9424.4 / 9460.6
    * - Ingress ``s_axis_tready``
      - hold
-     - 170.5 / 120.3 / 90.9
-     - 170.5 / 120.3 / 90.9
+     - 174.0 / 123.9 / 93.8
+     - 174.0 / 123.9 / 93.8
    * - Egress ``score_*`` outputs
      - setup
-     - 167.6 / 233.6 / 269.2
-     - 9258.6 / 9324.6 / 9360.2
+     - 169.3 / 236.0 / 270.8
+     - 9260.3 / 9327.0 / 9361.8
    * - Egress ``score_*`` outputs
      - hold
-     - 127.5 / 94.0 / 74.4
-     - 127.5 / 94.0 / 74.4
+     - 125.8 / 93.8 / 73.6
+     - 125.8 / 93.8 / 73.6
    * - Egress ``score_ready``
      - setup
-     - 63.4 / 164.3 / 218.4
-     - 9154.4 / 9255.3 / 9309.4
+     - 58.4 / 157.2 / 211.8
+     - 9149.4 / 9248.2 / 9302.8
    * - Egress ``score_ready``
      - hold
-     - 39.6 / 17.0 / 4.7
-     - 39.6 / 17.0 / 4.7
+     - 42.3 / 18.0 / 6.0
+     - 42.3 / 18.0 / 6.0
    * - Ring ``ring_in``, ``ring_in_frame``
      - setup
-     - 5504.1 / 5659.5 / 5743.2
-     - 5504.1 / 5659.5 / 5743.2
+     - 5498.9 / 5655.8 / 5741.2
+     - 5498.9 / 5655.8 / 5741.2
    * - Ring ``ring_in``, ``ring_in_frame``
      - hold
-     - 31.3 / 16.7 / 7.2
-     - 31.3 / 16.7 / 7.2
+     - 31.1 / 17.9 / 8.1
+     - 31.1 / 17.9 / 8.1
    * - Ring ``ring_out``, ``ring_out_frame``
      - setup
-     - 5827.8 / 5874.3 / 5900.7
-     - 5827.8 / 5874.3 / 5900.7
+     - 5826.4 / 5873.5 / 5900.2
+     - 5826.4 / 5873.5 / 5900.2
    * - Ring ``ring_out``, ``ring_out_frame``
      - hold
-     - 101.7 / 69.6 / 51.0
-     - 101.7 / 69.6 / 51.0
+     - 101.2 / 68.8 / 50.3
+     - 101.2 / 68.8 / 50.3
    * - Reset ``rst_n``
      - setup
-     - 343.7 / 479.8 / 554.8
-     - 9434.7 / 9570.8 / 9645.8
+     - 343.8 / 478.0 / 553.3
+     - 9434.8 / 9569.0 / 9644.3
    * - Reset ``ring_rst_n``
      - setup
-     - 9506.6 / 9660.4 / 9748.7
-     - 9506.6 / 9660.4 / 9748.7
+     - 9506.6 / 9660.1 / 9748.5
+     - 9506.6 / 9660.1 / 9748.5
    * - Scan ``scan_in``
      - setup
      - not timed
-     - 5667.3 / 5752.8 / 5795.4
+     - 5666.8 / 5749.0 / 5792.1
    * - Scan ``scan_in``
      - hold
      - not timed
-     - 38.0 / 19.4 / 9.0
+     - 39.4 / 20.5 / 9.6
    * - Scan ``scan_out``
      - setup
      - not timed
-     - 5661.5 / 5750.9 / 5798.9
+     - 5661.7 / 5753.6 / 5801.4
    * - Scan ``scan_out``
      - hold
      - not timed
-     - 129.8 / 85.9 / 59.9
+     - 129.5 / 85.6 / 59.7
    * - Scan ``scan_en``
      - setup
      - held at 0
-     - 4589.0 / 4965.9 / 5157.9
+     - 4588.0 / 4960.0 / 5151.9
    * - Scan ``scan_en``
      - hold
      - held at 0
-     - 29.3 / 20.0 / 11.5
+     - 29.9 / 18.7 / 10.3
 
 .. list-table:: Port slack of release 1.1 at the budgets, run 19 (ps, SS / TT / FF)
    :header-rows: 1
@@ -699,7 +692,7 @@ taken from output delays. These arrivals include the ``BUFx4_ASAP7_75t_R``
 driver on the clock ports, as the SDC sets it, and differ by corner, so there
 is one file for each mode and corner.
 
-.. list-table:: Reference arrivals of release 1.1.2 in the hand-off SDC, run 28 (ps, early and late)
+.. list-table:: Reference arrivals of release 1.1.3 in the hand-off SDC, run 29 (ps, early and late)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -708,13 +701,13 @@ is one file for each mode and corner.
      - TT
      - FF
    * - ``clk``
-     - 480.2 and 552.7
-     - 367.1 and 421.6
-     - 303.5 and 348.8
+     - 482.6 and 552.4
+     - 367.8 and 423.3
+     - 304.5 and 350.1
    * - ``ring_clk``
-     - 423.1 and 487.4
-     - 293.2 and 336.4
-     - 218.1 and 249.3
+     - 423.0 and 487.3
+     - 293.3 and 336.6
+     - 218.2 and 249.3
 
 .. list-table:: Reference arrivals of release 1.1 in the hand-off SDC, run 19 (ps, early and late)
    :header-rows: 1
@@ -987,10 +980,7 @@ Checks of the views
 stack check of ``scripts/check_layout.py`` on the hand-off GDS and
 ``scripts/check_notes.py`` on these notes, and holds the abstract to release
 1.1's (``handoff/eco1/borax_tse.lef``) as a drop-in. ``VIEWS_RELEASE`` names
-the release whose tables the notes check reads (1.1.2 by default). Release
-1.1.2 fails the drop-in check on 288 ingress pins (Abstract), and since
-``make check-views`` stops at that check, the notes check runs after it only
-by hand (``scripts/check_notes.py --release 1.1.2``, which passed in run 28). At commit
+the release whose tables the notes check reads (1.1.3 by default). At commit
 ``b8082a6`` ``make eco1-check-views`` ran the same checks on
 ``build/handoff_eco1`` with ``VIEWS_RELEASE=1.1``. Every check fails when a
 file, a table of the release or a report line is missing or cannot be read.

@@ -1151,7 +1151,7 @@ write data registers copy it on every edge. Every register beyond
 ``load_data``, ``load_table`` and ``load_row`` now moves only on a load beat.
 Release 1.1 made this change as a functional ECO on release 1.0's routed block
 (``eco/load_hold.patch``, built at commit ``b8082a6``). The change is part of
-``rtl/``, and release 1.1.2 is built with it from the start of the flow.
+``rtl/``, and releases 1.1.2 and 1.1.3 are built with it from the start of the flow.
 
 .. list-table::
    :header-rows: 1

@@ -443,9 +443,19 @@ def swap_tables(text, release, other):
     return text
 
 
+def stated(notes, kind, release, label, column=1):
+    """One cell of a release's table, by the first words of its row."""
+    _, rows = read_table(notes, f"{kind} of release {release}", {SLACK: 2 + len(MODES)}.get(kind, 1 + len(CORNERS)))
+    for row in rows:
+        if row[0].startswith(label):
+            return row[column]
+    raise Miss(f"the '{kind} of release {release}' table has no row '{label}'")
+
+
 def selftest(work):
     notes = os.path.join(ROOT, "doc", "integration.rst")
-    releases = {"1.1.2": os.path.join(ROOT, "handoff"), "1.1": os.path.join(ROOT, "handoff", "eco1")}
+    current = "1.1.3"
+    releases = {current: os.path.join(ROOT, "handoff"), "1.1": os.path.join(ROOT, "handoff", "eco1")}
     if os.path.isdir(work):
         shutil.rmtree(work)
     os.makedirs(work)
@@ -461,30 +471,35 @@ def selftest(work):
     # Edit the notes for each bad case
     keepout = re.search(r"(\* - Monitor keep-out\n\s+- x )([\d.]+)", text)
     north = re.search(r"(north edge, west of the keep-out, x )([\d.]+)", text)
-    tagged = re.search(r"( to [\d.]+) \(release 1\.1\.2\)", text)
+    ingress_span = re.search(r"(west edge, y [\d.]+ to [\d.]+)(?! \(release)", text)
     insertion = re.search(rf"(list-table:: {INSERTION} of release 1\.1(?=[ ,(]).*?``clk`` insertion[^\n]*\n\s+- )([\d.]+)",
                           text, re.S)
     ingress = re.search(rf"(list-table:: {SLACK} of release 1\.1(?=[ ,(]).*?``s_axis_\*`` inputs\n\s+- setup\n\s+- )([\d.]+)",
                         text, re.S)
-    if not keepout or not north or not tagged or not insertion or not ingress:
+    if not keepout or not north or not ingress_span or not insertion or not ingress:
         raise Miss("the notes lack the rows that the bad cases edit")
     nudged = f"{float(ingress.group(2)) + 0.2:.1f}"
+
+    # The figures that a table of the other release must be caught on
+    def swapped(release):
+        return (f"clk insertion at SS: notes give {stated(notes, INSERTION, release, '``clk`` insertion')}",
+                f"clk late reference at SS: notes give "
+                f"{stated(notes, REFERENCES, release, '``clk``').split(' and ')[1]}",
+                f"inputs setup, func SS: notes give "
+                f"{stated(notes, SLACK, release, 'Ingress ``s_axis_*`` inputs', 2).split(' / ')[0]}")
+
     cases = {
-        "good_1.1.2": (text, "1.1.2", None),
+        f"good_{current}": (text, current, None),
         "good_1.1": (text, "1.1", None),
         "keepout_from_plan": (text.replace(keepout.group(0), keepout.group(1) + "281.8"), "1.1", "Monitor keep-out"),
         "pins_from_plan": (text.replace(north.group(0), north.group(1) + "153.5"), "1.1", "the abstract 154.848"),
-        "span_of_other_release": (text.replace(tagged.group(0), tagged.group(1) + " (release 1.0.9)"), "1.1.2",
-                                  "the abstract 102.048 to 161.112"),
+        "span_of_other_release": (text.replace(ingress_span.group(0), ingress_span.group(1) + " (release 1.0.9)"),
+                                  current, "no 'y A to B'"),
         "no_table": (text.replace(f".. list-table:: {CAPTION}", ".. list-table:: Geometry"), "1.1", "tables captioned"),
         "insertion_wrong": (text.replace(insertion.group(0), insertion.group(1) + "464.9"), "1.1",
                             "clk insertion at SS: notes give 464.9"),
-        "figures_of_1.1.2_as_1.1": (swap_tables(text, "1.1", "1.1.2"), "1.1",
-                                    ("clk insertion at SS: notes give 495.1", "clk late reference at SS: notes give 552.7",
-                                     "inputs setup, func SS: notes give 35.7")),
-        "figures_of_1.1_as_1.1.2": (swap_tables(text, "1.1.2", "1.1"), "1.1.2",
-                                    ("clk insertion at SS: notes give 467.4", "clk late reference at SS: notes give 524.0",
-                                     "inputs setup, func SS: notes give 10.0")),
+        f"figures_of_{current}_as_1.1": (swap_tables(text, "1.1", current), "1.1", swapped(current)),
+        f"figures_of_1.1_as_{current}": (swap_tables(text, current, "1.1"), current, swapped("1.1")),
         "slack_off": (text.replace(ingress.group(0), ingress.group(1) + nudged), "1.1", f"notes give {nudged}"),
         "slack_rounded": (text.replace(ingress.group(0), ingress.group(1) + ingress.group(2).split(".")[0]), "1.1",
                           "is not a figure in ps with one decimal"),

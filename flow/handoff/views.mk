@@ -8,7 +8,7 @@ VIEWS_MODES = func shift
 VIEWS_SIDES = early late
 VIEWS_COMMITTED = $(FLOW_ROOT)/handoff
 # Release whose tables of the integration notes check-views holds against VIEWS_OUT
-VIEWS_RELEASE ?= 1.1.2
+VIEWS_RELEASE ?= 1.1.3
 # Abstract of the release that VIEWS_OUT replaces in the chip
 VIEWS_DROPIN_REFERENCE ?= $(FLOW_ROOT)/handoff/eco1/borax_tse.lef
 
