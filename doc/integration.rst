@@ -7,7 +7,7 @@ as one of the 32 tiles of the chip, feed its grid on its M7 straps, and leave
 the monitor keep-out in its northeast corner free for the tile's process and
 thermal monitor. It uses M1 to M7 only. Its die, pins and keep-out are given
 once, in die coordinates, in the Abstract section. It holds 20 SRAM macros and
-75,008 placed cells in release 1.1.2 (run 28, sign-off's count) and 75,423 in
+75,055 placed cells in release 1.1.3 (run 29, sign-off's count) and 75,423 in
 release 1.1 (run 19). The behaviour at the ports is
 given in the Borax-TSE interface document.
 
@@ -170,17 +170,17 @@ distances of their mean, against the specification's 5% of the period
    :widths: 46 27 27
 
    * - Figure
-     - Release 1.1.2 (run 28)
+     - Release 1.1.3 (run 29)
      - Release 1.1 (run 19)
    * - ``clk``, largest distance of the stream and score port registers
-       (1,103 in release 1.1.2, 1,101 in release 1.1; SS / TT / FF)
-     - 19.6 / 18.1 / 16.2
+       (1,103 in release 1.1.3, 1,101 in release 1.1; SS / TT / FF)
+     - 18.8 / 17.3 / 15.6
      - 37.4 / 35.5 / 34.2
    * - ``clk``, mean with the driver (SS / TT / FF)
-     - 516.5 / 394.3 / 326.1
+     - 517.6 / 395.6 / 327.3
      - 488.8 / 373.7 / 309.4
    * - ``ring_clk``, largest distance of the 23 ring port registers (SS)
-     - 1.9
+     - 1.4
      - 0.9
 
 Reset sequencing
@@ -212,8 +212,8 @@ slots. Every view is written from the routed database by ``make views``, in
 OpenROAD sessions that each hold exactly one corner, so that no view mixes the
 delays of two corners. Release 1.1 is ECO 1 on release 1.0's routed block,
 and at commit ``b8082a6`` ``make eco1-views`` wrote its views with the same
-scripts. The figures in this section come from the views of run 28 (release
-1.1.2) unless a figure or table names another release or run. Run 19 built
+scripts. The figures in this section come from the views of run 29 (release
+1.1.3) unless a figure or table names another release or run. Run 19 built
 the views of release 1.1.
 
 Rebuilding the views
@@ -222,7 +222,7 @@ Rebuilding the views
 ``make views`` brings the flow up to date through ``final`` and then writes
 the views into ``build/handoff``. It runs its 18 OpenROAD sessions (six port
 timing and twelve model sessions) on one thread each, ``VIEWS_THREADS`` at a
-time, which took 10 minutes at 12 in run 28. To build the views of another
+time, which took 10 minutes at 12 in run 29. To build the views of another
 routed block, point ``VIEWS_RESULTS`` at its results folder, which must hold
 ``6_final.odb``, ``6_final.spef`` and ``6_final.gds``. The flow is then not
 run::
@@ -399,12 +399,17 @@ and you tie them to the supplies.
 
 With the outside taking exactly its budget, sign-off leaves the following
 slack at the worst port of each group, as the port timing reports of each
-release's views give it (run 28 for release 1.1.2, run 19 for release 1.1). In ``shift`` the core ports are timed at the 10 ns test
+release's views give it (run 29 for release 1.1.3, run 19 for release 1.1). In ``shift`` the core ports are timed at the 10 ns test
 clock. The scan ports carry data only in ``shift``, and ``func`` holds
 ``scan_en`` at 0. The resets have no hold check. Timing the views in a chip
-netlist with the hand-off SDC reproduces every port's slack within 9.5 ps in
-release 1.1.2 (``make check-views``, run 28) and within the check's 10 ps in
-release 1.1 (``make eco1-check-views``, run 19).
+netlist with the hand-off SDC reproduces every port's slack within the
+check's 10 ps in release 1.1 (``make eco1-check-views``, run 19). In release
+1.1.3 it does so for every port but 12 ``s_axis_tuser`` inputs, whose setup
+slack the views read up to 12.9 ps higher at SS than sign-off (run 29). The
+views are measured with the ports driven ideally, so they leave out the slew
+of your driver inside the block, and these ports' nets run longer since the
+pins moved to release 1.1's places. The ports keep 195 ps or more at SS, so
+allow 13 ps on their setup when you time the views.
 
 .. list-table:: Port slack of release 1.1.3 at the budgets, run 29 (ps, SS / TT / FF)
    :header-rows: 1
@@ -1068,13 +1073,13 @@ measured again.
 
 The static drop limit is 3% per rail, 18.9 mV at 0.63 V, measured from the
 feed points, and it is the block's own limit. The drop of the chip's grid up
-to the feed points is not part of it. In the sustained workload at SS, run 28's
+to the feed points is not part of it. In the sustained workload at SS, run 29's
 sign-off measured 150.2 mW, a drop of 1.55% on VDD and 1.71% on VSS, and
 238.5 mA a rail. The chip's grid must deliver this current at the feed
-columns as follows (``scripts/feed_currents.py`` on run 28's drop analysis,
+columns as follows (``scripts/feed_currents.py`` on run 29's drop analysis,
 which ``make signoff`` runs after the sign-off command):
 
-.. list-table:: Current of each feed column in the workload at SS, run 28 (mA)
+.. list-table:: Current of each feed column in the workload at SS, run 29 (mA)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1089,7 +1094,7 @@ which ``make signoff`` runs after the sign-off command):
      - 36.59
      - 1.05 / 1.92
    * - 45
-     - 40.28
+     - 40.29
      - 65
      - 37.19
      - 1.84 / 1.55
@@ -1116,7 +1121,7 @@ which ``make signoff`` runs after the sign-off command):
    * - 245
      - 36.73
      - 265
-     - 33.65
+     - 33.66
      - 1.77 / 1.54
    * - 285
      - 17.28
@@ -1163,6 +1168,6 @@ build time. They only remove layers, and the kit's rule decks still apply. The
 grid and the signals share M1 to M7, with M7 the top routing and supply layer.
 In the routed block the grid takes 12.9% of the M7 tracks, 14.0% of the M6
 tracks and 13.1% of the M5 tracks, and signal wires take 5.1%, 15.2% and
-13.8% of the tracks left free (``track_use.txt``, run 28). Chip routes pass
+13.9% of the tracks left free (``track_use.txt``, run 29). Chip routes pass
 around the block on M1 to M3 and M6, and reach its pins through the openings
 in the abstract.

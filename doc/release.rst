@@ -1,53 +1,47 @@
 Borax-TSE releases
 ==================
 
-Release 1.1.2
+Release 1.1.3
 -------------
 
-Release 1.1.2 is release 1.1's function with four reset and crossing defects
-mended, built from the start of the flow on release 1.0's outline, pins,
-keep-out, macro placement, feed points and grid. It replaces release 1.1 in
-the chip. What changed against release 1.1 (runs 27 and 28):
+Release 1.1.3 is release 1.1.2 with one more reset mend and with every pin
+where release 1.1 has it. It replaces release 1.1 in the chip as a drop-in:
+the outline, pins, keep-out and straps are release 1.1's exactly. What
+changed against release 1.1.2 (run 29):
 
-- ``rtl/`` holds release 1.1's load hold (``eco/load_hold.patch`` applied).
-- Ring node: the request of the ``CONTROL`` handshake that crosses to the core
-  (``cfg_req``) is cleared at once by the ring reset synchronizer, so a node
-  in reset starts no copy (interface, Resets).
-- Ingress and egress: ``s_axis_tready`` and ``score_valid`` drive their ports
-  alone, and the logic behind them takes ``tready_core`` and ``valid_core``,
-  which have no asynchronous clear. A load beat offered on the first edge
-  after ``rst_n`` falls may still be written whole (interface, Ordering
-  rules).
-- Status crossing: the core reset leaves the drop-count handshake alone, and
-  the ring holds its acknowledge high while in reset.
-- ``shift.sdc`` times hold between ``clk`` and ``ring_clk``, and the ECO puts
-  a chain of buffers ahead of the ``ring_clk`` tree, so the ``ring_clk``
-  insertion will be later than release 1.1's.
-- The ECO reads each SPEF before the SDC, repairs hold after the shift
-  balance, routes the whole block again from the kept global routes, and
-  swaps the drivers of slew misses left after routing to a faster flavour.
-- Documents: the interface states the ring node's behaviour from the fall of
-  ``ring_rst_n`` and ten clarifications of the ports.
+- A beat offered while ``s_axis_tready`` is low, on the two ``clk`` edges
+  after ``rst_n`` falls, writes no table row and counts no drop. The table
+  wrappers give each macro its write enable only while ``srst`` is low, and
+  the drop-count word takes the cleared counts on a load edge where ``srst``
+  is high (``eco/refused_beat.patch``; interface, Ordering rules).
+- The layout is release 1.1.2's routed block of run 27 with that mend made in
+  gates (38 cells) and the 288 ingress pins moved to release 1.1's places, by
+  the flow's ``eco`` stage, which routes the whole block again.
+- The flow's synthesis reads ``rtl/`` without ``eco/refused_beat.patch``, and
+  ``make synth-mended`` synthesizes ``rtl/`` itself as the reference of
+  sign-off's ``equiv`` check.
 
-Run 28 signed it off: ``SIGNOFF PASS borax_tse: 29 passed`` at ``a6e4674``,
-with setup +7.0 ps at SS and hold +4.7 ps at FF, 150.241 mW in the workload at
-SS and 75,008 placed cells (run record ``runs/r28_release_1_1_2_eco.rst``).
-``make signoff`` passed 17 of its 18 own and view checks. The one that fails
-is the drop-in check of the abstract against release 1.1's: the pin placer of
-run 27 chose the order of the ingress pins afresh, so 288 of the 291
-``s_axis_*`` pins lie on other tracks of the same edge and layer. Every other
-pin, the outline, the keep-out and the straps are release 1.1's. A chip that
-takes release 1.1.2 in place of release 1.1 must route the ingress wires of
-the tile again and balance its clocks to release 1.1.2's views, whose ``clk``
-insertion is 27.7 ps later at SS and whose ``ring_clk`` insertion is 392 ps
-later (integration notes, Clocks).
+The clocks arrive as in release 1.1.2 within about a picosecond: the ``clk``
+insertion is 28.8 ps later than release 1.1's at SS and the ``ring_clk``
+insertion 392 ps later, so a chip balances to release 1.1.3's own views
+(integration notes, Clocks).
+
+Run 29 signed it off: ``SIGNOFF PASS borax_tse: 29 passed`` at
+``bfb4bc0``, with setup +3.5 ps at SS and hold +5.9 ps at FF, 150.241 mW in
+the workload at SS and 75,055 placed cells (run record
+``runs/r29_release_1_1_3.rst``). ``make signoff`` passed 17 of its 18
+own and view checks. The one that fails is the timing part of ``make
+check-views``: timed in a chip netlist, the views read up to 12.9 ps more
+setup slack at SS than sign-off on 12 ``s_axis_tuser`` inputs, which keep 195
+ps or more, against the check's 10 ps. ``signoff/pending`` lists it.
 
 The block was built in one working build: run 27 from an empty ``build/`` to
-the routed block at ``7d18362``'s flow inputs, then run 28's ECO, final stage,
-views and sign-off at ``8734fd0`` to ``a6e4674``. The ECO stage stopped after
-its route on three slew misses; its slew step (``b7d3899``) was run by hand on
-the stage's own routed database, and the stage's stamp was written for
-``b7d3899`` (run 28). A rebuild from an empty ``build/`` was not run.
+the routed block, then run 29's ``eco`` stage, final stage, views and
+sign-off at ``84d644f`` to ``bfb4bc0``. The synthesis with
+``eco/refused_beat.patch`` taken out gave a ``1_synth.odb`` equal to run 27's
+byte for byte, and the stamps of the stages from the floorplan to the route
+were written for the new inputs without running them. A rebuild from an empty
+``build/`` was not run.
 
 The recipe, from a clean checkout with an empty ``build/``:
 
@@ -56,11 +50,10 @@ The recipe, from a clean checkout with an empty ``build/``:
    make signoff THREADS=12 FLOW_THREADS=14 PLACE_THREADS=10 VIEWS_THREADS=12 SIGNOFF_ARGS=--record
 
 It runs every check, sign-off included, and exits with an error because the
-drop-in check in ``make check-views`` fails, as above. Final database ``6_final.odb``: SHA-1
-``60c0cc778f586ce73e7a3eb645f41036cb6cc251``. Views of run 28
+timing part of ``make check-views`` fails, as above. Final database
+``6_final.odb``: SHA-1 ``328b14ec101d5d077dcc4c77467d4d6a7d9d55c6``. Views of run 29
 (``build/handoff/manifest.txt``), the small ones committed under
-``handoff/``; a second ``make views`` in ``make signoff`` rebuilt the small
-ones byte for byte. The GDS and the SPEF carry their write date.
+``handoff/``. The GDS and the SPEF carry their write date.
 
 .. list-table::
    :header-rows: 1
@@ -70,74 +63,106 @@ ones byte for byte. The GDS and the SPEF carry their write date.
      - Bytes
      - SHA-256
    * - ``borax_tse.gds``
-     - 157,807,808
-     - ``4558a712cf39c7834a7a862a2f9b18dcb1b8b73ad4b10a304f1dde9ef809b52a``
+     - 157,804,876
+     - ``5af05a51f0589a5d918cf2bcf18a0f64653b633273813f29d5c7d108fd3e7311``
    * - ``borax_tse.v``
-     - 10,626,201
-     - ``42581d10113ad71b3362f24ab897cee29d7ffda8369cc22f3aa8bb16e14bb040``
+     - 10,632,459
+     - ``a04a79667d62ae46ff11afedfddc54a91b1c43d361fcf97670e7685a36c23701``
    * - ``borax_tse_ss.spef`` (also ``_tt``, ``_ff``)
-     - 197,939,649
-     - ``2a2e60e1ec54e1b6daaad0444440e0a347929856a9c0b0f91b45edcf9205e60c``
+     - 197,872,489
+     - ``f80dc8e95f5f038896bdc36e5b7cc33af3f1d8ae714e1f4a96e29f7afb76bfee``
    * - ``borax_tse.lef``
-     - 73,660
-     - ``c2a56642e9ef2586ffd9d8ad0746beeb0975d979826195ba15b61089933a9b92``
+     - 74,243
+     - ``1cfa6474b7239363f86520368d5125241a188827782f94674dd53eaaffae0084``
    * - ``borax_tse_func_ff_early.lib``
-     - 259,613
-     - ``03759772b28b445ca6df40d59ec1d6415be2a129411ad2a4c308af5e0c8428f5``
-   * - ``borax_tse_func_ff_late.lib``
      - 259,609
-     - ``f231330b790380dde8251feda4557a1da21e3d0f3de6ebd20a6638210092b876``
+     - ``0df0649f7ee0d22e7b44c6984c6e3dcf594c7b709459f649141b39ff920dde09``
+   * - ``borax_tse_func_ff_late.lib``
+     - 259,605
+     - ``f113055e424e415241d2910298ad18b549bdd5983c5840d4bdc4160a064d3b84``
    * - ``borax_tse_func_ss_early.lib``
-     - 259,850
-     - ``52767243ac297dc3ae5164694caefd466e38f213d0f8d367edf11a335a3a9833``
+     - 259,849
+     - ``4a6b6176aadfe6e014732e9b87f0db4580ed516dd92d955fc0dacc05acbb7bcf``
    * - ``borax_tse_func_ss_late.lib``
-     - 259,848
-     - ``1d0649310389dc96f314d2c1a723b1335ebb9b49dc0fcb47eeee96450be11f4b``
+     - 259,846
+     - ``6f153d0a77ccc12108a94aef57dd6314c734499d552edfb7d19374553f1bb435``
    * - ``borax_tse_func_tt_early.lib``
-     - 259,726
-     - ``1e33542ac590b5b1402b3279f979266696057a97c2d5d485b25a4732c57320bf``
+     - 259,724
+     - ``4ded67214603a5eba2630b3e89b34e410278136fd96a5e289ed5fbf17d3d0de8``
    * - ``borax_tse_func_tt_late.lib``
-     - 259,722
-     - ``cbdc461ae773e0e2e6a2a9fc0894e58b397efadb575cf489c743b9d18fb59ec5``
+     - 259,720
+     - ``90a15265f82398956306b480b99bfc0469afb1ff9299d88a9ada39b301fcf5bf``
    * - ``borax_tse_shift_ff_early.lib``
-     - 272,422
-     - ``d4b50d09d0254e4cb89b7a0400af9bbe1eb3dc5ba8e7dbc911fa25da9e24b0c1``
-   * - ``borax_tse_shift_ff_late.lib``
      - 272,418
-     - ``6d436fed603302a573a9b05e192309647f14497d56f14d7db568ec33461e9112``
+     - ``a0167fda11e48e445ef2bb1635e9b460a4e0e1f7f413ab0ceb716fdf85fdc7c0``
+   * - ``borax_tse_shift_ff_late.lib``
+     - 272,414
+     - ``7841fb0e1640f99e28721752c36fbcf0fb54063fd339459fd1f2ea5e59037ae0``
    * - ``borax_tse_shift_ss_early.lib``
-     - 272,694
-     - ``9046c0e81abb9b46c8752c1e15315fe90f8e336704888866fa486a477f9bbd5f``
+     - 272,692
+     - ``da3d49e77e6e00e1b80d48e9c1bbcc65e825832d8ae77a9877e666a409e7534a``
    * - ``borax_tse_shift_ss_late.lib``
-     - 272,700
-     - ``b022e4cb78b1764c45ff500f8b9051e0f346226c7bcbb32bf84a70817784b4b2``
+     - 272,698
+     - ``032c96cb21a2dc8b15ae819bc89a40b953126667879a0c5529d2f6a563253dea``
    * - ``borax_tse_shift_tt_early.lib``
-     - 272,558
-     - ``1ab0aa98d585b705a3d2a92ca4d93b93eb69de0f27e53e823ae0cc89ac58b79c``
+     - 272,556
+     - ``05e3827009470cead61372f8c1b9fc3376b0f76f5b1ed6dddef9728d67f11138``
    * - ``borax_tse_shift_tt_late.lib``
-     - 272,554
-     - ``c728f66668081a3605b3d196e91d4aba3dec42e366e6d7d19ea7701d9f781318``
+     - 272,552
+     - ``a57d0df7fc38424ab2f43d915ea80cead367c9aef216fa6fa2120a1e93f7073f``
    * - ``borax_tse_func_ff.sdc``
-     - 6,177
-     - ``7970fb421d9a0e6ef2888fdcf6c3024e17d374dc2b82e5ca128a28cb2dcff574``
+     - 6,176
+     - ``94ca6526738db7236bb563fdf7c005aac704d4cfd0825c9ba106eebfca30d9a6``
    * - ``borax_tse_func_ss.sdc``
      - 6,183
-     - ``12b52eb49ef168ca7a2b6a1e98e885652cea025163e9877fad4fb4ab9a15d0be``
+     - ``9811e12ebe0966bc20b81ed119d6675d6fb9b402a1d53641fc68ea93664616cc``
    * - ``borax_tse_func_tt.sdc``
      - 6,178
-     - ``6321421496be204d47fda63e7b5ef49695df1871eef96b77c81d3c78e6bf1979``
+     - ``ffa15b2d6f0783b0ccd4713114a500817dee8fb7dd44d1298b33c016954ed2bb``
    * - ``borax_tse_shift_ff.sdc``
-     - 5,261
-     - ``596ce50c4528f9efabbfed67b59f18cf3c57dd1139a4059243e474236bfad820``
+     - 5,260
+     - ``606ceeba5e668ccf54f4f82cdc873278b76ca3fdf2c25831014d591ad7714390``
    * - ``borax_tse_shift_ss.sdc``
      - 5,265
-     - ``b8d409a544271f838afcca71a44f551c40b08cec2061a9a94a04d9ef1ee668bb``
+     - ``031c3ae40042a424c5d97a5d48ea7f5754dfef45b014e4f7c64e045da4d544e9``
    * - ``borax_tse_shift_tt.sdc``
      - 5,261
-     - ``33fe7cfbfa428a8e8d634143cb7db2173c48334d12cb802b24ff28d143aec00b``
+     - ``c71770e230006a859fe5589484439232aa398762fefb2dc29bf04840fbc777de``
    * - ``track_use.txt``
      - 553
-     - ``82867ba7d25604c82dbeae685b878b6e91f83f9746bd558287581fd319236087``
+     - ``74dbb9b0d0dd90d685f1e5f4233d6e4ccc99c01b698f6c75e5eaad5833d21d80``
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 is release 1.1's function with four reset and crossing defects
+mended, built from the start of the flow on release 1.0's outline, keep-out,
+macro placement, feed points and grid (runs 27 and 28). Release 1.1.3
+replaces it. What changed against release 1.1:
+
+- ``rtl/`` holds release 1.1's load hold (``eco/load_hold.patch`` applied).
+- Ring node: the request of the ``CONTROL`` handshake that crosses to the core
+  (``cfg_req``) is cleared at once by the ring reset synchronizer, so a node
+  in reset starts no copy (interface, Resets).
+- Ingress and egress: ``s_axis_tready`` and ``score_valid`` drive their ports
+  alone, and the logic behind them takes ``tready_core`` and ``valid_core``,
+  which have no asynchronous clear.
+- Status crossing: the core reset leaves the drop-count handshake alone, and
+  the ring holds its acknowledge high while in reset.
+- ``shift.sdc`` times hold between ``clk`` and ``ring_clk``, and the ECO puts
+  a chain of buffers ahead of the ``ring_clk`` tree, so the ``ring_clk``
+  insertion is later than release 1.1's.
+- The ECO reads each SPEF before the SDC, repairs hold after the shift
+  balance, routes the whole block again from the kept global routes, and
+  swaps the drivers of slew misses left after routing to a faster flavour.
+- Documents: the interface states the ring node's behaviour from the fall of
+  ``ring_rst_n`` and ten clarifications of the ports.
+
+Run 28 signed it off at ``a6e4674`` (``SIGNOFF PASS borax_tse: 29 passed``,
+setup +7.0 ps at SS, hold +4.7 ps at FF). It was no drop-in for release 1.1:
+the pin placer of run 27 put 288 of the 291 ``s_axis_*`` pins on other tracks
+of the west edge. A beat offered on the first edge after ``rst_n`` fell could
+still be written or counted. Its views are those of commit ``14d85ee``.
 
 Release 1.2 (deferred)
 ----------------------

@@ -310,3 +310,13 @@ without fill, taps included. Area is the design area that the flow reports
      - 0
      - 75,008
      - 11,377
+   * - 29 release 1.1.3: refused-beat mend in gates and release 1.1's pins, ECO on run 27's block, views, sign-off
+     - ``b56cdf3`` (``rtl/`` with the refused-beat mend)
+     - SIGNOFF PASS (own check ``check-views`` fails on 12 view timings)
+     - +3.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 75,055
+     - 11,381

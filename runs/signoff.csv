@@ -3,19 +3,19 @@ borax_tse,bench_doc_interval_cycles,16
 borax_tse,bench_latency_cycles,51
 borax_tse,bench_workload_end_ns,5414.7
 borax_tse,bench_workload_start_ns,2590.4
-borax_tse,cell_area_um2,11376.6
+borax_tse,cell_area_um2,11381
 borax_tse,core_area_um2,84187.3
 borax_tse,die_area_um2,85450.7
 borax_tse,excepted_endpoints,95
 borax_tse,exceptions,17
-borax_tse,hold_slack_ns,0.004746
+borax_tse,hold_slack_ns,0.005917
 borax_tse,max_delays_ns,10.909
 borax_tse,period_ns,0.909
 borax_tse,power_mw,150.241
-borax_tse,setup_slack_ns,0.007032
-borax_tse,synth_cells,65061
+borax_tse,setup_slack_ns,0.003526
+borax_tse,synth_cells,64845
 borax_tse,timed_endpoints,72197
-borax_tse,wire_length_um,1.02494e+06
+borax_tse,wire_length_um,1.02631e+06
 borax_tse_eco1,bench_doc_interval_cycles,16
 borax_tse_eco1,bench_latency_cycles,51
 borax_tse_eco1,bench_workload_end_ns,5414.7
