@@ -26,14 +26,15 @@ insertion is 28.8 ps later than release 1.1's at SS and the ``ring_clk``
 insertion 392 ps later, so a chip balances to release 1.1.3's own views
 (integration notes, Clocks).
 
-Run 29 signed it off: ``SIGNOFF PASS borax_tse: 29 passed`` at
-``bfb4bc0``, with setup +3.5 ps at SS and hold +5.9 ps at FF, 150.241 mW in
-the workload at SS and 75,055 placed cells (run record
-``runs/r29_release_1_1_3.rst``). ``make signoff`` passed 17 of its 18
-own and view checks. The one that fails is the timing part of ``make
-check-views``: timed in a chip netlist, the views read up to 12.9 ps more
-setup slack at SS than sign-off on 12 ``s_axis_tuser`` inputs, which keep 195
-ps or more, against the check's 10 ps. ``signoff/pending`` lists it.
+Run 29 gave ``SIGNOFF PASS borax_tse: 29 passed`` at ``bfb4bc0``, with setup
++3.5 ps at SS and hold +5.9 ps at FF, 150.241 mW in the workload at SS and
+75,055 placed cells (run record ``runs/r29_release_1_1_3.rst``). Release 1.1.3
+is not signed off, because ``make signoff`` fails on the timing part of ``make
+check-views`` and has not been run from a clean checkout. ``make signoff``
+passed 17 of its 18 own and view checks. The one that fails is the timing part
+of ``make check-views``: timed in a chip netlist, the views read up to 12.9 ps
+more setup slack at SS than sign-off on 12 ``s_axis_tuser`` inputs, which keep
+195 ps or more, against the check's 10 ps. ``signoff/pending`` lists it.
 
 The block was built in one working build: run 27 from an empty ``build/`` to
 the routed block, then run 29's ``eco`` stage, final stage, views and
@@ -158,8 +159,10 @@ replaces it. What changed against release 1.1:
 - Documents: the interface states the ring node's behaviour from the fall of
   ``ring_rst_n`` and ten clarifications of the ports.
 
-Run 28 signed it off at ``a6e4674`` (``SIGNOFF PASS borax_tse: 29 passed``,
-setup +7.0 ps at SS, hold +4.7 ps at FF). It was no drop-in for release 1.1:
+Run 28 gave ``SIGNOFF PASS borax_tse: 29 passed`` at ``a6e4674`` (setup +7.0
+ps at SS, hold +4.7 ps at FF). Release 1.1.2 is not signed off, because ``make
+signoff`` failed on the drop-in check of its abstract and ran in the working
+build of run 27, not from a clean checkout. It was no drop-in for release 1.1:
 the pin placer of run 27 put 288 of the 291 ``s_axis_*`` pins on other tracks
 of the west edge. A beat offered on the first edge after ``rst_n`` fell could
 still be written or counted. Its views are those of commit ``14d85ee``.

@@ -385,13 +385,14 @@ window. Each core port register therefore drives its port alone, and the logic
 behind it takes a copy that is cleared by ``srst`` only (``tready_core``,
 ``valid_core``), so that no register enable and no data of a table write
 changes at a time unrelated to ``clk``. A port register and its copy differ
-from the fall of ``rst_n`` until ``srst`` acts. A beat offered on the first two
-edges of that window enters the ingress although ``s_axis_tready`` is low, and
-reaches a table or a drop counter no earlier than the third edge, where
-``srst`` is high. The table wrappers therefore give each macro its write
-enable only while ``srst`` is low, and the drop-count word crossing to the
-ring takes the cleared counts on a load edge where ``srst`` is high. The
-beat then leaves nothing behind, since ``srst`` clears the rest.
+from the fall of ``rst_n`` until ``srst`` acts. A beat offered on the first
+two edges of that window enters the ingress although ``s_axis_tready`` is low,
+and reaches a macro, or the drop-count word, no earlier than the third edge,
+where ``srst`` is high (the drop counter takes a drop on the second edge). The
+table wrappers therefore give each macro its write enable only while ``srst``
+is low, and the drop-count word crossing to the ring takes the cleared counts
+on a load edge where ``srst`` is high. The beat then leaves nothing behind,
+since ``srst`` clears the rest.
 
 A core reset alone drops the documents and scores in flight, keeps the tables
 and the ring registers, and clears the drop counters. A ring reset alone

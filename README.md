@@ -12,10 +12,12 @@ The picture (from `make picture PICTURE_DB=build/flow/results/asap7/borax_tse/ba
 
 ## Status
 
-**Release 1.1.3** (run 29, `SIGNOFF PASS` for `borax_tse`) has release 1.1's
-function with five reset and crossing mends, and every pin where release 1.1
-has it (run records `runs/r27_release_1_1_2.rst`,
-`runs/r28_release_1_1_2_eco.rst` and `runs/r29_release_1_1_3.rst`):
+**Release 1.1.3** (run 29, `SIGNOFF PASS` for `borax_tse`) is not signed off,
+because `make signoff` fails on the timing part of `make check-views` and has
+not been run from a clean checkout. It has release 1.1's function with five
+reset and crossing mends, and every pin where release 1.1 has it (run records
+`runs/r27_release_1_1_2.rst`, `runs/r28_release_1_1_2_eco.rst` and
+`runs/r29_release_1_1_3.rst`):
 
 - A ring reset no longer lets the core take a copy of `CONTROL` on the first
   two `ring_clk` edges after `ring_rst_n` falls.
